@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it and recomputing its budgets. Findings R1 to R10 come from that
+review, and S1 to S4 from a second review of the plan after it was fixed.
+Every finding is fixed in the design. Runs are those of Verification, section
+Runs, and flow checks that do not exist yet are marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 31 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A BIST started by the register bit while the beams stream. In almost
+       every cycle some work memory has a functional access in the cycle
+       before ``BIST_EN`` rises, which the macro forbids. The engines then
+       consume March data, reports are built from test patterns, and every
+       tracker record ends up holding the background.
+     - BIST is entered only from idle. Segments drain, the sample writers and
+       the tracker are held, the functional enables go low, and ``BIST_EN``
+       rises two cycles later. At the end ``BIST_EN`` falls, two idle cycles
+       follow, the data path is reset and the tracker memory is cleared.
+     - ``mbist_mid``, the guard assertion of the SRAM wrappers in every run,
+       netlist MBIST simulation (planned)
+   * - R2
+     - high
+     - All four lanes finish their segments in the same cycles. Without a
+       ready on ``pk_``, 16 candidates (32 at ``PEAKS`` = 8) reached the
+       single-port ordering memory within 4 (8) cycles and most were lost.
+       Candidates were also picked per segment as two 40-bit words each, so
+       the memory held only four repetitions at ``PEAKS`` = 8.
+     - The picker runs on the last segment of each repetition, a candidate is
+       one 32-bit word, ``pk_`` has valid and ready, and the orderer takes one
+       word per cycle round robin. The memory holds 12 repetitions at
+       ``PEAKS`` = 8 (384 words).
+     - ``aligned`` and ``workload``, both also at ``PEAKS`` = 2 and 8 by the
+       ``PEAKS`` range script
+   * - R3
+     - high
+     - The supply pins of both spine memories are vertical Metal4 stripes. The
+       top's grid had Metal1 rails, vertical TopMetal1 straps and TopMetal2
+       only, so nothing crossed them and neither memory was connected.
+     - Metal5 straps across both spine memories, joined to the spine's
+       TopMetal1 straps, with ``VDDARRAY!`` tied to ``VDD``.
+     - unconnected-supply check of the top's placed design (planned),
+       sign-off grid and LVS at the top (planned)
+   * - R4
+     - medium
+     - 128 north signals come down one 40 um channel with 166 tracks on
+       Metal2 and Metal4, of which 99 to 125 remain after the global-route
+       adjustment. Global routing overflows.
+     - Each lane keeps a 120 um strip along its die-inner edge free of
+       TopMetal1 straps and open in its abstract, and part of the north
+       signals cross the north lanes there on TopMetal1 (Specification,
+       section North ports).
+     - a floorplan check that the lane's strip holds no TopMetal1 strap, top
+       global route without overflow (both planned)
+   * - R5
+     - medium
+     - The macros ask up to 1.09 ns of hold at slow and 0.41 ns at fast, and
+       a flop gives about 0.30 ns, so every macro input fails hold. A delay
+       cell behind the bank address multiplexer would break the rule of at
+       most one gate between a flop and a macro pin.
+     - ``CLK`` and ``BIST_CLK`` come from an early branch of the clock tree,
+       which meets hold without delay cells and lengthens the read paths.
+       The plan's lead of 0.9 ns left -0.05 ns and is raised to 1.2 ns
+       (Specification, section Macro inputs and the early clock branch). Bank
+       address and controls are selected ahead of a flop beside the macro.
+     - flat timing at slow and fast in every mode (planned), CI floorplan
+       check (gates between a flop and every SRAM address and control pin)
+   * - R6
+     - medium
+     - ``scan_en``, ``test_mode`` and ``rst_n`` registered at the lane
+       boundary. The lanes capture two edges after the top, their clock gates
+       stay closed for two shift cycles, and they leave reset two cycles
+       late, so a transfer in the first cycle after reset is lost.
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+       ``scan_out`` are not registered at the boundary. The core reset is
+       synchronized once at the top, with recovery and removal timed.
+     - ``resets`` (an access in the first cycle after each reset), scan shift
+       simulation of every chain (planned)
+   * - R7
+     - medium
+     - ``rpt_ready`` held low for more than one occasion. The two-entry skid
+       buffer fills, the tracker and the orderer stall while the lanes
+       cannot, and candidates or reports are lost at a point that the
+       interface cannot state.
+     - A queue holds one occasion's largest set of reports. The orderer and
+       the tracker never wait on ``rpt_ready``, and an occasion that does not
+       fit is dropped whole and counted in ``DROP_COUNT``.
+     - ``backpressure``
+   * - R8
+     - medium
+     - The two-port memories were to be tested through each port, but only
+       ``B_DOUT`` has a read-data flop. Reads through port A are compared with
+       stale ``B_DOUT`` data, so a good macro fails or reads as unknown in
+       netlist simulation.
+     - The two-port memories are tested as they are used, written through
+       port A and read through port B.
+     - ``mbist``, netlist MBIST simulation with one injected macro fault that
+       must set its own fail bit (planned)
+   * - R9
+     - low
+     - The lanes' ``scan_out`` pins reach the south pins through the top
+       unregistered, and in ``func`` and ``mbist`` the top's share of that
+       path had no budget.
+     - Every top ``scan_out`` bit is gated by ``test_mode``, so the scan
+       outputs are constant outside ``shift``.
+     - sign-off timing of the top in every mode (planned)
+   * - R10
+     - low
+     - With the ``reg_clk`` registers in a chain of their own, the top's
+       other three chains hold about 870 flops, not 680, so the top's
+       ``clk`` flops can grow only to 3,600.
+     - The scan budget is corrected (Specification, section Scan chains).
+     - CI floorplan check (chain lengths after stitching)
+   * - S1
+     - high
+     - The picker kept the largest lags, neighbours of a peak included. With
+       139 of 256 bins occupied a lag one step from a peak keeps 0.34 of its
+       power. At ``PEAKS`` = 4, with preambles of power 1.0 and 0.9 at lags
+       100 and 180 and a third of power 0.25, lags 99, 101, 179 and 181 all
+       outrank the third preamble, which is never listed.
+     - The picker keeps local maxima only (Processing, section Peak picker).
+     - a model test of exactly this case, which must list the third preamble
+       (planned), and ``aligned``, whose beams must each carry a preamble
+       weaker than 0.34 of their strongest for the run to exercise it
+   * - S2
+     - high
+     - A BIST started early in an occasion of 12 repetitions waits for the
+       occasion boundary, up to 24 x 3,833 = 92,000 cycles against the 20,000
+       allowed, and forever if the sample stream stops.
+     - A start abandons the occasion. Running segments finish and are
+       unloaded, a merge already started completes with its reports, and
+       otherwise the candidates are discarded.
+     - ``mbist_mid``, ``mbist_stall``
+   * - S3
+     - medium
+     - A reset of one domain in the middle of a register access. The reset
+       clears the held address, write enable or data while the other domain
+       samples them, so a write can land at a mixed address or with mixed
+       data.
+     - The held registers have no reset and are loaded only while the
+       handshake is idle on their own side.
+     - ``resets``, which applies each reset in each ``reg_clk`` cycle of a
+       transfer and checks that a write took effect whole or not at all. RTL
+       simulation has no skew between bits and cannot show a torn value, so
+       the fix rests on the structure. A netlist check that every held
+       register's flop has its reset pin tied inactive, and an assertion
+       that the held registers change only while their side is idle, would
+       show it (planned).
+   * - S4
+     - medium
+     - A BIST started while a report is offered with ``rpt_ready`` low. The
+       plan's rule that no report is sent during a BIST withdraws
+       ``rpt_valid`` before the transfer, which breaks valid/ready, and the
+       data-path reset at the end loses the queued reports.
+     - The report queue and the skid buffer keep offering through the BIST
+       and are excluded from the data-path reset. No new report is formed
+       from the start to the end of that reset.
+     - ``mbist_queue``

@@ -1,0 +1,753 @@
+Specification
+=============
+
+Satara-PRACH detects the NTN uplink PRACH short preamble on the four beams of
+a LEO regenerative payload and tracks the timing window of every detection. It
+is built in IHP SG13G2 for a 115 MHz clock (8.70 ns) as two levels. The
+correlation lane ``prach_lane`` is a hardened partition that serves one beam
+and is placed four times. The top level ``prach_top`` holds the spine logic
+and two SRAMs, and places the four lanes around an east-west spine. As placed,
+the design holds about 83,000 cells and 18 SRAM macros.
+
+What is seen at the ports and registers is specified in Interface, and the
+arithmetic of the lane and the decisions of the top in Processing.
+
+Data flow
+---------
+
+Each beam delivers 16-bit I and Q samples at 3.84 Msps, one sample in 29.95
+cycles on average. The samples of beam *b* cross the spine to lane *b* and are
+written into the lane's history of 1,024 samples. Every 128 samples the top
+sends all four lanes a segment command. For each segment a lane transforms 256
+history samples with a 256-point FFT, multiplies the spectrum by the conjugate
+Zadoff-Chu sequence of the beam's root, transforms back and adds the power of
+every lag into its accumulator. A preamble repetition is 256 samples long and
+spans two segments. After the second one the lane picks its ``PEAKS``
+strongest local maxima and holds them until the top has taken them.
+
+The top places each occasion's 256-lag window from the time base's delay and
+drift, schedules the segments, and collects the candidates of every lane and
+repetition in its ordering memory. After the last repetition it merges them
+to resolve the lag ambiguity between beams, updates one tracker record for
+each detection and sends the reports to the east edge.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 18 8 36 16 22
+
+   * - instance
+     - level
+     - macro
+     - size (um)
+     - use
+   * - ``u_bank0``, ``u_bank1``
+     - lane
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - history banks
+   * - ``u_work``
+     - lane
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - engine work memory
+   * - ``u_acc``
+     - lane
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - lag power accumulator
+   * - ``u_order``
+     - top
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - ordering memory
+   * - ``u_tracker``
+     - top
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - window tracker
+
+Every SRAM sits behind a wrapper that registers its address, controls and
+write data beside the macro and captures its read data straight into a flop.
+Clock gates and synchronizers also sit behind wrappers (``prach_clock_gate``,
+``prach_sync2`` and ``prach_reset_sync``).
+
+Lane
+----
+
+The lane contains the ingest, the correlation engine, the accumulator, the
+peak picker, the segment control and the registers at its ports.
+
+History and ingest
+^^^^^^^^^^^^^^^^^^
+
+The history follows the bank-switched memory organization described in the
+reference thesis "Design and Development of a High-Speed Winograd Fast Fourier
+Transform Processor Board" (sections 3.2 and 4.3.4). Consecutive blocks of 128
+samples alternate between the two 512x32 banks (see Processing, section
+History), so every segment spans both banks and the sample writer and the
+engine mostly use different banks. The engine's history reads have priority.
+A sample waits in a two-entry buffer until its bank has no engine read. Pass 0
+reads the inputs of each butterfly in the order *n*, *n* + 128, *n* + 64,
+*n* + 192, which alternates between the banks, so a waiting sample soon finds
+its bank free and the engine never stalls. The bank address and controls
+are selected ahead of the wrapper's input register, so every macro pin is
+driven straight from a flop. An overrun is flagged when a sample would
+overwrite history that the running segment still needs.
+
+Engine
+^^^^^^
+
+The engine makes nine passes over the two-port work memory. Four forward
+radix-4 passes compute the FFT, one pass forms the Zadoff-Chu product, and four
+inverse radix-4 passes compute the correlation, the last of them delivering
+the lag power (see Processing, section Segment). Pass 0 reads the history
+instead of the work memory. Every pass issues one read and one write per
+cycle. The radix-4 kernel needs no multiplier, and one pipelined complex
+multiplier forms the up to three twiddle products of a butterfly, the
+Zadoff-Chu product of pass 4 and the power of pass 8. The Zadoff-Chu spectrum
+is generated in natural bin order by a quadratic phase recursion modulo 139
+and a cosine and sine table. The Winograd kernels of the reference thesis are
+not used.
+
+The inverse passes run with digit-reversed addresses, so pass 8 delivers the
+lags of each quarter in natural order and the picker can decide a lag as soon
+as its right-hand neighbour arrives. The next pass issues its first read in
+the cycle after the current pass issued its last. This overlap is safe
+because an element is written exactly *L* cycles after it was read, with *L*
+at most 24, and no pass reads an address earlier than 31 cycles after the
+previous pass read it (see `Pass overlap`_). An assertion in the RTL checks
+every read against the pending writes.
+
+Accumulator and picker
+^^^^^^^^^^^^^^^^^^^^^^
+
+The accumulator reads the old sum of a lag on port B of its two-port memory
+and writes the new one on port A a few cycles later. Within a segment every
+lag is touched once, so the two ports never address one word in one cycle.
+
+On the last segment of a repetition the picker keeps the ``PEAKS`` strongest
+local maxima of the accumulated lags in a sorted register list. It inserts one
+value per cycle as pass 8 streams by, so its time does not depend on
+``PEAKS``. Only local maxima are kept because 139 of the 256 bins carry the
+preamble, so a lag next to a peak keeps 0.34 of its power and would crowd out
+a weaker preamble (see Design review, S1). The list closes within 8 cycles of
+the last power and then waits on the ``pk_`` port.
+
+Segment control and ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every lane port is registered at the lane pins and again on the top's side, so
+each side of the boundary keeps half the period. ``clk``, ``rst_n``,
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not registered,
+because they must reach the lane's flops in the same cycle as the top's. A
+segment command is accepted only while the lane is idle and is ignored
+otherwise. The ``pk_`` port crosses the registered boundary with a pulse rule
+on ``pk_ready`` (see Interface, section Lane ports).
+
+Top
+---
+
+The spine carries the four sample streams from the west edge through a
+register at the pins and a second register beside each lane's pin field. The
+window placer turns the reference-point delay and drift into the start of each
+occasion's window, and the segment scheduler issues the segment commands from
+the beam-0 sample count (see Interface, section Occasions). The scheduler also
+measures every segment for ``SEG_CYCLES``.
+
+The peak orderer polls the lanes round robin and takes one candidate word per
+cycle in all. Each word has a fixed address in the ordering memory, which
+holds one occasion of up to 12 repetitions (12 x 4 x 8 = 384 words at
+``PEAKS`` = 8). After the last repetition the orderer merges the candidates
+(see Processing, section Peak ordering). The window tracker keeps one 64-bit
+record per beam and group of four lags in the tracker memory and updates it
+once per detection. The tracker memory is cleared after ``rst_n`` and after a
+memory BIST.
+
+The report formatter writes each occasion's reports into a queue of
+``4 * PEAKS`` reports, which feeds a two-entry skid buffer at the east edge.
+The orderer and the tracker never wait on ``rpt_ready``, and an occasion that
+does not fit into the queue is dropped whole and counted. The queue and the
+skid buffer are cleared only by ``rst_n``. They keep offering their reports
+through a memory BIST and are left alone by the data-path reset that ends it,
+so a report that has been offered is never withdrawn (see Design review, S4).
+
+The register port's front end runs on ``reg_clk`` and holds every register
+of that clock, about 90 in all. Only the request and the acknowledge cross
+between the clocks, each through a two-stage synchronizer. The held address,
+write enable, write data and read data have no reset and are loaded only
+while the handshake is idle on their own side, so a reset of one domain cannot
+change them while the other domain samples them (see Design review, S3).
+
+The register port, the time base logic, the clock root and the MBIST
+controller sit at the centre of the spine.
+
+Clocks, resets and modes
+------------------------
+
+Every register is on ``clk`` except those of the register port's front end,
+which are on ``reg_clk``. The two clocks are asynchronous.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``clk``
+     - ``reg_clk``
+     - held by case analysis
+   * - ``func``
+     - 8.70 ns
+     - 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+   * - ``mbist``
+     - 8.70 ns
+     - 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and the
+fast corner, with 5% OCV derates on cells and nets. The kit's fast views are
+1.32 V at -40 C for the standard cells and 1.32 V at -55 C for the SRAMs, and
+the fast corner uses both as supplied. The setup uncertainty is 3% of the
+period (0.261 ns at 8.70 ns, 1.2 ns at 40 ns) and the hold uncertainty is
+50 ps.
+
+The clock root sits at the centre of the spine. Every SRAM's ``CLK`` and
+``BIST_CLK`` share one net, driven from an early branch of its level's clock
+tree that reaches the macro ahead of the flops around it. The lead meets the
+macro input hold without delay cells and lengthens the read paths by the same
+amount (see `Macro inputs and the early clock branch`_). Clock gates are
+``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``, so every gate
+is open during shift.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The core reset is synchronized once at the top
+and reaches the lanes unregistered, with recovery and removal timed across
+both levels. In ``test_mode`` both synchronizers are bypassed and the resets
+act straight from the pins. What each reset does alone and its minimum length
+are given in Interface, section Resets.
+
+Test
+----
+
+Scan
+^^^^
+
+Every lane has four scan chains and the top has four, none longer than 1,200
+flops. No chain mixes clock domains, so the ``reg_clk`` registers form top
+chain 3, and no chain ends on the first stage of a synchronizer. The scan
+ports are declared in the RTL at both levels, and the chains are stitched by
+the flow after synthesis. At the top every ``scan_out`` bit passes an AND gate
+with ``test_mode``, so the scan outputs are constant in ``func`` and
+``mbist``. The read-data flops of the SRAMs are not scanned and are held in
+reset while ``test_mode`` is high, so scan capture never depends on macro
+contents. The chain mapping is given in Integration notes, section Scan.
+
+Memory BIST
+^^^^^^^^^^^
+
+One controller at the top tests all 18 macros through their BIST ports with
+March C-, one operation per cycle. Its six elements are w0 in either order,
+r0 w1 and r1 w0 upwards, r0 w1 and r1 w0 downwards, and r0 in either order,
+10 operations per word. The 512-word macros (the eight history banks and the
+ordering memory) are tested together first, then the 256-word macros (the
+eight two-port memories and the tracker memory). The two-port memories are
+tested as they are used, written through port A and read through port B,
+because only ``B_DOUT`` has a read-data flop.
+
+The controller broadcasts the group enables, the operation, the address and
+the data background from registers. The top registers the bus again beside
+each lane, the lane registers it at its pins, and a collar beside each macro
+registers it a last time and drives the macro's BIST pins. The functional
+read-data flop captures the result, and the collar compares it with the
+background and keeps a sticky fail flag. The flags return through the lane's
+boundary registers to the ``MBIST_FAIL`` bits. The BIST pins are separate
+macro pins, so no test logic sits on a functional macro path, and every
+address and control pin is driven from a flop through at most one gate.
+
+``BIST_EN`` of a group is high only during that group's test, and no macro is
+accessed in the cycle before or after a change of ``BIST_EN``, which the SRAM
+wrappers assert. A start abandons the current occasion instead of waiting for
+its end (see Design review, S2). The entry and exit sequence is given in
+Interface, section Memory BIST.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The figures in this section are the
+planned outline of the first floorplan, derived in `Area`_. The outline is
+recomputed from the first synthesis, and the measured figures go into the
+outline table below with the run that measured them.
+
+Lane floorplan
+^^^^^^^^^^^^^^
+
+The work memory and bank 0 sit along the lane's outer edge, and the
+accumulator memory and bank 1 along its spine-facing edge, all with their pins
+facing the inside of the lane. A field of about 200 um between the accumulator
+memory and bank 1 carries the lane's signal pins. The engine fills the band
+between the two rows of macros, and the ingest, the picker and the port
+registers sit in and beside the pin field. All signal pins of an IHP SRAM are
+on its bottom edge, so the outer row is mirrored (MX) and the inner row is
+placed R0. Macros are never rotated. The lane's width is a multiple of
+0.48 um and its height a multiple of 3.78 um, so mirrored copies stay on the
+placement and routing grid.
+
+Top floorplan
+^^^^^^^^^^^^^
+
+The lanes are placed 2 x 2 around the east-west spine, each with its pin field
+facing the spine.
+
+.. list-table:: Lane placement
+   :header-rows: 1
+
+   * - instance
+     - beam
+     - position
+     - orientation
+   * - ``u_lane0``
+     - 0
+     - north-west
+     - MX
+   * - ``u_lane1``
+     - 1
+     - south-west
+     - R0
+   * - ``u_lane2``
+     - 2
+     - north-east
+     - R180
+   * - ``u_lane3``
+     - 3
+     - south-east
+     - MY
+
+Plain channels of 40 um separate the lanes from each other and from the
+spine. The stream registers sit at the spine's west end and the report
+formatter at its east end. The tracker memory sits between the lanes' pin
+fields and the ordering memory in the east part of the spine, each against a
+spine edge with its pins facing the spine's centre line. The north ports come
+down the channel between the north lanes, and part of them cross the north
+lanes on TopMetal1 (see `North ports`_). For that every lane keeps a strip of
+120 um along its die-inner edge free of TopMetal1 straps and open in its
+abstract. The strip is the abstract's east edge, which faces the die's centre
+in all four placements. The scan ports come up the channel between the south
+lanes.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - planned
+     - measured
+     - run
+   * - lane width
+     - 1,360.32 um
+     - not yet measured
+     - none yet
+   * - lane height
+     - 812.70 um
+     - not yet measured
+     - none yet
+   * - lane utilization
+     - 52%
+     - not yet measured
+     - none yet
+   * - die width
+     - 2,800 um
+     - not yet measured
+     - none yet
+   * - die height
+     - 2,030 um
+     - not yet measured
+     - none yet
+   * - spine height
+     - 285 um
+     - not yet measured
+     - none yet
+   * - channel width
+     - 40 um
+     - not yet measured
+     - none yet
+
+Power grid
+----------
+
+The lane's grid has Metal1 rails along the standard-cell rows, TopMetal1
+straps that carry the lane's supply pins, and Metal5 straps that cross the
+SRAMs' Metal4 supply pins. No TopMetal1 strap enters the 120 um strip. The
+top's grid has Metal1 rails and TopMetal1 straps in the spine, Metal5 straps
+across the supply pins of the two spine memories joined to the spine's
+TopMetal1, and TopMetal2 straps across the whole die joined to the lanes'
+TopMetal1 pins. Supply enters at both ends of every TopMetal2 strap. Every
+SRAM's ``VDDARRAY!`` is tied to ``VDD``. The static IR-drop limit of 3% per
+rail is shared between the levels (see `IR drop`_).
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - level
+     - signals
+     - supply
+   * - ``prach_lane``
+     - Metal1 to Metal5
+     - Metal1, Metal5, TopMetal1
+   * - ``prach_top``
+     - Metal1 to TopMetal1, with TopMetal1 over a lane only in its strip
+     - Metal1, Metal5, TopMetal1, TopMetal2
+
+Budgets
+-------
+
+Segment
+^^^^^^^
+
+A segment is due every 128 samples, 128 x 115 / 3.84 = 3,833 cycles, and must
+finish within 2,450.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - segment command to the first read (see Processing, section Timing of
+       a segment)
+     - 8
+   * - nine passes of 256 reads
+     - 2,304
+   * - last read to last power (*L*)
+     - 24
+   * - read and write of the last lag in the accumulator
+     - 4
+   * - candidate list closed, boundary lags decided
+     - 8
+   * - ``seg_done`` back through the boundary registers
+     - 2
+   * - total
+     - 2,350
+
+A segment ends 100 cycles inside the bound. Processing counts 2,344 cycles,
+without the accumulator's last write and the return of ``seg_done``. Without
+the pass overlap a segment would take 9 x (256 + 24) + 16 = 2,536 cycles, over
+the bound.
+
+Pass overlap
+^^^^^^^^^^^^
+
+For every address, the read of the next pass must come after the write of the
+current one. Both requests pass one register stage in the wrapper, so they
+reach the macro in the order in which they were issued, and a read in the
+same cycle as the write of its address would return undefined data. With the
+address orders of Processing, the closest reuse at each pass boundary is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - passes
+     - closest reuse (cycles)
+     - address
+   * - 0 to 1
+     - 67
+     - 48
+   * - 1 to 2
+     - 211
+     - 12
+   * - 2 to 3
+     - 247
+     - 3
+   * - 3 to 4
+     - 31
+     - 240
+   * - 4 to 5
+     - 67
+     - 3
+   * - 5 to 6
+     - 67
+     - 12
+   * - 6 to 7
+     - 211
+     - 48
+   * - 7 to 8
+     - 67
+     - 195
+
+The pipeline depth *L* must therefore be at most 30 cycles. With *L* = 24 the
+write of address 240 leads the read of pass 4 by 7 cycles.
+
+SRAM timing
+^^^^^^^^^^^
+
+The figures below are read from the kit's Liberty views of the macros over the
+range that the design must hold: clock transition 0.06 to 0.19 ns at the
+macro, input transition 0.03 to 0.19 ns, and up to 10 fF on ``DOUT``. Setup
+and hold are the largest over the address, data and control pins, functional
+and BIST alike, with the bit masks (tied constant) left out. Outside this range the tables reach 1.38 ns of hold (address,
+at 0.6 ns clock transition), so the clock tree must keep the macro clock
+transition within 0.19 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 15 15
+
+   * - macro
+     - view
+     - clock to ``DOUT`` (ns)
+     - setup (ns)
+     - hold (ns)
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``slow_1p08V_125C``
+     - 6.29 to 6.46
+     - 0.56
+     - 1.00
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``fast_1p32V_m55C``
+     - 2.32 to 2.37
+     - 0.24
+     - 0.40
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``slow_1p08V_125C``
+     - 5.17 to 5.35
+     - 0.56
+     - 1.07
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``fast_1p32V_m55C``
+     - 1.89 to 1.94
+     - 0.24
+     - 0.39
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``slow_1p08V_125C``
+     - 5.07 to 5.24
+     - 0.56
+     - 1.09
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``fast_1p32V_m55C``
+     - 1.86 to 1.92
+     - 0.24
+     - 0.41
+
+The flops around the macros are taken from the standard-cell views at 0.1 ns
+clock transition. ``sg13g2_dfrbpq_1`` has 0.30 ns clock to output (0.37 ns at
+20 fF) and 0.21 ns setup at ``slow_1p08V_125C``, and 0.14 ns clock to output
+at ``fast_1p32V_m40C``. Buffers are about 0.54 times as fast at the fast
+corner as at the slow one.
+
+Read paths
+^^^^^^^^^^
+
+A read-data flop beside its macro captures ``DOUT`` one cycle after the
+macro's clock edge. It needs the data 8.70 - 0.261 - 0.21 = 8.23 ns after its
+own clock edge. With the 5% late derate, the slow clock to ``DOUT`` leaves
+the margins below for the wire and the clock skew. The early clock branch of
+1.2 ns adds 0.95 x 1.2 - 0.05 = 1.09 ns, where 0.05 ns is the derate on the
+two branches for a macro branch of about 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ``DOUT`` with derate (ns)
+     - margin without lead (ns)
+     - margin with lead (ns)
+   * - 512x32
+     - 6.78
+     - 1.45
+     - 2.54
+   * - 256x32 two-port
+     - 5.61
+     - 2.62
+     - 3.71
+   * - 256x64
+     - 5.50
+     - 2.73
+     - 3.82
+
+The 512-word macros set the period. Their read data feed logic only from the
+next cycle on.
+
+Macro inputs and the early clock branch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every macro input is driven straight from a flop beside the macro. Against a
+hold of up to 1.09 ns at slow and 0.41 ns at fast, the flop's own 0.30 ns
+(0.14 ns at fast) is far too short, so the macro's clock must lead the flop's
+by *T*. For hold, the flop's branch takes the 5% early derate and the macro's
+branch the 5% late derate, so the effective lead is 0.95 *T* - 0.05 ns at
+slow. The hold check at slow needs
+
+    0.95 *T* - 0.05 + 0.95 x 0.30 >= 1.09 + 0.05, so *T* >= 0.95 ns.
+
+The plan's lead of about 0.9 ns does not add up. It leaves -0.05 ns at the
+largest hold in the range. The lead is therefore 1.2 ns at slow, which leaves
+0.24 ns. The same branch leads by about 0.65 ns at fast, where the check
+leaves 0.95 x 0.65 - 0.03 + 0.95 x 0.14 - 0.41 - 0.05 = 0.26 ns.
+
+The lead is taken from the setup of the macro inputs. With the derates the
+macro's clock arrives 1.05 x 1.2 + 0.05 = 1.31 ns early. The flop's 0.37 ns
+at 20 fF, 0.39 ns with the late derate, and 0.05 ns of wire then leave
+8.70 - 0.261 - 1.31 - 0.56 - 0.44 = 6.1 ns. The plan's figure of about 4 ns
+is too low.
+
+MBIST cycles
+^^^^^^^^^^^^
+
+March C- makes 10 operations per word, and all macros of a group are tested in
+parallel. The 512-word group takes 5,120 cycles and the 256-word group 2,560,
+7,680 in all. The guard cycles around each change of ``BIST_EN`` and the
+return of the last fail flags through the collar and the lane boundary add
+about 20 cycles. Two idle cycles, the data-path reset and the 256-cycle clear
+of the tracker memory follow, so a BIST started from idle reaches
+``mbist_done`` after about 7,960 cycles.
+
+Entry waits for what is already running. A segment finishes within 2,350
+cycles and its candidates are taken within about 40 more. A merge that has
+started finishes within one repetition, 7,666 cycles, with its tracker
+updates and reports. The worst start therefore reaches ``mbist_done`` after
+about 7,666 + 7,960 = 15,630 cycles, within the 20,000 allowed. Waiting for
+the end of the occasion would take up to 24 x 3,833 = 92,000 cycles (see
+Design review, S2). Testing a lane's four macros one after another would take
+2 x 5,120 + 2 x 2,560 = 15,360 cycles for the March alone.
+
+Area
+^^^^
+
+Cell counts are those of the synthesized netlist without buffers and ties.
+The estimate takes 64 um2 for a scan flop (``sg13g2_sdfrbpq_1`` is 63.5 um2)
+and 10 um2 for any other cell, and adds 15% for the clock tree, buffers and
+repair. Utilization is standard-cell area, all of these included, over the
+core area less the macro footprints.
+
+.. list-table:: Lane
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - item
+     - derivation
+     - um2
+   * - scan flops
+     - 3,100 x 64
+     - 198,400
+   * - other cells
+     - 13,900 x 10
+     - 139,000
+   * - tree, buffers and repair
+     - 15%
+     - 50,610
+   * - cells
+     -
+     - 388,010
+   * - macros
+     - 2 x 416.64 x 191.34 + 2 x 702.83 x 136.97
+     - 351,975
+   * - core at 52%
+     - 388,010 / 0.52 + 351,975
+     - 1,098,147
+
+The first floorplan takes about 1,360 x 810 um. On the grid this becomes
+2,834 sites of 0.48 um by 215 rows of 3.78 um, 1,360.32 x 812.70 um. The outer
+row of macros is 702.83 + 416.64 = 1,119.47 um wide and leaves 241 um for
+halos. The inner row with its 200 um pin field is 1,319.47 um wide and leaves
+only 41 um, so the pin field is the first thing to narrow if the halos need
+more. Both rows are 191.34 um high, which leaves a band of 430 um for the
+engine.
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - item
+     - derivation
+     - um2
+   * - cells
+     - (2,700 x 64 + 12,300 x 10) x 1.15
+     - 340,170
+   * - spine macros
+     - 416.64 x 191.34 + 784.48 x 118.78
+     - 172,902
+   * - spine
+     - 2,760 x 285
+     - 786,600
+
+The top's cells then fill 55% of the spine outside its macros. The die is
+2 x 1,360 + 40 + 2 x 20 = 2,800 um wide and 2 x 810 + 2 x 40 + 285 + 2 x 22.5 =
+2,030 um high (1.38 to 1), where the margins at the die edges carry the pins
+and the ends of the TopMetal2 straps.
+
+Scan chains
+^^^^^^^^^^^
+
+A lane's 3,100 scan flops in four chains give about 775 per chain. The top's
+2,700 flops include about 90 on ``reg_clk``, which form chain 3 alone, so the
+other 2,610 give 870 per chain. The top's ``clk`` flops can grow to 3,600
+before a chain passes 1,200.
+
+The report queue holds ``4 * PEAKS`` reports of 64 bits, 1,024 flops at
+``PEAKS`` = 4. At ``PEAKS`` = 8 the queue alone adds 1,024 flops, and the
+top's ``clk`` flops reach about 3,630, 1,211 per chain. ``PEAKS`` = 8
+therefore breaks the chain limit unless the rest of the top comes in below
+the estimate, which the top's synthesis at ``PEAKS`` = 8 must show.
+
+North ports
+^^^^^^^^^^^
+
+The north edge brings 41 time base signals (``tim_delay``, ``tim_drift`` and
+``tim_slot``), 83 register port signals, and ``clk``, ``rst_n``, ``reg_clk``
+and ``reg_rst_n``, 128 in all. The 40 um channel between the north lanes has
+83 vertical tracks on Metal2 and 83 on Metal4 at the 0.48 um pitch. After the
+global-route adjustment only 99 to 125 of them remain (99 with 0.65 on Metal2
+and 0.15 on Metal4), too few for 128 signals. Each north lane's strip adds 36
+TopMetal1 tracks at the 3.28 um pitch, 72 over both.
+
+The plan sends about half of the north ports over the lanes, which would fill
+64 of the 72 TopMetal1 tracks (89%). An even load is about 54 signals on
+TopMetal1, 27 in each strip, and 74 in the channel, each about 75% of its
+tracks.
+
+Candidate unloading
+^^^^^^^^^^^^^^^^^^^
+
+After a picking segment the four lanes hold ``4 * PEAKS`` words, 32 at
+``PEAKS`` = 8. Under the pulse rule a lane gives at most one word per four
+cycles, and the orderer serves the lanes round robin, so it takes one word per
+cycle in all. With about 6 cycles across the registered boundary and back,
+unloading takes about 38 cycles at ``PEAKS`` = 8. A lane that finishes at the
+bound has 3,833 - 2,450 = 1,383 cycles before its next command is due, so
+unloading uses less than 3% of it.
+
+Report port
+^^^^^^^^^^^
+
+The east port's outside delay of 5.65 ns leaves 8.70 - 5.65 - 0.261 = 2.79 ns inside
+the block for ``rpt_valid``, ``rpt_data`` and ``rpt_ready``. Port budgets
+count from the mean clock arrival at the registers, and the registers on port
+paths may sit up to 0.3 ns from that mean. The output path is a scan flop at
+the east edge (0.37 ns with derate), the port buffer driving 20 fF (0.19 ns)
+and a short wire, about 0.9 ns with the skew. The input path is the
+port buffer, a two-level tree to the enables of the skid buffer's two 65-bit
+entries (about 0.5 ns), the enable multiplexer (about 0.2 ns) and the flop's
+0.34 ns setup, about 1.6 ns with the skew. Both fit with at least 1.2 ns to
+spare, as long as ``rpt_ready`` drives nothing but those enables.
+
+IR drop
+^^^^^^^
+
+The static drop limit of 3% per rail is shared as 2.0% in the lane and 1.0%
+at the top, because a lane cell sees the top's drop at the lane's supply pins
+plus the lane's own. The lane's current flows through Metal1 rails
+(0.135 ohm per square) and TopMetal1 straps (0.021 ohm per square). The top's
+flows mainly through TopMetal2 (0.0145 ohm per square), which carries the
+whole die's current but is thick and fed from both ends. For a TopMetal2 strap
+of width *W* across the 2,800 um die, fed at both ends and loaded evenly with
+a current *I*, the drop in the middle is *I* x 0.0145 x 2,800 / (8 *W*). The
+top's 1.0% (12 mV of the 1.20 V supply) then allows 2.4 mA per um of strap
+width, which sets the strap width once the power analysis gives the current of
+each strap.
