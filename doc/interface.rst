@@ -316,8 +316,10 @@ data.
      - [15:0] cycles from the latest BIST start to ``mbist_done``
 
 ``OCC_CFG``, ``OCC_OFFSET`` and ``ROOTS`` are copied when an occasion starts,
-and ``THRESHOLD`` when its merge starts, so a write during an occasion takes
-effect from the next one.
+so a write to them during an occasion takes effect from the next one.
+``THRESHOLD`` is copied when the merge starts, so a write that lands before
+the merge acts on the running occasion. The occasion period counter always
+uses the live ``period`` field.
 
 .. list-table:: Macro fail bits
    :header-rows: 1
@@ -356,9 +358,11 @@ Requests that meet
      - ignored
    * - two register requests
      - impossible: the handshake executes one access at a time
-   * - register write to ``OCC_CFG``, ``OCC_OFFSET``, ``ROOTS`` or
-       ``THRESHOLD`` during an occasion
+   * - register write to ``OCC_CFG``, ``OCC_OFFSET`` or ``ROOTS`` during an
+       occasion
      - takes effect from the next occasion
+   * - register write to ``THRESHOLD`` during an occasion
+     - acts on this occasion if it lands before the merge starts
    * - ``pk_`` candidates of four lanes
      - the orderer polls the lanes round robin and takes at most one word per
        cycle in total. Each word has a fixed place in the ordering memory, so
@@ -373,7 +377,8 @@ Requests that meet
    * - tracker clear and updates
      - updates wait until the clear after a reset or BIST has finished
    * - report queue full
-     - the whole occasion is dropped and counted in ``DROP_COUNT``
+     - the whole occasion is dropped and counted in ``DROP_COUNT``. Its
+       tracker updates are still made, because the tracker never waits
    * - sample write and engine read of one history bank in one cycle
      - the engine reads; the sample waits in a two-entry buffer and is written
        in a later cycle, within three cycles. The engine never stalls
