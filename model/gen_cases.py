@@ -1,0 +1,510 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from prach_model.arithmetic import circular_distance, pack_complex  # noqa: E402
+from prach_model.hexfile import write_hex  # noqa: E402
+from prach_model.lane import Lane  # noqa: E402
+from prach_model.picker import word_lag  # noqa: E402
+from prach_model.signal import Preamble, compose, preamble_symbol, quantize  # noqa: E402
+from prach_model.vectors import dump_segment  # noqa: E402
+from prach_model.top import (CTRL, OCC_CFG, OCC_OFFSET, ROOTS, THRESHOLD, TopModel,  # noqa: E402
+                             effective_repetitions, window_start)
+
+SLOT = 3840
+NOISE = 1000.0
+OFFSET = 160
+
+
+def default_peaks():
+    text = (ROOT / "rtl" / "prach_pkg.sv").read_text()
+    match = re.search(r"localparam\s+int\s+PEAKS\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise SystemExit("PEAKS not found in rtl/prach_pkg.sv")
+    return int(match.group(1))
+
+
+@dataclass
+class UE:
+    beam: int
+    lag: int
+    amplitude: float
+    root: int = None
+    frequency_offset: float = 0.0
+    late: int = 0
+    expected: bool = True
+
+
+@dataclass
+class Scenario:
+    name: str
+    peaks: int
+    samples: int
+    reps: int
+    roots: tuple
+    threshold: int
+    period: int = 1
+    lead: int = 1
+    offset: int = OFFSET
+    noise: float = NOISE
+    seed: int = 1
+    full_lists: bool = False
+    slots: list = field(default_factory=list)
+    events: list = field(default_factory=list)
+    preambles: list = field(default_factory=list)
+    plan: dict = field(default_factory=dict)
+    origin: int = 0
+
+    def config(self):
+        roots = sum((root & 0xFF) << (8 * beam) for beam, root in enumerate(self.roots))
+        occasion = (self.reps & 0xF) | ((self.period - 1) & 0xF) << 4 | (self.lead & 3) << 8
+        return [(OCC_CFG, occasion), (OCC_OFFSET, self.offset), (THRESHOLD, self.threshold),
+                (ROOTS, roots), (CTRL, 1)]
+
+    def event(self, position, code):
+        self.events.append((position, code))
+        if code in (1, 2, 3):
+            self.origin = position
+
+    def strobe(self, position, delay, drift, ues=None, abandoned=False):
+        """Slot strobe with delay and drift in samples. ues makes it an occasion."""
+        delay_word = int(round(delay * 16)) & 0xFFFFFF
+        drift_word = int(round(drift * 1024))
+        if not -32768 <= drift_word <= 32767:
+            raise ValueError("drift out of range")
+        self.slots.append((position, delay_word, drift_word & 0xFFFFFFFF))
+        if ues is None:
+            return None
+        window = self.origin + window_start(position - self.origin, self.offset, delay_word,
+                                            drift_word & 0xFFFF, self.lead)
+        repetitions = effective_repetitions(self.reps)
+        for ue in ues:
+            root = self.roots[ue.beam] if ue.root is None else ue.root
+            self.preambles.append(Preamble(ue.beam, root, window + ue.lag + 256 * ue.late, ue.amplitude,
+                                           repetitions - ue.late, ue.frequency_offset))
+        self.plan[position] = None if abandoned else [(ue.beam, ue.lag) for ue in ues if ue.expected]
+        return window
+
+
+def occasion_positions(first, spacing, count):
+    return [first + spacing * index for index in range(count)]
+
+
+# cases
+def workload(peaks):
+    scenario = Scenario("workload", peaks, 15_400, reps=12, roots=(1, 37, 90, 138), threshold=700, seed=11)
+    layouts = [
+        [UE(0, 60, 1300), UE(0, 128, 1000), UE(0, 190, 1500),
+         UE(1, 100, 1200), UE(1, 150, 1100), UE(1, 20, 1400, late=6),
+         UE(2, 140, 1000, frequency_offset=300.0), UE(2, 230, 1250),
+         UE(3, 90, 1400), UE(3, 160, 1300, root=50, expected=False)],
+        [UE(0, 61, 1300), UE(0, 128, 1050), UE(0, 188, 1500),
+         UE(1, 101, 1200), UE(1, 150, 1000), UE(1, 21, 1400, late=5),
+         UE(2, 141, 1000, frequency_offset=300.0), UE(2, 231, 1250),
+         UE(3, 91, 1400), UE(3, 160, 1300, root=50, expected=False)],
+        [UE(0, 62, 1300), UE(0, 127, 1000), UE(0, 186, 1450),
+         UE(1, 103, 1150), UE(1, 149, 1100), UE(1, 22, 1400, late=6),
+         UE(2, 142, 950, frequency_offset=-250.0), UE(2, 229, 1250),
+         UE(3, 92, 1350), UE(3, 161, 1300, root=50, expected=False)],
+        [UE(0, 64, 1300), UE(0, 126, 1000), UE(0, 184, 1450),
+         UE(1, 104, 1200), UE(1, 148, 1100), UE(1, 23, 1400, late=7),
+         UE(2, 143, 1000, frequency_offset=-250.0), UE(2, 228, 1200),
+         UE(3, 94, 1400), UE(3, 162, 1300, root=50, expected=False)],
+    ]
+    for index, position in enumerate(occasion_positions(100, SLOT, 4)):
+        scenario.strobe(position, 20.25 + 0.75 * index, 0.75, layouts[index])
+    return scenario
+
+
+def aligned(peaks):
+    root = 69
+    scenario = Scenario("aligned", peaks, 7_700, reps=12, roots=(root,) * 4, threshold=700,
+                        seed=12, full_lists=True)
+    gains = {40: (0.85, 0.8, 1.0, 0.9), 128: (1.0, 0.9, 0.8, 0.85), 200: (0.8, 0.85, 0.9, 1.0)}
+    for index, position in enumerate(occasion_positions(100, SLOT, 2)):
+        ues = []
+        for lag, beam_gains in gains.items():
+            for beam, gain in enumerate(beam_gains):
+                # beam 3 sees the first UE one sample later, so suppression acts at distance 1
+                shift = 1 if (lag == 40 and beam == 3) else 0
+                ues.append(UE(beam, lag + shift + index, 1400 * gain))
+        scenario.strobe(position, 24.0, 0.5, ues)
+    return scenario
+
+
+def per_beam(counts, first_lag, amplitude=1200):
+    ues = []
+    for beam, count in enumerate(counts):
+        for index in range(count):
+            ues.append(UE(beam, first_lag + 37 * index + 9 * beam, amplitude + 50 * ((beam + index) % 4)))
+    return ues
+
+
+def backpressure(peaks):
+    scenario = Scenario("backpressure", peaks, 11_500, reps=4, roots=(5, 60, 101, 133), threshold=250,
+                        seed=13)
+    spacing = 1920
+    positions = occasion_positions(100, spacing, 6)
+    # detections per occasion, 8 + 10 fill the queue and skid buffer exactly
+    counts = [(2, 2, 2, 2), (3, 3, 2, 2), (2, 2, 2, 2), (2, 2, 2, 1), (1, 2, 2, 2), (2, 1, 1, 1)]
+    scenario.event(700, 4)
+    for index, position in enumerate(positions):
+        scenario.strobe(position, 18.0, -0.5, per_beam(counts[index], 30 + 3 * index))
+    scenario.event(positions[3] - 150, 5)
+    return scenario
+
+
+def tracking(peaks):
+    scenario = Scenario("tracking", peaks, 11_650, reps=2, roots=(11, 29, 47, 83), threshold=120,
+                        lead=2, seed=14)
+    spacing = 1280
+    beam0 = [128, 128, 129, 131, None, 134, 130, 127, 127]
+    beam2 = [140, 141, None, None, None, 142, 142, None, 90]
+    beam3 = [60, None, 62, None, None, 61, None, 63, 200]
+    delays = [30.0, 31.5, 33.0, 34.25, 36.0, 37.5, 38.0, 40.75, 41.0]
+    drifts = [1.5, 1.5, 1.25, 1.25, 1.0, 0.75, -0.5, -1.0, -1.25]
+    for index, position in enumerate(occasion_positions(100, spacing, 9)):
+        ues = []
+        if index != 4:
+            if beam0[index] is not None:
+                ues.append(UE(0, beam0[index], 1200))
+            # two UEs in one tracker record of beam 1
+            ues.append(UE(1, 120, 1300))
+            ues.append(UE(1, 123, 1000))
+            if beam2[index] is not None:
+                ues.append(UE(2, beam2[index], 1100))
+            if beam3[index] is not None:
+                ues.append(UE(3, beam3[index], 1250))
+        scenario.strobe(position, delays[index], drifts[index], ues)
+    return scenario
+
+
+def resets(peaks):
+    scenario = Scenario("resets", peaks, 11_400, reps=4, roots=(7, 33, 71, 120), threshold=250, period=2,
+                        seed=15)
+    positions = occasion_positions(100, 1920, 6)
+    scenario.strobe(positions[0], 22.0, 0.25, per_beam((1, 1, 2, 1), 100))
+    scenario.strobe(positions[1], 22.0, 0.25)
+    scenario.event(2900, 3)
+    scenario.strobe(positions[2], 22.0, 0.25, per_beam((1, 1, 1, 1), 110), abandoned=True)
+    # the reset clears the period counter, so the next strobe starts an occasion
+    scenario.event(4500, 3)
+    scenario.strobe(positions[3], 22.0, 0.25, per_beam((2, 1, 1, 1), 120))
+    scenario.strobe(positions[4], 22.0, 0.25)
+    scenario.strobe(positions[5], 22.0, 0.25, per_beam((2, 1, 1, 1), 121))
+    return scenario
+
+
+def mbist(peaks):
+    scenario = Scenario("mbist", peaks, 512, reps=4, roots=(1, 2, 3, 4), threshold=250, seed=16)
+    scenario.event(256, 2)
+    return scenario
+
+
+def mbist_mid(peaks):
+    scenario = Scenario("mbist_mid", peaks, 7_600, reps=4, roots=(3, 44, 85, 126), threshold=250, seed=17)
+    positions = occasion_positions(100, 1920, 4)
+    scenario.strobe(positions[0], 16.0, 0.0, per_beam((2, 1, 1, 2), 70))
+    window = scenario.strobe(positions[1], 16.0, 0.0, per_beam((2, 1, 1, 2), 71), abandoned=True)
+    # about 40 samples after segment 3 is due, so the segment is running
+    scenario.event(window + 128 * 3 + 256 + 40, 1)
+    scenario.strobe(positions[2], 16.0, 0.0, per_beam((2, 1, 1, 2), 72))
+    scenario.strobe(positions[3], 16.0, 0.0, per_beam((2, 1, 1, 2), 73))
+    return scenario
+
+
+def mbist_queue(peaks):
+    scenario = Scenario("mbist_queue", peaks, 9_000, reps=4, roots=(9, 50, 91, 132), threshold=250, seed=18)
+    positions = occasion_positions(100, 2400, 4)
+    scenario.event(700, 4)
+    scenario.strobe(positions[0], 19.0, 0.0, per_beam((2, 2, 2, 2), 50))
+    scenario.strobe(positions[1], 19.0, 0.0, per_beam((2, 2, 1, 2), 52))
+    scenario.event(4400, 2)
+    scenario.event(4700, 5)
+    scenario.strobe(positions[2], 19.0, 0.0, per_beam((2, 2, 2, 2), 54))
+    scenario.strobe(positions[3], 19.0, 0.0, per_beam((1, 2, 2, 2), 56))
+    return scenario
+
+
+def mbist_stall(peaks):
+    scenario = Scenario("mbist_stall", peaks, 8_200, reps=8, roots=(13, 54, 95, 136), threshold=500, seed=19)
+    positions = occasion_positions(100, 2700, 3)
+    window = scenario.strobe(positions[0], 12.0, 0.0, per_beam((1, 2, 1, 1), 80), abandoned=True)
+    # the stream stops while segment 2 runs, and the BIST starts during the stop
+    stop = window + 128 * 2 + 256 + 40
+    scenario.event(stop, 6)
+    scenario.event(stop, 1)
+    scenario.strobe(positions[1], 12.0, 0.0, per_beam((1, 2, 1, 1), 81))
+    scenario.strobe(positions[2], 12.0, 0.0, per_beam((1, 2, 1, 1), 82))
+    return scenario
+
+
+def regs(peaks):
+    scenario = Scenario("regs", peaks, 0, reps=8, roots=(1, 34, 69, 138), threshold=0x012345, period=3,
+                        lead=2, offset=0x01A0)
+    return scenario
+
+
+CASES = [workload, mbist, mbist_mid, mbist_stall, mbist_queue, aligned, backpressure, resets, regs, tracking]
+PEAKS_CASES = [workload, aligned]
+NO_DETECTIONS = ("regs", "mbist")
+
+
+# checks
+class CaseError(Exception):
+    pass
+
+
+def check(scenario, result):
+    started = {occasion.strobe: occasion for occasion in result.occasions}
+    planned = set(scenario.plan)
+    if set(started) != planned:
+        raise CaseError(f"{scenario.name}: occasions start at {sorted(started)}, planned {sorted(planned)}")
+    for position, expected in scenario.plan.items():
+        occasion = started[position]
+        if expected is None:
+            if not occasion.abandoned:
+                raise CaseError(f"{scenario.name}: occasion at {position} should have been abandoned")
+            continue
+        if occasion.abandoned or not occasion.merged:
+            raise CaseError(f"{scenario.name}: occasion at {position} did not complete")
+        detections = [(detection.lane, detection.lag) for detection in occasion.detections]
+        for lane, lag in detections:
+            if not any(beam == lane and circular_distance(lag, ue) <= 1 for beam, ue in expected):
+                raise CaseError(f"{scenario.name}: false detection lane {lane} lag {lag} "
+                                f"in occasion {occasion.number} at {position}")
+        final = occasion.lists[-1]
+        for beam, ue in expected:
+            if any(lane == beam and circular_distance(lag, ue) <= 1 for lane, lag in detections):
+                continue
+            if any(lane != beam and circular_distance(lag, ue) <= 1 for lane, lag in detections):
+                continue
+            listed = [word_lag(word) for word in final[beam] if word]
+            crowded = len(listed) == scenario.peaks and all(
+                any(other_beam == beam and circular_distance(lag, other) <= 1 for other_beam, other in expected)
+                for lag in listed)
+            if not crowded:
+                raise CaseError(f"{scenario.name}: UE on beam {beam} lag {ue} missed "
+                                f"in occasion {occasion.number} at {position}")
+        if scenario.full_lists:
+            for repetition, lists in enumerate(occasion.lists):
+                for lane, words in enumerate(lists):
+                    if sum(1 for word in words if word) != scenario.peaks:
+                        raise CaseError(f"{scenario.name}: lane {lane} has an empty entry in repetition "
+                                        f"{repetition} of occasion {occasion.number}")
+    detections = sum(len(occasion.detections) for occasion in result.occasions if occasion.merged)
+    if scenario.name not in NO_DETECTIONS and detections == 0:
+        raise CaseError(f"{scenario.name}: no detections")
+    return detections
+
+
+# output
+def stimulus(scenario):
+    real, imag = compose(scenario.samples, scenario.preambles, scenario.noise, scenario.seed)
+    return real, imag
+
+
+def write_case(scenario, directory):
+    real, imag = stimulus(scenario)
+    model = TopModel(scenario.peaks)
+    result = model.run(real, imag,
+                       [(position, delay, drift) for position, delay, drift in scenario.slots],
+                       scenario.events, scenario.config())
+    detections = check(scenario, result)
+
+    directory.mkdir(parents=True, exist_ok=True)
+    words = pack_complex(real, imag)
+    write_hex(directory / "config.hex", scenario.config(), 2)
+    write_hex(directory / "samples.hex", [tuple(row) for row in words], 4)
+    write_hex(directory / "slots.hex", scenario.slots, 3)
+    write_hex(directory / "events.hex", scenario.events, 2)
+    write_hex(directory / "reports.hex", [(word >> 32, word & 0xFFFFFFFF) for word in result.reports], 2)
+
+    occasions = sum(1 for occasion in result.occasions if occasion.merged)
+    summary = {"name": scenario.name, "samples": scenario.samples, "occasions": occasions,
+               "reports": len(result.reports), "detections": detections, "drops": result.drop_count}
+    print(f"{scenario.name:13s} PEAKS {scenario.peaks}  samples {scenario.samples:6d}  "
+          f"occasions {occasions}  reports {len(result.reports):3d}  detections {detections:3d}  "
+          f"drops {result.drop_count}")
+    return summary
+
+
+# lane vectors
+VECTOR_SEGMENTS = [
+    # (start, root, segments, description)
+    (37, 25, 4, "random data, two repetitions"),
+    (912, 1, 2, "strong preamble, history wraps"),
+    (1400, 138, 2, "hard-limited tone, saturates"),
+    (1900, 0, 2, "preamble and noise, constant spectrum"),
+]
+VECTOR_SAMPLES = 2300
+
+
+def vector_stream():
+    generator = np.random.default_rng(21)
+    signal = 600.0 * (generator.standard_normal(VECTOR_SAMPLES) + 1j * generator.standard_normal(VECTOR_SAMPLES))
+    signal[0:704] = 6000.0 * (generator.standard_normal(704) + 1j * generator.standard_normal(704))
+    symbol = preamble_symbol(1)
+    indices = np.arange(880, 1300)
+    signal[indices] += 9000.0 * symbol[(indices - (912 + 77)) % 256]
+    # a hard-limited tone saturates passes 0, 1, 2 and 4
+    indices = np.arange(1380, 1800)
+    signal[indices] = 1e6 * np.exp(1j * (2 * np.pi * 21 * (indices - 1400) / 256 + 1.374))
+    symbol = preamble_symbol(70)
+    indices = np.arange(1880, 2300)
+    signal[indices] += 3000.0 * symbol[(indices - (1900 + 200)) % 256]
+    real, imag = quantize(signal[:, None])
+    return real[:, 0], imag[:, 0]
+
+
+def write_lane_vectors(directory, peaks):
+    directory.mkdir(parents=True, exist_ok=True)
+    real, imag = vector_stream()
+    lane = Lane(peaks)
+    fed = 0
+    commands = []
+    index = 0
+    for start, root, count, _ in VECTOR_SEGMENTS:
+        for segment in range(count):
+            first_sample = start + 128 * segment
+            due = first_sample + 256
+            lane.write(real[fed:due], imag[fed:due])
+            fed = due
+            command, _ = dump_segment(directory / f"seg{index:02d}", lane, first_sample % 1024,
+                                      128 * (segment % 2), root, segment == 0, segment % 2 == 1)
+            commands.append((due,) + command)
+            index += 1
+    write_hex(directory / "samples.hex", pack_complex(real, imag))
+    write_hex(directory / "segments.hex", commands, 6)
+    return index
+
+
+README = """\
+Test cases
+==========
+
+Every file in this folder and below it is made by ``model/gen_cases.py`` from
+the reference model in ``model/prach_model``. Do not edit them by hand. They
+are rebuilt with ``python3 model/gen_cases.py``, and ``make cases-check``
+compares them with a fresh generation.
+
+The run folders hold the files of the testbench runs in the format of the
+verification chapter ("Case files"). Every word is 32-bit lower-case hex on
+its own line, and the first word of a file is its number of entries (a pair,
+a sample of four beams, a triple or a report of two words each count as one
+entry). The generator was run with ``PEAKS`` = {peaks}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - samples
+     - occasions
+     - reports
+     - detections
+     - dropped occasions
+{rows}
+
+``regs`` has register writes only. ``mbist`` has a short stream with a BIST by
+``mbist_en`` at sample 256 and no occasion. Cases for another ``PEAKS`` are
+written with ``python3 model/gen_cases.py --peaks N --out DIR``, which gives
+``workload`` and ``aligned`` only.
+"""
+
+LANE_README = """
+Lane vectors
+------------
+
+``lane_vectors`` holds {segments} segments for unit tests of the engine and
+the lane, at ``PEAKS`` = {peaks}. ``samples.hex`` is one beam's stream from
+the lane's data-path reset, one word per sample. ``segments.hex`` has one
+entry of six words per segment: the number of samples written before the
+command, ``seg_start``, ``seg_offset``, ``cfg_root``, ``seg_first`` and
+``seg_pick``. The segments are issued in file order, each after the previous
+one has finished. Folder ``segNN`` holds the vectors of segment *NN*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - entries
+   * - ``command.hex``
+     - ``seg_start``, ``seg_offset``, ``cfg_root``, ``seg_first``, ``seg_pick``
+   * - ``history.hex``
+     - the 1024 history words, by address, when the command is issued
+   * - ``acc_in.hex``, ``acc_out.hex``
+     - the 256 accumulator words before and after the segment
+   * - ``pass0.hex`` to ``pass7.hex``
+     - the 256 work-memory words, by address, after each pass
+   * - ``outputs.hex``
+     - the 256 pass-8 outputs as pairs (lag before the offset, *P*), for
+       *b'* = 0 to 63 and, within a butterfly, in read order *i* = 0, 2, 1, 3
+   * - ``peaks.hex``
+     - the candidate words of a picking segment, none otherwise
+
+Pass 8 writes the accumulator, not the work memory, so the work memory keeps
+the pass-7 image. A first segment does not read ``acc_in.hex``. The segments
+are {descriptions}.
+"""
+
+
+def write_readme(directory, peaks, summaries, segments):
+    rows = []
+    for summary in summaries:
+        rows.append(f"   * - ``{summary['name']}``\n     - {summary['samples']}\n     - {summary['occasions']}\n"
+                    f"     - {summary['reports']}\n     - {summary['detections']}\n     - {summary['drops']}")
+    descriptions = []
+    index = 0
+    for start, root, count, description in VECTOR_SEGMENTS:
+        names = ", ".join(f"seg{number:02d}" for number in range(index, index + count))
+        descriptions.append(f"{names} ({description}, start {start % 1024}, root {root})")
+        index += count
+    text = README.format(peaks=peaks, rows="\n".join(rows))
+    if segments:
+        text += LANE_README.format(peaks=peaks, segments=segments, descriptions="; ".join(descriptions))
+    (directory / "README.rst").write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--peaks", type=int, help="write workload and aligned for this PEAKS")
+    parser.add_argument("--out", type=Path, help="output folder (default tests/cases)")
+    parser.add_argument("--only", nargs="*", help="write only these runs")
+    arguments = parser.parse_args()
+
+    if arguments.peaks is not None:
+        if arguments.out is None:
+            parser.error("--peaks needs --out")
+        if not 2 <= arguments.peaks <= 8:
+            parser.error("PEAKS must be 2 to 8")
+        peaks = arguments.peaks
+        builders = PEAKS_CASES
+    else:
+        peaks = default_peaks()
+        builders = CASES
+    if arguments.only:
+        builders = [builder for builder in builders if builder.__name__ in arguments.only]
+    output = arguments.out or ROOT / "tests" / "cases"
+
+    summaries = []
+    for builder in builders:
+        summaries.append(write_case(builder(peaks), output / builder.__name__))
+    segments = 0
+    if arguments.peaks is None and not arguments.only:
+        segments = write_lane_vectors(output / "lane_vectors", peaks)
+    write_readme(output, peaks, summaries, segments)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CaseError as error:
+        sys.exit(f"gen_cases: {error}")
