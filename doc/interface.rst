@@ -388,6 +388,11 @@ Requests that meet
        counts it. The segment result is then undefined
    * - slot strobe during an active occasion
      - ignored
+   * - sample and ``seg_clear`` in one cycle at a lane's pins
+     - the clear acts first, and the sample is kept as sample 0 at history
+       address 0
+   * - ``seg_valid`` and ``seg_clear`` in one cycle at a lane's pins
+     - the command is ignored
    * - BIST start during an occasion
      - see `Memory BIST`_
 

@@ -9,9 +9,9 @@ module engine_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #4350ps clk = ~clk;
+  always #5 clk = ~clk;
 
-  // schedule from run_engine_test.py: vector segment, idle cycles before start, clear after n cycles (0 for none)
+  // schedule from run.sh: vector segment, idle cycles before the start, clear after this many cycles (0 for none)
   logic [31:0] plan [MAX_RUNS * 3 + 1];
   string       vectors;
   int          runs;
@@ -37,16 +37,18 @@ module engine_tb;
   task automatic load_vectors(input int vector);
     string folder;
     folder = $sformatf("%s/seg%02d", vectors, vector);
-    command_words = '{default: 32'hx};
-    history_words = '{default: 32'hx};
-    output_words = '{default: 32'hx};
+    command_words[0] = 32'hx;
+    history_words[0] = 32'hx;
+    output_words[0] = 32'hx;
     $readmemh({folder, "/command.hex"}, command_words);
     $readmemh({folder, "/history.hex"}, history_words);
     $readmemh({folder, "/outputs.hex"}, output_words);
     for (int pass = 0; pass < 8; pass++) begin
-      pass_words = '{default: 32'hx};
+      pass_words[0] = 32'hx;
       $readmemh($sformatf("%s/pass%0d.hex", folder, pass), pass_words);
-      image_words[pass] = pass_words;
+      for (int word = 0; word < 257; word++) begin
+        image_words[pass][word] = pass_words[word];
+      end
       if (pass_words[0] !== 32'd256) begin
         $fatal(1, "%s/pass%0d.hex is not 256 words", folder, pass);
       end
@@ -135,10 +137,10 @@ module engine_tb;
     hist_data   <= hist_rd_2 ? history[hist_addr_2] : 32'hdead_beef;
   end
 
-  // cycle count and segment state
+  // cycle count and run state
   int cycle = 0;
-  int segment = -1;
-  int segment_errors [MAX_RUNS];
+  int current_run = 0;
+  int run_errors [MAX_RUNS];
   int start_cycle;
   int first_read_cycle;
   int last_power_cycle;
@@ -153,18 +155,23 @@ module engine_tb;
     cycle <= cycle + 1;
   end
 
-  task automatic fail(input string message);
-    if (segment >= 0) begin
-      if (segment_errors[segment] < 10) begin
-        $display("  segment %0d cycle %0d: %s", segment, cycle, message);
-      end
-      segment_errors[segment] = segment_errors[segment] + 1;
+  initial begin
+    for (int index = 0; index < MAX_RUNS; index++) begin
+      run_errors[index] = 0;
     end
+  end
+
+  task automatic fail(input string message);
+    if (run_errors[current_run] < 10) begin
+      $display("  run %0d cycle %0d: %s", current_run, cycle, message);
+    end
+    run_errors[current_run] = run_errors[current_run] + 1;
   endtask
 
-  // read stream: one read per cycle from the first, pass by pass
-  logic [7:0] read_address [int];
-  int         read_pass [int];
+  // read stream: one read per cycle from the first, pass by pass, kept for 64 cycles
+  logic [7:0] read_address [64];
+  int         read_pass [64];
+  int         read_cycle [64];
 
   always @(posedge clk) begin
     if (rst_n && (hist_rd || work_rd_en)) begin
@@ -188,11 +195,12 @@ module engine_tb;
       if (hist_rd != (reads < PASS_READS)) begin
         fail("history read outside pass 0, or work read in pass 0");
       end
-      read_pass[cycle] = reads / PASS_READS;
+      read_cycle[cycle % 64] = cycle;
+      read_pass[cycle % 64] = reads / PASS_READS;
       if (hist_rd) begin
-        read_address[cycle] = 8'(hist_addr - command_words[1][9:0]);
+        read_address[cycle % 64] = 8'(hist_addr - command_words[1][9:0]);
       end else begin
-        read_address[cycle] = work_rd_addr;
+        read_address[cycle % 64] = work_rd_addr;
       end
       reads = reads + 1;
     end
@@ -213,28 +221,28 @@ module engine_tb;
           fail($sformatf("latency %0d over %0d", latency, MAX_LATENCY));
         end
       end
-      if (!read_pass.exists(cycle - latency)) begin
+      if (latency < 0 || latency >= 64 || read_cycle[(cycle - latency) % 64] != cycle - latency) begin
         fail($sformatf("no read %0d cycles before this output", latency));
       end else if (work_wr_en) begin
-        if (read_pass[cycle - latency] == 8) begin
+        if (read_pass[(cycle - latency) % 64] == 8) begin
           fail("work memory written in pass 8");
         end
-        if (work_wr_addr != read_address[cycle - latency]) begin
-          fail($sformatf("write of %0d, read %0d cycles earlier was %0d", work_wr_addr, latency, read_address[cycle - latency]));
+        if (work_wr_addr !== read_address[(cycle - latency) % 64]) begin
+          fail($sformatf("write of %0d, read %0d cycles earlier was %0d", work_wr_addr, latency, read_address[(cycle - latency) % 64]));
         end
-        pass_writes[read_pass[cycle - latency]] += 1;
-        if (pass_writes[read_pass[cycle - latency]] == PASS_READS) begin
-          checked_pass = read_pass[cycle - latency];
+        pass_writes[read_pass[(cycle - latency) % 64]] += 1;
+        if (pass_writes[read_pass[(cycle - latency) % 64]] == PASS_READS) begin
+          checked_pass = read_pass[(cycle - latency) % 64];
           image_countdown = 2;
         end
       end else begin
-        if (read_pass[cycle - latency] != 8) begin
+        if (read_pass[(cycle - latency) % 64] != 8) begin
           fail("power sent before pass 8");
         end
-        if (pow_lag != output_words[1 + powers * 2][7:0]) begin
+        if (pow_lag !== output_words[1 + powers * 2][7:0]) begin
           fail($sformatf("power %0d for lag %0d, expected lag %0d", powers, pow_lag, output_words[1 + powers * 2]));
         end
-        if (pow_value != output_words[2 + powers * 2]) begin
+        if (pow_value !== output_words[2 + powers * 2]) begin
           fail($sformatf("lag %0d power %0d, expected %0d", pow_lag, pow_value, output_words[2 + powers * 2]));
         end
         last_power_cycle = cycle;
@@ -261,17 +269,19 @@ module engine_tb;
     end
   end
 
-  // nothing moves while the engine is idle
+  // controls are never unknown after reset, and nothing moves while the engine is idle
   always @(posedge clk) begin
+    if (rst_n && ^{busy, hist_pass, hist_rd, work_rd_en, work_wr_en, pow_valid} === 1'bx) begin
+      fail("unknown control output");
+    end
     if (rst_n && !busy && !start && (hist_rd || work_rd_en || work_wr_en || pow_valid)) begin
       fail("memory access or power while not busy");
     end
   end
 
-  task automatic begin_segment(input int index, input int vector);
+  task automatic begin_run(input int index, input int vector);
     load_vectors(vector);
-    segment = index;
-    segment_errors[index] = 0;
+    current_run = index;
     reads = 0;
     writes = 0;
     powers = 0;
@@ -281,8 +291,9 @@ module engine_tb;
     for (int pass = 0; pass < 9; pass++) begin
       pass_writes[pass] = 0;
     end
-    read_pass.delete();
-    read_address.delete();
+    for (int slot = 0; slot < 64; slot++) begin
+      read_cycle[slot] = -1;
+    end
     for (int address = 0; address < 1024; address++) begin
       history[address] = history_words[1 + address];
     end
@@ -309,7 +320,7 @@ module engine_tb;
       gap = int'(plan[2 + index * 3]);
       abort_after = int'(plan[3 + index * 3]);
       repeat (gap) @(negedge clk);
-      begin_segment(index, vector);
+      begin_run(index, vector);
       start = 1'b1;
       start_addr = command_words[1][9:0];
       root = command_words[3][7:0];
@@ -331,7 +342,7 @@ module engine_tb;
         end
         $display("RUN %0d seg%02d root %0d start %0d: cleared %0d cycles after start: %s",
                  index, vector, root, command_words[1], abort_after,
-                 segment_errors[index] == 0 ? "PASS" : "FAIL");
+                 run_errors[index] == 0 ? "PASS" : "FAIL");
         continue;
       end
 
@@ -351,12 +362,12 @@ module engine_tb;
       end
       $display("RUN %0d seg%02d root %0d start %0d: L %0d, first read %0d and last power %0d cycles after start: %s",
                index, vector, root, command_words[1], latency, first_read_cycle - start_cycle,
-               last_power_cycle - start_cycle, segment_errors[index] == 0 ? "PASS" : "FAIL");
+               last_power_cycle - start_cycle, run_errors[index] == 0 ? "PASS" : "FAIL");
     end
 
     failed = 0;
     for (int index = 0; index < runs; index++) begin
-      if (segment_errors[index] != 0) begin
+      if (run_errors[index] != 0) begin
         failed = failed + 1;
       end
     end

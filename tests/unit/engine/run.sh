@@ -1,14 +1,16 @@
 #!/bin/bash
-# usage: tests/unit/engine/run.sh [--vectors DIR]
+# usage: tests/unit/engine/run.sh [--vectors DIR] [--icarus]
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 vectors=tests/cases/lane_vectors
+icarus=no
 jobs=${JOBS:-4}
 
 while [ $# -gt 0 ]; do
   case "$1" in
     --vectors) vectors=$2; shift 2 ;;
+    --icarus) icarus=yes; shift ;;
     *) echo "unknown argument: $1"; exit 2 ;;
   esac
 done
@@ -88,13 +90,13 @@ mutant() {
 status=0
 
 run_bench engine rtl/lane
-grep -E "^RUN|^ENGINE|Error|Assertion" "$build/engine/sim.log" || true
+grep -E "^RUN|^ENGINE|^  run|Error|Assertion" "$build/engine/sim.log" || true
 if ! grep -q "^ENGINE UNIT PASS" "$build/engine/sim.log"; then
   echo "engine unit test failed, see $build/engine/sim.log"
   status=1
 fi
 
-# the write latency raised from 12 to 40 cycles must trip the pending-write assertion
+# 28 more stages before the write (L = 40) must trip the pending-write assertion
 mutant hazard prach_engine.sv \
   "logic [8:1] valid_pipe;" 'logic \[8:1\] valid_pipe;' 'logic [36:1] valid_pipe;' \
   "valid_pipe[7:1]" 'valid_pipe\[7:1\]' 'valid_pipe[35:1]' \
@@ -116,6 +118,26 @@ if grep -q "^ENGINE UNIT FAIL" "$build/zero_bins/sim.log" && ! grep -q "^ENGINE 
 else
   echo "zero-bin mutant: the bench did not fail"
   status=1
+fi
+
+# the same runs four-state, where an unknown control or data word fails
+if [ $icarus = yes ]; then
+  folder=$build/icarus
+  mkdir -p "$folder"
+  cp "$build/plan.hex" "$folder/plan.hex"
+  iverilog -g2012 -DFUNCTIONAL -s engine_tb -o "$folder/sim.vvp" \
+    tests/unit/engine/sg13g2_slgcp_1.v "${models[@]}" \
+    rtl/common/prach_clock_gate.sv rtl/common/prach_bist_collar.sv rtl/common/prach_sram_2p256x32.sv \
+    rtl/lane/prach_engine*.sv tests/unit/engine/engine_tb.sv \
+    > "$folder/iverilog.log" 2>&1 || { tail -40 "$folder/iverilog.log"; exit 1; }
+  (cd "$folder" && vvp -n sim.vvp +vectors="$vectors" > sim.log 2>&1) || true
+  if grep -q "^ENGINE UNIT PASS" "$folder/sim.log"; then
+    echo "four-state run: $(grep "^ENGINE UNIT" "$folder/sim.log")"
+  else
+    grep -E "^RUN|^ENGINE|^  run" "$folder/sim.log" | head -20 || true
+    echo "four-state run failed, see $folder/sim.log"
+    status=1
+  fi
 fi
 
 if [ $status -eq 0 ]; then

@@ -136,7 +136,4 @@ module prach_engine (
   assign pow_lag = element(write_index % PASS_CYCLES);
   assign pow_value = pow_table[pow_lag];
 
-  logic unused;
-  assign unused = scan_en;
-
 endmodule

@@ -486,27 +486,49 @@ module prach_lane_tb;
     bist_run(4'b0000, operations);
   endtask
 
-  // a segment whose input the stream is overwriting while pass 0 reads it
-  int window_expected = 0;
+  // a segment whose input the stream overwrites while pass 0 reads it; the
+  // sample in the lane's port register is the latest one driven a cycle earlier
+  int   window_start = 0;
+  int   window_expected = 0;
+  int   registered_sample = 0;
   logic count_window = 1'b0;
 
+  always @(posedge clk) begin
+    if (in_valid) begin
+      registered_sample <= sent - 1;
+    end
+  end
+
   always @(negedge clk) begin
-    if (count_window && dut.in_valid_q && dut.hist_pass) begin
+    if (count_window && dut.in_valid_q && dut.hist_pass
+        && ((registered_sample - window_start) % 1024 + 1024) % 1024 < 256) begin
       window_expected++;
     end
   end
 
-  task automatic test_window_overrun();
+  task automatic test_window_overrun(input int depth);
     int elapsed;
     int pulses_before;
+    int waited;
+
+    // command just after a sample, so the next one arrives during pass 0
+    waited = 0;
+    while (!in_valid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40) begin
+        $fatal(1, "window overrun test: the stream has stopped");
+      end
+    end
     pulses_before = overruns;
     window_expected = 0;
+    window_start = (sent + 1024 - depth) % 1024;
     count_window = 1'b1;
 `ifdef ENGINE_STANDIN
-    load_standin((sent + 1024 - 100) % 1024);
+    load_standin(window_start);
     dut.u_engine.check_history = 1'b0;
 `endif
-    command((sent + 1024 - 100) % 1024, 0, 0, 0, 1);
+    command(window_start, 0, 0, 0, 1);
     wait_done(elapsed);
     repeat (4) begin
       @(negedge clk);
@@ -516,12 +538,13 @@ module prach_lane_tb;
     dut.u_engine.check_history = 1'b1;
 `endif
     if (window_expected == 0) begin
-      fail("window overrun test saw no sample during pass 0");
+      fail($sformatf("window overrun test at depth %0d saw no sample in the window during pass 0", depth));
     end
     if (overruns - pulses_before != window_expected) begin
-      fail($sformatf("window overrun: %0d pulses, expected %0d", overruns - pulses_before, window_expected));
+      fail($sformatf("window overrun at depth %0d: %0d pulses, expected %0d",
+                     depth, overruns - pulses_before, window_expected));
     end
-    $display("window overrun: %0d pulses", overruns - pulses_before);
+    $display("window overrun at depth %0d: %0d pulses", depth, overruns - pulses_before);
   endtask
 
   // a burst of back-to-back samples during pass 0 fills the write buffer
@@ -643,7 +666,8 @@ module prach_lane_tb;
     $display("FIGURE segment_cycles %0d", worst_cycles);
 
     stream_restart();
-    test_window_overrun();
+    test_window_overrun(100);
+    test_window_overrun(255);
     test_burst_overrun();
     test_clear();
     test_bist();
