@@ -100,6 +100,7 @@ module prach_sram_1p512x32 (
     end
   end
 
+`ifndef SYNTHESIS
   // no access in the cycle before or after BIST_EN changes
   logic bist_en_prev;
   logic access_prev;
@@ -115,5 +116,6 @@ module prach_sram_1p512x32 (
         else $error("macro access next to a BIST_EN change");
     end
   end
+`endif
 
 endmodule

@@ -45,7 +45,6 @@ module prach_sram_2p256x32 (
   logic        macro_write;
   logic [7:0]  macro_addr;
   logic [31:0] macro_data;
-  logic [31:0] macro_dout_a;
   logic [31:0] macro_dout_b;
 
   // written through port A, read through port B, as in function
@@ -78,7 +77,7 @@ module prach_sram_2p256x32 (
     .A_ADDR      (wr_addr_q),
     .A_DIN       (wr_data_q),
     .A_DLY       (1'b1),
-    .A_DOUT      (macro_dout_a),
+    .A_DOUT      (),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (macro_bist_en),
@@ -120,6 +119,7 @@ module prach_sram_2p256x32 (
     end
   end
 
+`ifndef SYNTHESIS
   // no access in the cycle before or after BIST_EN changes
   logic bist_en_prev;
   logic access_prev;
@@ -143,5 +143,6 @@ module prach_sram_2p256x32 (
         else $error("two-port read and write of one word in one cycle");
     end
   end
+`endif
 
 endmodule
