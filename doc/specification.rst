@@ -652,6 +652,15 @@ core area less the macro footprints.
      - 388,010 / 0.52 + 351,975
      - 1,098,147
 
+The planned 17,000 lane and 15,000 top cells are corrected by the first
+synthesis at ``PEAKS`` = 4 (run record "PEAKS sizing from the first
+synthesis"): the lane has 15,200 cells, about 2,050 of them flops, and the
+top 12,400 cells of its own, 3,390 of them flops. ``PEAKS`` = 6 would come
+nearer the planned counts, but every value above 4 takes the top's scan chains
+over 1,200 flops (see `Scan chains`_), so ``PEAKS`` stays at 4 and the
+planned sizes are those measured. The table above is the plan's estimate, from
+which the first floorplan was drawn.
+
 The first floorplan takes about 1,360 x 810 um. On the grid this becomes
 2,834 sites of 0.48 um by 215 rows of 3.78 um, 1,360.32 x 812.70 um. The outer
 row of macros is 702.83 + 416.64 = 1,119.47 um wide and leaves 241 um for
@@ -691,10 +700,12 @@ other 2,610 give 870 per chain. The top's ``clk`` flops can grow to 3,600
 before a chain passes 1,200.
 
 The report queue holds ``4 * PEAKS`` reports of 64 bits, 1,024 flops at
-``PEAKS`` = 4. At ``PEAKS`` = 8 the queue alone adds 1,024 flops, and the
-top's ``clk`` flops reach about 3,630, 1,211 per chain. ``PEAKS`` = 8
-therefore breaks the chain limit unless the rest of the top comes in below
-the estimate, which the top's synthesis at ``PEAKS`` = 8 must show.
+``PEAKS`` = 4, and the merge keeps the last repetition's ``4 * PEAKS``
+candidates in registers. The first synthesis gives the top 3,389 flops at
+``PEAKS`` = 4. Less the 96 SRAM read-data flops, the synchronizers and the
+``reg_clk`` chain, 3,195 remain for three chains, 1,065 per chain. At
+``PEAKS`` = 5 the same count is 1,216 per chain, over the limit, which is why
+``PEAKS`` is 4.
 
 North ports
 ^^^^^^^^^^^
