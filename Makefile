@@ -32,5 +32,5 @@ early: early-lane early-top
 early-lane: build/lane/3_place.odb
 	$(SIGNOFF) run signoff/prach_lane.toml --early build/lane/3_place.odb -j $(JOBS) --out build/signoff/ci_lane_early
 
-early-top: build/top/1_synth.v
+early-top: build/top/1_synth.v lane-abstract
 	$(SIGNOFF) run signoff/prach_top.toml --early build/top/1_synth.v -j $(JOBS) --out build/signoff/ci_top_early

@@ -1,0 +1,55 @@
+source flow/load.tcl
+set corner $::env(CORNER)
+read_libraries $corner
+read_db $build_dir/3_place.odb
+set timing_model_view 1
+read_constraints func
+
+# the test ports stay free, so that the view keeps the scan and test arcs for every mode at the top
+unset_case_analysis [get_ports $free_test_ports]
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+
+# the block's own routing layers are closed to the top, except for a notch that reaches the pins
+# on the north edge; TopMetal1 stays open beside the straps
+if {$corner eq "slow"} {
+  set lef $build_dir/$design.lef
+  write_abstract_lef $lef.raw
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr {[$die dx] / 1000.0}]
+  set height [expr {[$die dy] / 1000.0}]
+  set notch_low $width
+  set notch_high 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set notch_low [expr {min($notch_low, [$box xMin] / 1000.0 - $pin_notch)}]
+        set notch_high [expr {max($notch_high, [$box xMax] / 1000.0 + $pin_notch)}]
+      }
+    }
+  }
+  set edge [expr {$height - $pin_notch}]
+  set closed ""
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    append closed "    LAYER $layer ;\n"
+    if {$layer eq "Metal1"} {
+      append closed "      RECT 0 0 $width $height ;\n"
+    } else {
+      append closed "      RECT 0 0 $width $edge ;\n"
+      append closed "      RECT 0 $edge $notch_low $height ;\n"
+      append closed "      RECT $notch_high $edge $width $height ;\n"
+    }
+  }
+  set in [open $lef.raw]
+  set text [read $in]
+  close $in
+  if {![regsub {\n  OBS\n} $text "\n  OBS\n$closed" text]} {
+    error "no OBS section in $lef.raw"
+  }
+  set out [open $lef w]
+  puts -nonewline $out $text
+  close $out
+  file delete $lef.raw
+}

@@ -1,0 +1,44 @@
+set level $::env(LEVEL)
+source flow/platform.tcl
+source flow/settings_$level.tcl
+set_thread_count $threads
+
+proc read_libraries {corner} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::macro_masters {
+    read_lef [sram_lef $master]
+  }
+  foreach block $::blocks {
+    read_lef $::block_dir/$block.lef
+  }
+  read_liberty $::cell_lib($corner)
+  foreach master $::macro_masters {
+    read_liberty [sram_lib $master $corner]
+  }
+  foreach block $::blocks {
+    read_liberty $::block_dir/${block}_$corner.lib
+  }
+}
+
+# a name in the constraints that matches nothing stops the stage
+proc read_constraints {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::SIGNOFF_MODE $mode
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $::sdc_file} message]
+  set captured [sta::redirect_string_end]
+  puts -nonewline $captured
+  if {$failed} {
+    error $message
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $captured]
+  if {$unmatched} {
+    error "$::sdc_file: $unmatched names match nothing in mode $mode"
+  }
+  source $::rc_script
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+}

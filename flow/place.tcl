@@ -1,0 +1,65 @@
+source flow/load.tcl
+source flow/macros.tcl
+source flow/chains.tcl
+read_libraries slow
+read_db $build_dir/2_pdn.odb
+read_constraints func
+set_dont_use $dont_use
+
+# the test ports are released while ports are buffered and nets repaired, so that their own nets
+# get buffers; placement and setup repair see the func mode, where they are constant
+set test_ports [get_ports $free_test_ports]
+proc with_test_ports_free {script} {
+  unset_case_analysis $::test_ports
+  uplevel 1 $script
+  set_case_analysis 0 $::test_ports
+}
+
+# the SRAM clock pins will sit on an early branch of the tree; with ideal clocks the lead is set here
+set sram_clock_pins {}
+foreach inst [macro_insts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
+
+# routing layers and their reserve, read by the placer's routability model too
+set_routing_layers -signal $min_route_layer-$max_route_layer
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+with_test_ports_free {
+  buffer_ports
+}
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+stitch_chains $build_dir/3_place.chains
+
+estimate_parasitics -placement
+with_test_ports_free {
+  repair_design
+}
+detailed_placement
+
+# setup only: hold waits for the tree
+estimate_parasitics -placement
+repair_timing -setup -sequence $setup_repair_moves
+detailed_placement
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+source flow/report.tcl
+report_stage 3_place
+write_stage 3_place
+
+# congestion and picture, for the record only
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/3_place.congestion
+save_image -width 560 $build_dir/3_place.png

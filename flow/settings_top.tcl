@@ -1,0 +1,94 @@
+set design prach_top
+set build_dir build/top
+set threads 8
+
+# synthesis, with the hardened lane as a black box
+set rtl_files [concat rtl/prach_pkg.sv [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/lane/*.sv]] [lsort [glob rtl/top/*.sv]]]
+set blackbox_modules {prach_lane}
+set blackbox_parameters {PEAKS}
+set macro_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set clock_period_ps 8700
+set blocks {prach_lane}
+set block_dir build/lane
+set sdc_file constraints/prach_top.sdc
+
+# outline from the lane's size: lanes 2 x 2 around the spine, derived in the run record
+set die_margin_x 20.16
+set die_margin_y 18.90
+set channel_x 39.84
+set channel_y 37.80
+set spine_min_height 285.0
+set aspect_ratio 1.4
+
+# lanes with their pin fields toward the spine and their open strips toward the centre channel
+set lane_places {
+  u_lane1 south west R0
+  u_lane0 north west MX
+  u_lane3 south east MY
+  u_lane2 north east R180
+}
+
+# spine memories against a spine edge, pins toward the spine's centre line
+set macro_halo 15.0
+set macro_rows {
+  u_tracker south centre MX
+  u_order   north east   R0
+}
+set report_end_width 200.0
+
+# pins by edge, each group centred on its part of the edge
+set pin_layer Metal4
+set pin_layer_horizontal Metal3
+set pin_edges {
+  west  {chn_valid* chn_iq0* chn_iq1* chn_iq2* chn_iq3*}
+  north {clk rst_n tim_* reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
+  east  {rpt_ready rpt_valid rpt_data*}
+  south {scan_en test_mode mbist_en mbist_done mbist_fail scan_in* scan_out*}
+}
+set north_pin_span 300.0
+
+# routing
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# scan: chains of each clock domain, by index of scan_in and scan_out
+set scan_enable_port scan_en
+set scan_domains {clk {0 1 2} reg_clk {3}}
+set scan_max_length 1200
+set scan_band 40.0
+set sync_modules {prach_sync2 prach_reset_sync}
+set sync_stages 2
+
+# power: TopMetal1 straps only in the spine, TopMetal2 across the die fed from both ends
+set rail_width 0.44
+set strap_top_width 4.0
+set strap_top_pitch 75.6
+set strap_top_offset 20.0
+set strap_macro_width 2.0
+set strap_macro_pitch 24.0
+set strap_macro_offset 6.0
+set strap_die_width 6.0
+set strap_die_pitch 60.0
+set strap_die_offset 30.0
+set supply_pin_length 16.0
+set edge_bar_offset 2.0
+set edge_bar_spacing 2.0
+set spine_strap_clearance 5.0
+
+# placement
+set free_test_ports {scan_en test_mode mbist_en}
+set setup_repair_moves {unbuffer sizeup swap buffer}
+set place_density 0.50
+set sram_clock_lead 0.9
+
+# clock tree: the kit's fanout limit of 8 holds for the tree too
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 50
+set clock_buffer_distance 100
+set clock_tap_pattern clkbuf_*
+set clock_tap_ns_per_um 0.0005
+set sram_clock_buffer sg13g2_buf_8
+set hold_margin 0.05
