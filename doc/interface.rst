@@ -410,8 +410,10 @@ places the 256-lag window at
 
 The occasion has *R* = ``reps`` repetitions and 2\ *R* segments. Segment *j*
 starts at history address (*w* + 128\ *j*) mod 1024 and is issued to all four
-lanes in the same cycle, once the sample count has reached *w* + 128\ *j* +
-256 and every lane is idle. The occasion ends when its reports are queued or
+lanes in the same cycle, 72 cycles after the sample count has reached *w* +
+128\ *j* + 256, once every lane is idle. The 72 cycles cover the 64 cycles by
+which beams 1 to 3 may trail beam 0, so that their last samples are written
+before the segment reads them. The occasion ends when its reports are queued or
 dropped. The specification gives the processing.
 
 Memory BIST
@@ -440,7 +442,9 @@ A BIST starts on a rising edge of ``mbist_en`` or a write of 1 to
 6. ``mbist_done`` rises and stays high until the next start, with
    ``mbist_fail`` the OR of ``MBIST_FAIL``.
 
-No new report is formed from the BIST start to the end of the data-path reset,
+Samples are accepted again from the second cycle after ``mbist_done``
+rises. No new report is formed from the BIST start to the end of the data-path
+reset,
 but reports already queued keep being offered. In the cycle before and the
 cycle after each change of ``BIST_EN``, no macro has a functional access.
 
@@ -481,6 +485,11 @@ or a ``rpt_ready`` in that cycle is taken, and ``reg_req`` raised in that
 ``reg_clk`` cycle starts an access. No port accepts a transfer while the logic
 behind it is in reset: samples, strobes and ``rpt_ready`` are ignored,
 ``rpt_valid`` is 0, and the register port gives no acknowledge.
+
+The front end raises ``reg_ack`` only while ``reg_req`` is high, and after
+an access it waits 4 ``reg_clk`` cycles before it takes a new request, so that
+an acknowledge left over from an access cut by a core reset cannot answer the
+next request. This relies on ``clk`` being faster than ``reg_clk``.
 
 A core reset during a register access makes the core drop its acknowledge.
 The front end keeps its request, and the core makes the access after its

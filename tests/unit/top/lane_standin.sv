@@ -1,4 +1,4 @@
-// behavioural lane for the top-level smoke test: port timing, memory traffic and BIST as in the lane port table
+// stand-in for prach_lane in the top-level smoke test
 module prach_lane
   import prach_pkg::*;
 (

@@ -8,6 +8,7 @@ lint_off -rule PROCASSINIT -file "*tests/unit/top/top_smoke_tb.sv"
 lint_off -rule INITIALDLY -file "*tests/unit/top/top_smoke_tb.sv"
 lint_off -rule BLKSEQ -file "*tests/unit/top/top_smoke_tb.sv"
 lint_off -rule UNUSEDSIGNAL -file "*tests/unit/top/top_smoke_tb.sv"
-// the wrappers' guard assertions sample the reset and leave port A's read data open
+lint_off -rule ZERODLY -file "*tests/unit/top/top_smoke_tb.sv"
+// the wrappers' guard assertions sample the reset, and port A's read data is left open
 lint_off -rule SYNCASYNCNET
-lint_off -rule UNUSEDSIGNAL -file "*rtl/common/prach_sram_2p256x32.sv" -match "*macro_dout_a*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/common/prach_sram_2p256x32.sv"

@@ -4,7 +4,6 @@ module top_smoke_tb;
 
   localparam int SLOT_CYCLES = 5000;
   localparam int REPS = 2;
-  localparam logic [23:0] THRESHOLD = 24'h00_6400;
   localparam int WATCHDOG_CYCLES = 800000;
 
   // clocks, core 8.70 ns and an unrelated 20 ns register clock
@@ -93,6 +92,66 @@ module top_smoke_tb;
     end
   endtask
 
+`ifndef STANDIN
+  // periodic preamble of root b + 1 on beam b, starting at sample 40 b + 17
+  logic [3:0][255:0][31:0] preamble;
+  logic [23:0]             threshold;
+  real                     peak_power;
+
+  initial begin
+    real scale;
+    real largest;
+    real sample_re[4][256];
+    real sample_im[4][256];
+    largest = 0.0;
+    for (int beam = 0; beam < 4; beam++) begin
+      for (int n = 0; n < 256; n++) begin
+        sample_re[beam][n] = 0.0;
+        sample_im[beam][n] = 0.0;
+        for (int bin = 0; bin < 256; bin++) begin
+          int  carrier;
+          int  phase;
+          real angle;
+          if (bin > 69 && bin < 187) begin
+            continue;
+          end
+          carrier = (bin <= 69) ? bin + 69 : bin - 187;
+          phase = ((beam + 1) * carrier * (carrier + 1) / 2) % 139;
+          angle = -2.0 * 3.14159265358979 * phase / 139.0 + 2.0 * 3.14159265358979 * bin * n / 256.0;
+          sample_re[beam][n] += $cos(angle);
+          sample_im[beam][n] += $sin(angle);
+        end
+        if (sample_re[beam][n] > largest || -sample_re[beam][n] > largest) begin
+          largest = (sample_re[beam][n] > 0.0) ? sample_re[beam][n] : -sample_re[beam][n];
+        end
+        if (sample_im[beam][n] > largest || -sample_im[beam][n] > largest) begin
+          largest = (sample_im[beam][n] > 0.0) ? sample_im[beam][n] : -sample_im[beam][n];
+        end
+      end
+    end
+    scale = 20000.0 / largest;
+    for (int beam = 0; beam < 4; beam++) begin
+      for (int n = 0; n < 256; n++) begin
+        preamble[beam][n] = {16'($rtoi(scale * sample_re[beam][n])), 16'($rtoi(scale * sample_im[beam][n]))};
+      end
+    end
+    // 139 bins of amplitude scale, 1/16 through the inverse passes, over 2 REPS segments
+    peak_power = (139.0 * scale / 16.0) ** 2 / 32.0 * (2 * REPS) / 128.0;
+    threshold = 24'($rtoi(peak_power / 4.0));
+    $display("preamble scale %0.1f, expected peak power %0.0f, threshold %0d", scale, peak_power, threshold);
+  end
+
+  function automatic logic [31:0] beam_sample(input int beam, input longint index);
+    return preamble[beam][(index - 40 * beam - 17) & 255];
+  endfunction
+`else
+  logic [23:0] threshold = 24'h00_6400;
+
+  function automatic logic [31:0] beam_sample(input int beam, input longint index);
+    return 32'(index * (2 * beam + 1) * 32'h0001_0003);
+  endfunction
+`endif
+
   // sample streams at 3.84 Msps, all beams together
   logic   stream_on = 1'b0;
   longint stream_cycle = 0;
@@ -107,10 +166,10 @@ module top_smoke_tb;
       stream_cycle <= stream_cycle + 1;
       if (stream_cycle == (sample_index * 2875) / 96) begin
         chn_valid    <= 4'hF;
-        chn_iq0      <= 32'(sample_index * 32'h0001_0003);
-        chn_iq1      <= 32'(sample_index * 32'h0002_0005);
-        chn_iq2      <= 32'(sample_index * 32'h0003_0007);
-        chn_iq3      <= 32'(sample_index * 32'h0004_000B);
+        chn_iq0      <= beam_sample(0, sample_index);
+        chn_iq1      <= beam_sample(1, sample_index);
+        chn_iq2      <= beam_sample(2, sample_index);
+        chn_iq3      <= beam_sample(3, sample_index);
         sample_index <= sample_index + 1;
       end else begin
         chn_valid <= '0;
@@ -244,7 +303,7 @@ module top_smoke_tb;
       best_pos = -1;
       for (int lane = 0; lane < 4; lane++) begin
         for (int pos = 0; pos < PEAKS; pos++) begin
-          if (!taken[lane][pos] && words[lane][pos][23:0] > THRESHOLD) begin
+          if (!taken[lane][pos] && words[lane][pos][23:0] > threshold) begin
             if (best_lane < 0 || words[lane][pos][23:0] > words[best_lane][best_pos][23:0]) begin
               best_lane = lane;
               best_pos = pos;
@@ -321,8 +380,9 @@ module top_smoke_tb;
 `endif
 
   // reports of one occasion, up to its last word
+  logic [63:0] words[$];
+
   task automatic check_occasion(input int occasion);
-    logic [63:0] words[$];
     longint      start;
     start = cycle;
     words.delete();
@@ -371,6 +431,54 @@ module top_smoke_tb;
 `endif
   endtask
 
+  // write cut by rst_n at its minimum length after a given number of reg_clk cycles
+  int   cut_phase;
+  logic cut_done;
+
+  task automatic cut_write(input int at, input logic [31:0] written);
+    logic [31:0] value;
+    int          waited;
+    @(posedge reg_clk);
+    reg_addr  <= 16'h0014;
+    reg_we    <= 1'b1;
+    reg_wdata <= written;
+    reg_req   <= 1'b1;
+    cut_phase = 0;
+    fork
+      begin
+        #(at * 20000 + (at * 3217) % 8700);
+        cut_done = cut_phase == 3;
+        rst_n = 1'b0;
+        #34800;
+        rst_n = 1'b1;
+      end
+    join_none
+    waited = 0;
+    while (cut_phase != 3) begin
+      @(posedge reg_clk);
+      waited++;
+      if (cut_phase == 0 && reg_ack) begin
+        reg_req <= 1'b0;
+        cut_phase = 2;
+      end else if (cut_phase == 2 && !reg_ack) begin
+        cut_phase = 3;
+      end
+      if (waited > 200) begin
+        fail($sformatf("write cut by rst_n after %0d cycles does not finish", at));
+        return;
+      end
+    end
+    wait (rst_n);
+    wait_cycles(4);
+    reg_read(16'h0014, value);
+    if (value != {8'h00, written[23:0]} && value != 32'h0000_0100) begin
+      fail($sformatf("THRESHOLD %h after a write of %h cut by rst_n after %0d cycles", value, written, at));
+    end
+    if (cut_done && value != 32'h0000_0100) begin
+      fail($sformatf("THRESHOLD %h after a finished write and rst_n", value));
+    end
+  endtask
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -397,6 +505,7 @@ module top_smoke_tb;
 
   logic [31:0] value;
   longint      bist_cycles;
+  logic [23:0] window_start;
 
   initial begin
 `ifdef STANDIN
@@ -430,8 +539,8 @@ module top_smoke_tb;
     reg_expect(16'h000C, 32'h0000_03FF);
     reg_write(16'h000E, 32'h200 | REPS);
     reg_expect(16'h000C, 32'h200 | REPS);
-    reg_write(16'h0014, {8'hAB, THRESHOLD});
-    reg_expect(16'h0014, {8'h00, THRESHOLD});
+    reg_write(16'h0014, {8'hAB, threshold});
+    reg_expect(16'h0014, {8'h00, threshold});
     reg_write(16'h0040, 32'h1234_5678);
     reg_expect(16'h0040, 32'h0);
 
@@ -453,11 +562,29 @@ module top_smoke_tb;
         end
       end
       $display("WINDOW_START %0d", value);
+      window_start = value[23:0];
       if (!matched) begin
         fail("WINDOW_START matches no strobe");
       end
     end
     check_occasion(0);
+`ifndef STANDIN
+    // one detection per beam at the preamble start within the window
+    for (int beam = 0; beam < 4; beam++) begin
+      logic [7:0] lag;
+      logic       seen;
+      lag = 8'(40 * beam + 17) - window_start[7:0];
+      seen = 1'b0;
+      foreach (words[index]) begin
+        if (words[index][63:62] == 2'(beam) && words[index][61:54] == lag) begin
+          seen = 1'b1;
+        end
+      end
+      if (!seen) begin
+        fail($sformatf("no detection of beam %0d at lag %0d", beam, lag));
+      end
+    end
+`endif
     check_occasion(1);
     reg_read(16'h0034, value);
     $display("SEG_CYCLES %0d", value);
@@ -510,29 +637,54 @@ module top_smoke_tb;
 `endif
     check_occasion(0);
 
-    // scheduler held off for three occasions, the third is dropped whole
-    @(posedge clk);
-    ready_hold <= 1'b1;
-    do begin
-      wait_cycles(1000);
-      reg_read(16'h0028, value);
-    end while (value == 0);
-    if (value != 1) begin
-      fail($sformatf("DROP_COUNT %0d, expected 1", value));
-    end
-    @(posedge clk);
-    ready_hold <= 1'b0;
-    check_occasion(1);
-    check_occasion(2);
 `ifdef STANDIN
+    // scheduler held off until an occasion no longer fits the queue, which is then dropped whole
     begin
-      logic [63:0] skipped[$];
-      expected_reports(8'd3, skipped);
+      logic [63:0] sample_reports[$];
+      record_t     saved[256];
+      int          per_occasion;
+      int          in_queue;
+      int          in_skid;
+      int          moved;
+      int          dropped_at;
+      saved = tracker;
+      expected_reports(8'd0, sample_reports);
+      tracker = saved;
+      per_occasion = sample_reports.size();
+      in_queue = 0;
+      in_skid = 0;
+      dropped_at = 0;
+      for (int occasion = 1; dropped_at == 0; occasion++) begin
+        if (per_occasion <= LANES * PEAKS - in_queue) begin
+          in_queue += per_occasion;
+          moved = (2 - in_skid < in_queue) ? 2 - in_skid : in_queue;
+          in_skid += moved;
+          in_queue -= moved;
+        end else begin
+          dropped_at = occasion;
+        end
+      end
+      @(posedge clk);
+      ready_hold <= 1'b1;
+      do begin
+        wait_cycles(1000);
+        reg_read(16'h0028, value);
+      end while (value == 0);
+      if (value != 1) begin
+        fail($sformatf("DROP_COUNT %0d, expected 1", value));
+      end
+      @(posedge clk);
+      ready_hold <= 1'b0;
+      for (int occasion = 1; occasion < dropped_at; occasion++) begin
+        check_occasion(occasion);
+      end
+      expected_reports(8'(dropped_at), sample_reports);
+      $display("occasion %0d dropped", dropped_at);
+      check_occasion(dropped_at + 1);
+      reg_write(16'h0028, 32'h0);
+      reg_expect(16'h0028, 32'h0);
     end
 `endif
-    check_occasion(4);
-    reg_write(16'h0028, 32'h0);
-    reg_expect(16'h0028, 32'h0);
 
     // BIST by register, with one tracker memory word disturbed during the march
     @(posedge clk);
@@ -557,6 +709,11 @@ module top_smoke_tb;
     reg_read(16'h0008, value);
     if (value[3:2] != 2'b11) begin
       fail($sformatf("STATUS %h after a failing BIST", value));
+    end
+
+    // rst_n at its minimum length in each reg_clk cycle of a write
+    for (int at = 0; at < 12; at++) begin
+      cut_write(at, 32'h0012_3400 + 32'(at));
     end
 
     if (errors == 0) begin
