@@ -1,24 +1,72 @@
 {
   "top": "prach_lane",
-  "files": ["rtl/prach_pkg.sv", "rtl/common/*.sv", "rtl/lane/*.sv"],
+  "files": [
+    "rtl/prach_pkg.sv",
+    "rtl/common/prach_bist_collar.sv",
+    "rtl/common/prach_clock_gate.sv",
+    "rtl/common/prach_sram_1p512x32.sv",
+    "rtl/common/prach_sram_2p256x32.sv",
+    "rtl/lane/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.70, "target_ns": 8.70}
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "prach_top_tb",
-    "files": ["rtl/top/*.sv", "tb/prach_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "rtl/common/prach_sram_1p256x64.sv",
+      "rtl/common/prach_sync2.sv",
+      "rtl/common/prach_reset_sync.sv",
+      "rtl/top/*.sv",
+      "tb/prach_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_mid",
+      "+test=mbist_stall",
+      "+test=mbist_queue",
+      "+test=aligned",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=regs",
+      "+test=tracking"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/prach_model/__init__.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/Makefile.flow", "sdc": ["constraints/prach_lane.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/Makefile.flow",
+    "sdc": [
+      "constraints/prach_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -491,6 +491,10 @@ an access it waits 4 ``reg_clk`` cycles before it takes a new request, so that
 an acknowledge left over from an access cut by a core reset cannot answer the
 next request. This relies on ``clk`` being faster than ``reg_clk``.
 
+A core reset during a register write leaves the register either written or
+at its reset value, and never changes another register. The host may see the
+acknowledge of a write whose effect the reset then undid.
+
 A core reset during a register access makes the core drop its acknowledge.
 The front end keeps its request, and the core makes the access after its
 reset ends. An access that the core had made just before the reset is then

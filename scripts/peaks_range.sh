@@ -53,7 +53,7 @@ EOF
     "$dir/obj/Vprach_top_tb" "+test=$test" "+cases=$dir/cases" +period_ns=8.70 > "$log" 2>&1 || true
     last=$(grep -v '^- \|^$' "$log" | tail -n 1)
     if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
-      echo "PEAKS $peaks $test: FAIL ($(grep -m 1 -B 1 'BENCH FAIL\|%Error' "$log" | head -n 1))"
+      echo "PEAKS $peaks $test: FAIL ($(grep -E '^[0-9]+: |%Error' "$log" | grep -v 'stream done' | tail -n 1))"
       failed=1
     else
       echo "PEAKS $peaks $test: PASS"

@@ -211,10 +211,10 @@ module prach_picker #(
     end
   end
 
-  // reset leaves every entry invalid, so the check needs no reset term
+  // list order, judged only out of reset since a random start can hold any list
   always_ff @(posedge clk) begin
     for (int i = 0; i < PEAKS - 1; i++) begin
-      if (entry_valid[i+1]) begin
+      if (rst_n && entry_valid[i+1]) begin
         assert (entry_valid[i]
                 && ((entry_value[i] > entry_value[i+1])
                     || ((entry_value[i] == entry_value[i+1]) && (entry_addr[i] < entry_addr[i+1]))))
