@@ -348,32 +348,38 @@ lanes.
      - run
    * - lane width
      - 1,360.32 um
-     - not yet measured
-     - none yet
+     - 1,360.32 um
+     - lane_place
    * - lane height
      - 812.70 um
-     - not yet measured
-     - none yet
+     - 669.06 um
+     - lane_outline
    * - lane utilization
      - 52%
-     - not yet measured
-     - none yet
+     - 49.0% placed, 51.2% after the clock-tree trial
+     - lane_place, lane_cts_trial
    * - die width
      - 2,800 um
-     - not yet measured
-     - none yet
+     - 2,800.80 um
+     - top_floorplan
    * - die height
      - 2,030 um
-     - not yet measured
-     - none yet
+     - 2,003.40 um
+     - top_floorplan
    * - spine height
      - 285 um
-     - not yet measured
-     - none yet
+     - 551.88 um
+     - top_floorplan
    * - channel width
      - 40 um
-     - not yet measured
-     - none yet
+     - 39.84 um (x), 37.80 um (y)
+     - top_floorplan
+
+The lane came out 669 um tall instead of 810, because the first synthesis
+gave fewer cells than planned. The die keeps the required 1.4:1 aspect ratio,
+so the spine grows to 552 um and the top's own cells fill only about a
+quarter of it. A 285 um spine would give 1.61:1. The run records named in
+the table hold the derivations.
 
 Power grid
 ----------
