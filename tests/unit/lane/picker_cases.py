@@ -40,6 +40,19 @@ def ramp():
     return np.arange(256) * 3 + 1
 
 
+def strong_neighbours():
+    # 139 of 256 bins occupied: a peak one lag away keeps 0.34 of its power
+    lags = np.arange(256)
+    power = np.zeros(256)
+    for centre, height in ((100, 1.0), (180, 0.9), (40, 0.25)):
+        distance = (lags - centre + 128) % 256 - 128
+        with np.errstate(invalid="ignore", divide="ignore"):
+            shape = np.sin(139 * np.pi * distance / 256) / (139 * np.sin(np.pi * distance / 256))
+        shape[distance == 0] = 1.0
+        power += height * shape ** 2
+    return np.round(power * (1 << 24)).astype(np.int64)
+
+
 # powers that the engine's own outputs seldom give: maxima on quarter
 # boundaries, ties, plateaus, saturation and fewer maxima than PEAKS
 def occasions(generator):
@@ -51,6 +64,7 @@ def occasions(generator):
     yield [(5, np.zeros(256, dtype=np.int64), False), (5, plateau(generator), True)]
     yield [(0, np.full(256, 7), False), (128, np.full(256, 7), True)]
     yield [(9, np.zeros(256, dtype=np.int64), False), (9, ramp(), True)]
+    yield [(0, np.zeros(256, dtype=np.int64), False), (0, strong_neighbours(), True)]
     large = generator.integers(3 << 30, 1 << 32, 256)
     yield [(0, large, False), (128, large, False), (77, generator.integers(0, 1 << 32, 256), True)]
     yield [(0, generator.integers(0, 1 << 26, 256), False), (128, generator.integers(0, 1 << 26, 256), True),
