@@ -5,10 +5,10 @@ JOBS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: test model-test cases-check function function-lane function-top early early-lane early-top signoff
+.PHONY: held-check test model-test cases-check function function-lane function-top early early-lane early-top signoff
 
 # the CI entry point
-test: model-test cases-check function ci-flow early
+test: model-test cases-check function ci-flow early held-check
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -34,3 +34,28 @@ early-lane: build/lane/3_place.odb
 
 early-top: build/top/1_synth.v lane-abstract
 	$(SIGNOFF) run signoff/prach_top.toml --early build/top/1_synth.v -j $(JOBS) --out build/signoff/ci_top_early
+
+# both levels from placement to GDS, every sign-off check on each, then the project's own scripts in order
+OWN_CHECKS := flat_timing scan_shift x_after_reset check_layout netlist_mbist
+
+signoff: lane-final lane-abstract top-final
+	@status=0; \
+	$(SIGNOFF) run signoff/prach_lane.toml -j 4 --out build/signoff/lane || status=1; \
+	$(SIGNOFF) run signoff/prach_top.toml -j 4 --out build/signoff/top || status=1; \
+	for name in $(OWN_CHECKS); do \
+	  for script in scripts/$$name.*; do \
+	    [ -e "$$script" ] || continue; \
+	    echo "running $$script"; \
+	    case "$$script" in \
+	      *.py) $(PYTHON) "$$script" || status=1 ;; \
+	      *.sh) bash "$$script" || status=1 ;; \
+	      *.tcl) $(OPENROAD) -exit -no_init "$$script" || status=1 ;; \
+	      *) echo "$$script: no interpreter for this file"; status=1 ;; \
+	    esac; \
+	  done; \
+	done; \
+	exit $$status
+
+# register-port held registers carry no reset
+held-check: build/top/1_synth.v
+	$(PYTHON) scripts/check_held_registers.py build/top/1_synth.v

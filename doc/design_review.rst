@@ -152,10 +152,9 @@ Runs, and flow checks that do not exist yet are marked planned.
      - ``resets``, which applies each reset in each ``reg_clk`` cycle of a
        transfer and checks that a write took effect whole or not at all. RTL
        simulation has no skew between bits and cannot show a torn value, so
-       the fix rests on the structure. A netlist check that every held
-       register's flop has its reset pin tied inactive, and an assertion
-       that the held registers change only while their side is idle, would
-       show it (planned).
+       the fix rests on the structure. ``scripts/check_held_registers.py``
+       runs in CI on the top's synthesized netlist and fails unless every
+       held register's flop has its reset pin tied high.
    * - S4
      - medium
      - A BIST started while a report is offered with ``rpt_ready`` low. The
