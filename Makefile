@@ -5,10 +5,10 @@ JOBS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: held-check test model-test cases-check function function-lane function-top early early-lane early-top signoff
+.PHONY: x-check held-check test model-test cases-check function function-lane function-top early early-lane early-top signoff
 
 # the CI entry point
-test: model-test cases-check function ci-flow early held-check
+test: model-test cases-check function ci-flow early held-check x-check
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -59,3 +59,7 @@ signoff: lane-final lane-abstract top-final
 # register-port held registers carry no reset
 held-check: build/top/1_synth.v
 	$(PYTHON) scripts/check_held_registers.py build/top/1_synth.v
+
+# no control output unknown after reset, four-state
+x-check:
+	bash scripts/x_after_reset.sh
