@@ -443,7 +443,11 @@ A BIST starts on a rising edge of ``mbist_en`` or a write of 1 to
    ``mbist_fail`` the OR of ``MBIST_FAIL``.
 
 Samples are accepted again from the second cycle after ``mbist_done``
-rises. No new report is formed from the BIST start to the end of the data-path
+rises. A BIST run with ``test_mode`` high fails every macro, because the
+read-data flops are held clear in test mode, so every read of ones
+miscompares and ``MBIST_FAIL`` reads 0x3FFFF.
+
+No new report is formed from the BIST start to the end of the data-path
 reset,
 but reports already queued keep being offered. In the cycle before and the
 cycle after each change of ``BIST_EN``, no macro has a functional access.

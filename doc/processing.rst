@@ -23,6 +23,12 @@ Sample *k* is stored at history address *h* = *k* mod 1024, in bank *h*\ [7],
 word {*h*\ [9:8], *h*\ [6:0]}. Consecutive blocks of 128 samples therefore
 alternate between the two banks.
 
+A history word that no sample has written since the data-path reset holds
+what the memory held before. After a memory BIST that is 0, because the last
+March element leaves every word at 0, so a window that starts before the
+first sample after a BIST reads zeros there. After a core reset the words are
+unknown, and such a window gives an undefined result.
+
 Segment
 -------
 

@@ -14,7 +14,7 @@ from prach_model.arithmetic import circular_distance, pack_complex  # noqa: E402
 from prach_model.hexfile import write_hex  # noqa: E402
 from prach_model.lane import Lane  # noqa: E402
 from prach_model.picker import word_lag  # noqa: E402
-from prach_model.signal import Preamble, compose, preamble_symbol, quantize  # noqa: E402
+from prach_model.signal import Preamble, add_preamble, noise, preamble_symbol, quantize  # noqa: E402
 from prach_model.vectors import dump_segment  # noqa: E402
 from prach_model.top import (CTRL, OCC_CFG, OCC_OFFSET, ROOTS, THRESHOLD, TopModel,  # noqa: E402
                              effective_repetitions, window_start)
@@ -44,6 +44,15 @@ class UE:
 
 
 @dataclass
+class Tone:
+    beam: int
+    first: int
+    count: int
+    frequency: float
+    phase: float = 0.0
+
+
+@dataclass
 class Scenario:
     name: str
     peaks: int
@@ -58,6 +67,7 @@ class Scenario:
     seed: int = 1
     full_lists: bool = False
     slots: list = field(default_factory=list)
+    tones: list = field(default_factory=list)
     events: list = field(default_factory=list)
     preambles: list = field(default_factory=list)
     plan: dict = field(default_factory=dict)
@@ -68,6 +78,10 @@ class Scenario:
         occasion = (self.reps & 0xF) | ((self.period - 1) & 0xF) << 4 | (self.lead & 3) << 8
         return [(OCC_CFG, occasion), (OCC_OFFSET, self.offset), (THRESHOLD, self.threshold),
                 (ROOTS, roots), (CTRL, 1)]
+
+    def tone(self, beam, first, count, frequency, phase=0.0):
+        """A hard-limited tone that replaces the beam's signal, in cycles per sample."""
+        self.tones.append(Tone(beam, first, count, frequency, phase))
 
     def event(self, position, code):
         self.events.append((position, code))
@@ -183,8 +197,29 @@ def tracking(peaks):
                 ues.append(UE(2, beam2[index], 1100))
             if beam3[index] is not None:
                 ues.append(UE(3, beam3[index], 1250))
+        if index == 8:
+            ues += full_load(ues, peaks)
         scenario.strobe(position, delays[index], drifts[index], ues)
     return scenario
+
+
+# (lag, amplitude) by beam. Lane 0's weakest list entry is still stronger than every entry of lane 3,
+# so the merge accepts it between the entries of other lanes.
+FULL_LOAD = {
+    0: [(49, 1150), (5, 1300), (159, 1250), (214, 1200), (104, 1150)],
+    1: [(16, 1150), (60, 1100), (170, 1050), (225, 1000), (115, 1000)],
+    2: [(27, 1150), (137, 1050), (181, 1000), (236, 1000), (71, 950)],
+    3: [(38, 1000), (148, 980), (82, 950), (247, 950), (192, 900)],
+}
+
+
+def full_load(ues, peaks):
+    """UEs that bring every beam's list to PEAKS detections."""
+    added = []
+    for beam, entries in FULL_LOAD.items():
+        room = max(peaks - sum(1 for ue in ues if ue.beam == beam), 0)
+        added += [UE(beam, lag, amplitude) for lag, amplitude in entries[:room]]
+    return added
 
 
 def resets(peaks):
@@ -204,8 +239,13 @@ def resets(peaks):
 
 
 def mbist(peaks):
-    scenario = Scenario("mbist", peaks, 512, reps=4, roots=(1, 2, 3, 4), threshold=250, seed=16)
+    scenario = Scenario("mbist", peaks, 1_150, reps=2, roots=(1, 2, 3, 4), threshold=250, offset=0, lead=3,
+                        seed=16)
     scenario.event(256, 2)
+    # The window starts 204 samples before the data path's sample 0, so segment 0 reads history words
+    # that only the BIST has written. A hard-limited tone saturates the products of lane 2.
+    scenario.strobe(276, 0.0, -32.0, [UE(0, 230, 1400), UE(1, 100, 1400), UE(3, 170, 1400)])
+    scenario.tone(2, 256, 600, 21 / 256, 1.374)
     return scenario
 
 
@@ -255,7 +295,7 @@ def regs(peaks):
 
 CASES = [workload, mbist, mbist_mid, mbist_stall, mbist_queue, aligned, backpressure, resets, regs, tracking]
 PEAKS_CASES = [workload, aligned]
-NO_DETECTIONS = ("regs", "mbist")
+NO_DETECTIONS = ("regs",)
 
 
 # checks
@@ -277,7 +317,13 @@ def check(scenario, result):
         if occasion.abandoned or not occasion.merged:
             raise CaseError(f"{scenario.name}: occasion at {position} did not complete")
         detections = [(detection.lane, detection.lag) for detection in occasion.detections]
+        window = range(occasion.origin + occasion.window,
+                       occasion.origin + occasion.window + 128 * (2 * occasion.repetitions + 1))
+        jammed = {tone.beam for tone in scenario.tones
+                  if tone.first < window.stop and tone.first + tone.count > window.start}
         for lane, lag in detections:
+            if lane in jammed:
+                continue
             if not any(beam == lane and circular_distance(lag, ue) <= 1 for beam, ue in expected):
                 raise CaseError(f"{scenario.name}: false detection lane {lane} lag {lag} "
                                 f"in occasion {occasion.number} at {position}")
@@ -308,8 +354,17 @@ def check(scenario, result):
 
 # output
 def stimulus(scenario):
-    real, imag = compose(scenario.samples, scenario.preambles, scenario.noise, scenario.seed)
-    return real, imag
+    beams = 4
+    if scenario.noise:
+        signal = noise(scenario.samples, beams, scenario.noise, scenario.seed)
+    else:
+        signal = np.zeros((scenario.samples, beams), dtype=complex)
+    for preamble in scenario.preambles:
+        add_preamble(signal, preamble)
+    for tone in scenario.tones:
+        positions = np.arange(tone.first, tone.first + tone.count)
+        signal[positions, tone.beam] = 1e6 * np.exp(1j * (2 * np.pi * tone.frequency * positions + tone.phase))
+    return quantize(signal)
 
 
 def write_case(scenario, directory):
@@ -413,10 +468,14 @@ entry). The generator was run with ``PEAKS`` = {peaks}.
      - dropped occasions
 {rows}
 
-``regs`` has register writes only. ``mbist`` has a short stream with a BIST by
-``mbist_en`` at sample 256 and no occasion. Cases for another ``PEAKS`` are
-written with ``python3 model/gen_cases.py --peaks N --out DIR``, which gives
-``workload`` and ``aligned`` only.
+``regs`` has register writes only. ``mbist`` has a BIST by ``mbist_en`` at
+sample 256 and then one occasion whose window starts 204 samples before the new
+sample 0, so its first segment reads history words that the BIST has left at 0.
+A hard-limited tone on beam 2 saturates that lane's products. The last occasion
+of ``tracking`` fills every lane's list with detections.
+
+Cases for another ``PEAKS`` are written with ``python3 model/gen_cases.py
+--peaks N --out DIR``, which gives ``workload`` and ``aligned`` only.
 """
 
 LANE_README = """

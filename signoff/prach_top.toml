@@ -39,3 +39,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+[[coverage.exclude]]
+module = "prach_mbist"
+text = ["default: begin"]
+reason = "the state register resets to B_IDLE and is only loaded with named states, so no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "prach_orderer"
+text = ["default: begin"]
+reason = "the state register resets to S_IDLE and is only loaded with named states, so no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "prach_tracker"
+text = ["default: begin"]
+reason = "the state register resets to T_IDLE and is only loaded with named states, so no input leads to an unused state code"

@@ -59,6 +59,7 @@ module prach_top_tb;
   localparam int GEN_IDLE    = 0;
   localparam int GEN_NOMINAL = 1;
   localparam int GEN_BURST   = 2;
+  localparam int GEN_FULL    = 3;
 
   localparam int READY_LOW    = 0;
   localparam int READY_HIGH   = 1;
@@ -451,8 +452,12 @@ module prach_top_tb;
     return (index * 2875) / 96;
   endfunction
 
-  function automatic longint burst_cycle(longint index);
-    return (index * 20) / 9;
+  function automatic longint stream_cycle(longint index);
+    case (generator)
+      GEN_BURST: return (index * 20) / 9;
+      GEN_FULL: return index;
+      default: return nominal_cycle(index);
+    endcase
   endfunction
 
   task automatic tick();
@@ -466,8 +471,7 @@ module prach_top_tb;
     tim_delay = 24'($urandom);
     tim_drift = 16'($urandom);
     scan_in = 20'($urandom);
-    if (generator != GEN_IDLE &&
-        cycle >= stream_origin + (generator == GEN_BURST ? burst_cycle(stream_index) : nominal_cycle(stream_index))) begin
+    if (generator != GEN_IDLE && cycle >= stream_origin + stream_cycle(stream_index)) begin
       chn_valid = 4'hF;
       stream_index++;
       stream_driven++;
@@ -652,7 +656,7 @@ module prach_top_tb;
   // memory BIST with filler samples, started by register, pin or both
   longint bist_measured;
 
-  task automatic run_bist(int how, int pin_delay, bit interfere);
+  task automatic run_bist(int how, int pin_delay, bit interfere, logic [17:0] failing = '0);
     longint start;
     logic [31:0] value;
     bit edge_again;
@@ -709,7 +713,8 @@ module prach_top_tb;
     if (bist_measured > MBIST_BOUND) fail($sformatf("BIST took %0d cycles", bist_measured));
     tick();
     mbist_en = 1'b0;
-    if (mbist_fail) fail("mbist_fail high after a BIST of good macros");
+    if (mbist_fail !== (failing != '0))
+      fail($sformatf("mbist_fail %0d after a BIST that should fail at 0x%05h", mbist_fail, failing));
 
     // exactly one run, so mbist_done stays high
     for (int i = 0; i < 300; i++) begin
@@ -720,8 +725,8 @@ module prach_top_tb;
     reg_expect(ADDR_SAMPLE_DROPS, 32'(stream_driven));
     reg_write(ADDR_SAMPLE_DROPS, $urandom);
     reg_expect(ADDR_SAMPLE_DROPS, 32'd0);
-    reg_expect(ADDR_MBIST_FAIL, 32'd0);
-    reg_expect(ADDR_STATUS, 32'h4, 32'hE);
+    reg_expect(ADDR_MBIST_FAIL, 32'(failing));
+    reg_expect(ADDR_STATUS, failing != '0 ? 32'hC : 32'h4, 32'hE);
     reg_read(ADDR_MBIST_CYCLES, value);
     if (value > MBIST_BOUND) fail($sformatf("MBIST_CYCLES %0d", value));
     if (how == BIST_BY_PIN && (longint'(value) > bist_measured + 4 || longint'(value) + 4 < bist_measured))
@@ -1090,17 +1095,21 @@ module prach_top_tb;
     reg_expect(ADDR_SEG_CYCLES, 32'd0);
     $display("%0d: occasion configuration checked", cycle);
 
-    // at 0.45 samples per cycle a delayed segment finds its history being overwritten
+    // Samples at one a cycle and then at 0.45 a cycle overwrite history that the delayed segments
+    // still need. The first segment reads its history while samples arrive in every cycle, so the
+    // two-entry write buffer overflows as well.
     reg_write(ADDR_OCC_CFG, 32'h1);
     reg_write(ADDR_OCC_OFFSET, 32'h80);
     strobe(window);
+    start_stream(GEN_FULL);
+    ticks(1000);
     start_stream(GEN_BURST);
-    ticks(4000);
+    ticks(3000);
     start_stream(GEN_NOMINAL);
     wait_inactive(ended, 60000);
     wait_reports(8'd3);
     reg_read(ADDR_OVERRUNS, value);
-    if (value == 0) fail("OVERRUNS is 0 after samples at 0.45 per cycle");
+    if (value == 0) fail("OVERRUNS is 0 after samples at one and at 0.45 per cycle");
     reg_read(ADDR_SEG_CYCLES, value);
     if (value > SEGMENT_BOUND) fail($sformatf("SEG_CYCLES %0d under overrun", value));
     reg_write(ADDR_OVERRUNS, 32'h0);
@@ -1114,19 +1123,22 @@ module prach_top_tb;
 
   task automatic run_mbist();
     longint first;
-    int how [5];
-    int delay [5];
-    how = '{BIST_BY_PIN, BIST_BY_BOTH, BIST_BY_BOTH, BIST_BY_BOTH, BIST_BY_REG};
-    delay = '{0, 4, 5, 6, 0};
+    int how [7];
+    int delay [7];
+    how = '{BIST_BY_PIN, BIST_BY_BOTH, BIST_BY_BOTH, BIST_BY_BOTH, BIST_BY_REG, BIST_BY_REG, BIST_BY_PIN};
+    delay = '{0, 4, 5, 6, 0, 0, 0};
     rpt_mode = RPT_NONE;
     ready_mode = READY_JITTER;
     ticks(300);
 
-    // the first run is from idle by pin with further starts while it runs; then starts
-    // by register and pin a few cycles apart, which must give one run each
+    // The first run is from idle by pin with further starts while it runs, then come starts
+    // by register and pin a few cycles apart, which must give one run each. In the sixth run
+    // test_mode holds every read-data flop clear, so each march read of ones fails at all 18
+    // macros, and the seventh run of good macros clears the fail bits again.
     first = 0;
-    for (int i = 0; i < 5; i++) begin
-      run_bist(how[i], delay[i], i == 0);
+    for (int i = 0; i < 7; i++) begin
+      test_mode = i == 5;
+      run_bist(how[i], delay[i], i == 0, i == 5 ? 18'h3_FFFF : 18'h0);
       if (i == 0) begin
         first = bist_measured;
         $display("FIGURE mbist_cycles %0d", bist_measured);

@@ -39,6 +39,10 @@ class Lane:
         # seg_clear returns the write pointer to 0, memory contents stay
         self.pointer = 0
 
+    def fill(self, value):
+        self.history_real[:] = value
+        self.history_imag[:] = value
+
     def write(self, real, imag):
         real = np.asarray(real, dtype=np.int64)
         imag = np.asarray(imag, dtype=np.int64)

@@ -122,6 +122,7 @@ class TopModel:
         self.registers = {}
         self.reset_registers()
         self.origin = 0
+        self.history_known = False
         self.period_counter = 0
         self.occasion_number = 0
         self.occasion = None
@@ -154,7 +155,7 @@ class TopModel:
         if address == DROP_COUNT:
             return self.queue.drop_count
         if address == WINDOW_START:
-            return self.occasions[-1].window if self.occasions else 0
+            return self.occasions[-1].window % WINDOW_MODULUS if self.occasions else 0
         return 0
 
     def apply_config(self, config):
@@ -186,6 +187,10 @@ class TopModel:
     def bist(self, position):
         self.abandon(position, "BIST")
         self.data_path_reset(position)
+        # March C- ends by reading 0 from every word, so the banks hold 0 after it
+        for lane in self.lanes:
+            lane.fill(0)
+        self.history_known = True
 
     def core_reset(self, position, config):
         if self.queue.held:
@@ -207,14 +212,17 @@ class TopModel:
         count = position - self.origin
         window = window_start(count, registers[OCC_OFFSET], delay, drift, (configuration >> 8) & 3)
         repetitions = effective_repetitions(configuration & 0xF)
-        if window < 0 or window + SEGMENT_LENGTH <= count:
+        if window + SEGMENT_LENGTH <= count:
             raise ModelError(f"window {window} of the strobe at sample {position} is not ahead of the "
                              f"sample count {count}, so segment issue times are not exact")
+        if window < 0 and not self.history_known:
+            raise ModelError(f"window {window} of the strobe at sample {position} reaches history words "
+                             f"that no sample or BIST has written")
         if window + SEGMENT_SPACING * (2 * repetitions - 1) + SEGMENT_LENGTH >= WINDOW_MODULUS:
             raise ModelError("window wraps the 24-bit sample count")
         roots = [(registers[ROOTS] >> (8 * lane)) & 0xFF for lane in range(LANES)]
-        self.occasion = Occasion(self.occasion_number, position, count, window % WINDOW_MODULUS,
-                                 repetitions, roots, self.origin)
+        self.occasion = Occasion(self.occasion_number, position, count, window, repetitions, roots,
+                                 self.origin)
         self.occasions.append(self.occasion)
         self.occasion_number = (self.occasion_number + 1) % 256
 
@@ -343,8 +351,9 @@ class TopModel:
                 if abs(position - point) < GUARD:
                     raise ModelError(f"{kind} {payload} at sample {position} is within {GUARD} samples of "
                                      f"the {name} at {point}")
+            # the bench finishes a BIST or reset before it plays the samples after it
             if kind == "slot":
                 for reset in resets:
-                    if abs(position - reset) < GUARD:
+                    if 0 <= reset - position < GUARD:
                         raise ModelError(f"slot strobe at sample {position} is within {GUARD} samples of "
                                          f"the BIST or reset at {reset}")

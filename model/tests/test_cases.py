@@ -24,7 +24,7 @@ def test_case_files(run):
         assert all(re.fullmatch(r"[0-9a-f]{8}", line) for line in lines[:-1]), path
         read_hex(path, width)
     reports = [unpack_report(high << 32 | low) for high, low in read_hex(CASES / run / "reports.hex", 2)]
-    if run in ("regs", "mbist"):
+    if run == "regs":
         assert reports == []
         return
     assert reports and reports[-1].last

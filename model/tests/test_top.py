@@ -4,7 +4,7 @@ import gen_cases
 from gen_cases import UE, Scenario
 from prach_model.reports import unpack_report
 from prach_model.signal import compose
-from prach_model.top import OCC_CFG, THRESHOLD, ModelError, TopModel, effective_repetitions, window_start
+from prach_model.top import OCC_CFG, THRESHOLD, WINDOW_START, ModelError, TopModel, effective_repetitions, window_start
 
 
 def scenario(samples, reps=1, period=1, threshold=100):
@@ -132,11 +132,38 @@ def test_guards():
     with pytest.raises(ModelError, match="does not finish"):
         run(short)
 
-    late_window = scenario(1400)
-    late_window.offset = 0
-    late_window.strobe(100, 0.0, 0.0)
-    with pytest.raises(ModelError, match="not ahead"):
-        run(late_window)
+    early_window = scenario(1400)
+    early_window.offset = 0
+    early_window.strobe(100, 0.0, 0.0)
+    with pytest.raises(ModelError, match="no sample or BIST"):
+        run(early_window)
+
+    strobe_before_bist = scenario(1400)
+    strobe_before_bist.strobe(100, 10.0, 0.0)
+    strobe_before_bist.event(250, 1)
+    with pytest.raises(ModelError, match="within 200 samples of the BIST"):
+        run(strobe_before_bist)
+
+
+def test_window_before_sample_zero_after_bist():
+    case = scenario(1400, reps=2)
+    case.offset = 0
+    case.lead = 3
+    case.event(300, 2)
+    # 20 - 96 - 128 gives a window 204 samples before the new sample 0
+    window = case.strobe(320, 0.0, -32.0, every_beam(230))
+    assert window == 300 - 204
+    model = TopModel(4, keep_segments=True)
+    real, imag = compose(case.samples, case.preambles, case.noise, case.seed)
+    result = model.run(real, imag, case.slots, case.events, case.config())
+    assert result.occasions[0].window == -204
+    assert model.read_register(WINDOW_START) == (1 << 24) - 204
+    first = [entry for entry in model.segment_log if entry[1] == 0]
+    assert [entry[3] for entry in first] == [1024 - 204] * 4
+    # the BIST left the words before sample 0 at 0, and later samples have not reached them
+    for lane in model.lanes:
+        assert not lane.history_real[1024 - 204:].any() and not lane.history_imag[1024 - 204:].any()
+        assert lane.history_real[:100].any()
 
 
 def test_core_reset_needs_an_empty_queue():
