@@ -22,10 +22,10 @@ cases-check:
 function: function-lane function-top
 
 function-lane:
-	$(SIGNOFF) run signoff/prach_lane.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_lane_function
+	$(SIGNOFF) run signoff/prach_lane.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_lane_function
 
 function-top:
-	$(SIGNOFF) run signoff/prach_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/prach_top.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_top_function
 
 early: early-lane early-top
 
