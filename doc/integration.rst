@@ -58,7 +58,8 @@ every arc.
 
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and
-parasitics, checks the lane budgets in all four placements (planned).
+parasitics, checks the lane budgets in all four placements
+(``scripts/flat_timing.py``).
 
 Pins
 ----
@@ -221,8 +222,9 @@ is given in Interface, section Memory BIST.
 ``mbist_done`` rises within the time given in Interface, section Memory
 BIST, and stays high until the next start. ``mbist_fail`` is high if any macro
 failed, ``MBIST_FAIL`` gives the fail bit of each of the 18 macros, and
-``MBIST_CYCLES`` the length of the latest test. The netlist MBIST simulation
-of all 18 macros is planned.
+``MBIST_CYCLES`` the length of the latest test. ``scripts/netlist_mbist.sh``
+runs the test on the netlists of both levels, once clean and once with a
+stuck bit in each macro in turn, which must set that macro's bit alone.
 
 Scan
 ----
@@ -243,15 +245,15 @@ section Scan chains.
    * - 0 to 2
      - top chains 0 to 2
      - ``clk``
-     - not yet measured
+     - 1,053, 1,053, 1,051 (run top_place)
    * - 3
      - top chain 3
      - ``reg_clk``
-     - not yet measured
+     - 84 (run top_place)
    * - 4 + 4\ *k* + *i*
      - chain *i* of lane *k* (``u_lane``\ *k*)
      - ``clk``
-     - not yet measured
+     - 471, 471, 471, 469 (run lane_place)
 
 No chain holds more than 1,200 flops. The SRAMs' read-data flops are not in
 any chain and are held at 0 while ``test_mode`` is high, so for test
