@@ -32,7 +32,7 @@ early: early-lane early-top
 early-lane: build/lane/3_place.odb
 	$(SIGNOFF) run signoff/prach_lane.toml --early build/lane/3_place.odb -j $(JOBS) --out build/signoff/ci_lane_early
 
-early-top: build/top/1_synth.v lane-abstract
+early-top: build/top/1_synth.v
 	$(SIGNOFF) run signoff/prach_top.toml --early build/top/1_synth.v -j $(JOBS) --out build/signoff/ci_top_early
 
 # both levels from placement to GDS, every sign-off check on each, then the project's own scripts in order

@@ -1,15 +1,22 @@
 source flow/load.tcl
 set corner $::env(CORNER)
 read_libraries $corner
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 set timing_model_view 1
+set ::clock_tree_built 1
 read_constraints func
+set_propagated_clock [all_clocks]
+read_spef $build_dir/6_final[dict get {slow _slow fast _fast typ {}} $corner].spef
 
 # the test ports stay free, so that the view keeps the scan and test arcs for every mode at the top
 unset_case_analysis [get_ports $free_test_ports]
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+
+# the registers' mean clock arrival behind the clock pin, which the top's tree allows for
+set out [open $build_dir/${design}_$corner.latency w]
+puts $out [format "%.4f" [mean_clock_arrival clk]]
+close $out
 
 # the block's own routing layers are closed to the top, except for a notch that reaches the pins
 # on the north edge; TopMetal1 stays open beside the straps

@@ -91,6 +91,30 @@ proc drop_if_unused {tie} {
   }
 }
 
+# a port that meets a flop straight gets a buffer of its own beside the pin, as every other port has
+proc buffer_port_net {bterm net loads} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "${name}_buffer"]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+}
+
 proc stitch_chains {report_file} {
   set block [ord::get_db_block]
   set by_domain [dict create]
@@ -116,6 +140,19 @@ proc stitch_chains {report_file} {
       $target disconnect
       $target connect $previous
       drop_if_unused $tie
+      if {$kind eq "port"} {
+        buffer_port_net $target $previous {}
+      }
+      set first [[$block findBTerm "scan_in\[$index\]"] getNet]
+      set flops {}
+      foreach iterm [$first getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend flops $iterm
+        }
+      }
+      if {[llength $flops]} {
+        buffer_port_net [$block findBTerm "scan_in\[$index\]"] $first $flops
+      }
       puts $report "chain $index domain $domain flops [llength $order] from [[lindex $order 0] getName] to [[lindex $order end] getName]"
       if {[llength $order] > $::scan_max_length} {
         close $report

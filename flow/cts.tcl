@@ -1,19 +1,21 @@
 source flow/load.tcl
 source flow/macros.tcl
 source flow/report.tcl
-read_libraries slow
+read_libraries {slow fast}
 read_db $build_dir/3_place.odb
 read_constraints func
 set_dont_use $dont_use
 set test_ports [get_ports $free_test_ports]
 
-# the SRAM clock pins wait off the clock net while the register tree is built
-set sram_clock_pins {}
+# SRAM clock pins, and at the top the lanes' clock pins, wait off the clock net while the register tree is built
+set early_pins [dict create]
 foreach inst [macro_insts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set master [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
-    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend sram_clock_pins $iterm
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    if {($master in $macro_masters && [string match *CLK $pin]) || ($master in $blocks && $pin eq "clk")} {
+      dict lappend early_pins $inst $iterm
       $iterm disconnect
     }
   }
@@ -27,84 +29,136 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# each SRAM hangs on the tree net, near it, that leads the registers' mean arrival by the planned
-# lead, through a buffer of its own beside its clock pins
-proc rise_latency {name} {
+proc rise_latency {name corner} {
   sta::worst_slack_cmd max
   set pin [lindex [get_pins $name] 0]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $found clk]} {
+  if {![dict exists $found clk $corner]} {
     return ""
   }
-  return [sta::time_sta_ui [lindex [dict values [dict get $found clk]] 0]]
-}
-set mean [mean_clock_arrival clk]
-set target [expr {$mean - $sram_clock_lead}]
-set taps {}
-foreach inst [[block] getInsts] {
-  if {![string match $clock_tap_pattern [$inst getName]]} continue
-  set latency [rise_latency [$inst getName]/X]
-  if {$latency ne ""} {
-    lappend taps [list $inst $latency]
-  }
-}
-proc nearest_tap {taps x y target} {
-  set best {}
-  foreach tap $taps {
-    lassign $tap inst latency
-    lassign [$inst getLocation] tap_x tap_y
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-    set cost [expr {abs($latency - $target) + $distance * $::clock_tap_ns_per_um}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $inst]
-    }
-  }
-  return [[[lindex $best 1] findITerm X] getNet]
+  return [sta::time_sta_ui [dict get $found clk $corner]]
 }
 
-set by_macro [dict create]
-foreach iterm $sram_clock_pins {
-  dict lappend by_macro [$iterm getInst] $iterm
+proc clock_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }
-set branches {}
-dict for {macro pins} $by_macro {
+
+proc is_tap {name} {
+  foreach pattern $::clock_tap_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the tree buffers nearest in latency and place to the wanted arrival, with room left under the fanout limit
+proc nearest_taps {x y want count} {
+  set ranked {}
+  foreach inst [[block] getInsts] {
+    if {![is_tap [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [clock_loads $net] >= $::clock_max_fanout} continue
+    set latency [rise_latency [$inst getName]/X slow]
+    if {$latency eq ""} continue
+    lassign [$inst getLocation] tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+    lappend ranked [list [expr {abs($latency - $want) + $distance * $::clock_tap_ns_per_um}] $net]
+  }
+  if {![llength $ranked]} {
+    error "no clock tree buffer has room for another branch"
+  }
+  set nets {}
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+    lappend nets [lindex $item 1]
+  }
+  return $nets
+}
+
+# register arrival and the lead that each early sink needs
+set mean [mean_clock_arrival clk slow]
+set lane_latency 0.0
+if {[llength $blocks]} {
+  set file [open $block_dir/[lindex $blocks 0]_slow.latency]
+  set lane_latency [lindex [read $file] 0]
+  close $file
+}
+
+# each early sink gets a buffer of its own beside its clock pins
+proc add_branch {inst pins} {
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set index [llength $branches]
-  set net [odb::dbNet_create [block] "sram_clock_$index"]
+  set index [llength $::branches]
+  set net [odb::dbNet_create [block] "early_clock_$index"]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
-  [$buffer findITerm A] connect [nearest_tap $taps $x $y $target]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::early_clock_buffer] "early_clock_buffer_$index"]
   [$buffer findITerm X] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend branches [list $buffer [lindex $pins 0] $x $y]
+  return [list $buffer [lindex $pins 0] $x $y]
+}
+set branches {}
+
+# SRAMs lead the registers by their own lead, and a lane by the latency of its own tree, so that
+# its registers arrive with the top's
+dict for {inst pins} $early_pins {
+  set lead [expr {[[$inst getMaster] getName] in $blocks ? $lane_latency : $sram_clock_lead}]
+  set branch [add_branch $inst $pins]
+  lassign $branch buffer pin x y
+  set target [expr {$mean - $lead}]
+  [$buffer findITerm A] connect [lindex [nearest_taps $x $y [expr {$target - $early_branch_delay}] 1] 0]
+  lappend branches [list $buffer $pin $x $y $target]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# the branch buffer and its wire add delay of their own: move each branch once by what it missed
-foreach branch $branches {
-  lassign $branch buffer pin x y
-  set arrival [rise_latency "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-  set miss [expr {$arrival - $target}]
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [nearest_tap $taps $x $y [expr {$target - $miss}]]
+# the branch buffers and wires add delay of their own: each branch tries the few taps that fit best by
+# that delay and keeps the one whose arrival comes nearest, twice over, since branches that share a tap load it
+proc branch_arrival {pin} {
+  estimate_parasitics -placement
+  return [rise_latency "[[$pin getInst] getName]/[[$pin getMTerm] getName]" slow]
+}
+for {set round 0} {$round < $clock_branch_rounds} {incr round} {
+  foreach branch $branches {
+    lassign $branch buffer pin x y target
+    set input [$buffer findITerm A]
+    set arrival [branch_arrival $pin]
+    set best [list [expr {abs($arrival - $target)}] [$input getNet]]
+    set delay [expr {$arrival - [rise_latency "[$buffer getName]/A" slow]}]
+    $input disconnect
+    foreach net [nearest_taps $x $y [expr {$target - $delay}] $clock_tap_choices] {
+      $input connect $net
+      set miss [expr {abs([branch_arrival $pin] - $target)}]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $net]
+      }
+      $input disconnect
+    }
+    $input connect [lindex $best 1]
+  }
 }
 estimate_parasitics -placement
 
 set report [open $build_dir/4_cts.lead w]
-puts $report [format "register mean arrival %.3f ns" $mean]
-foreach iterm $sram_clock_pins {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set latency [rise_latency $name]
-  puts $report [format "%s arrival %.3f lead %.3f" $name $latency [expr {$mean - $latency}]]
+puts $report [format "register mean arrival %.3f ns slow, %.3f ns fast" $mean [mean_clock_arrival clk fast]]
+foreach branch $branches {
+  lassign $branch buffer pin x y target
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  set slow [rise_latency $name slow]
+  set fast [rise_latency $name fast]
+  puts $report [format "%s arrival %.3f lead %.3f slow, lead %.3f fast, wanted %.3f" $name $slow \
+    [expr {$mean - $slow}] [expr {[mean_clock_arrival clk fast] - $fast}] [expr {$mean - $target}]]
 }
 close $report
 
@@ -113,9 +167,9 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -sequence $setup_repair_moves
 
-# hold with the test ports released, so that the shift paths are repaired too
+# hold at both corners with the test ports released, so that the shift paths are repaired too
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $test_ports

@@ -51,6 +51,9 @@ foreach {wrapper edge side orient} $macro_rows {
   set placed($edge,$side) [list [$box xMin] [$box xMax]]
 }
 
+# no rows under the macros and their halos, so that no Metal1 rail runs into an SRAM
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # pin field between the spine-facing macros, north edge
 suppress_message PPL 70
 set field_llx [expr {[lindex $placed(north,west) 1] / 1000.0 + $macro_halo}]

@@ -75,6 +75,9 @@ foreach {wrapper edge side orient} $macro_rows {
   add_halo $inst $macro_halo
 }
 
+# no rows under the spine memories and their halos, so that no Metal1 rail runs into an SRAM
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # pins: streams and reports at the spine's ends, north and south ports around the centre channel
 suppress_message PPL 70
 set centre [expr {$die_width / 2}]

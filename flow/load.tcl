@@ -3,7 +3,8 @@ source flow/platform.tcl
 source flow/settings_$level.tcl
 set_thread_count $threads
 
-proc read_libraries {corner} {
+# one corner, or several by name (slow first), each with its own views of the cells, SRAMs and blocks
+proc read_libraries {corners} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach master $::macro_masters {
@@ -12,12 +13,18 @@ proc read_libraries {corner} {
   foreach block $::blocks {
     read_lef $::block_dir/$block.lef
   }
-  read_liberty $::cell_lib($corner)
-  foreach master $::macro_masters {
-    read_liberty [sram_lib $master $corner]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach block $::blocks {
-    read_liberty $::block_dir/${block}_$corner.lib
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$option $::cell_lib($corner)
+    foreach master $::macro_masters {
+      read_liberty {*}$option [sram_lib $master $corner]
+    }
+    foreach block $::blocks {
+      read_liberty {*}$option $::block_dir/${block}_$corner.lib
+    }
   }
 }
 

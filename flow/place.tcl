@@ -27,6 +27,18 @@ foreach inst [macro_insts] {
 }
 set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
 
+# a lane's registers sit behind its own tree, so its clock pin will lead the top's registers by that latency
+foreach block $blocks {
+  set file [open $block_dir/${block}_slow.latency]
+  set lane_latency [lindex [read $file] 0]
+  close $file
+  foreach inst [macro_insts] {
+    if {[[$inst getMaster] getName] eq $block} {
+      set_clock_latency [expr {-$lane_latency}] [get_pins [$inst getName]/clk]
+    }
+  }
+}
+
 # routing layers and their reserve, read by the placer's routability model too
 set_routing_layers -signal $min_route_layer-$max_route_layer
 foreach {layer adjustment} $route_adjustment {
@@ -37,6 +49,29 @@ with_test_ports_free {
   buffer_ports
 }
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# each SRAM read-data flop goes beside its DOUT pin, just outside the halo: placed with the logic that
+# reads it, a flop sat up to 360 um away and got wire buffers between it and the macro
+foreach inst [macro_insts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set gap [expr {round(($macro_halo + $read_flop_gap) * 1000)}]
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+      set y [expr {[$macro yMin] - $gap - 3780}]
+    } else {
+      set y [expr {[$macro yMax] + $gap}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      [$load getInst] setLocation $x $y
+    }
+  }
+}
+detailed_placement
 
 stitch_chains $build_dir/3_place.chains
 

@@ -37,3 +37,12 @@ set scan_twin(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
 set scan_twin(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
 set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
 set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set layer_map $platform_dir/sg13g2.map
+set klayout_tech $platform_dir/sg13g2.lyt
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+
+proc sram_gds {name} {
+  return $::kit_dir/sg13g2_sram/gds/$name.gds
+}

@@ -12,7 +12,7 @@ proc report_stage {stage} {
   set area 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [$master getWidth] / 1000.0 * [$master getHeight] / 1000.0}]
   }
   puts $out [format "cell_area %.0f" $area]

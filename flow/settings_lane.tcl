@@ -59,9 +59,11 @@ set strap_macro_offset 6.0
 
 # placement
 set free_test_ports {scan_en test_mode}
+set port_buffer sg13g2_buf_1
 set setup_repair_moves {unbuffer sizeup swap buffer}
 set place_density 0.65
-set sram_clock_lead 0.9
+set read_flop_gap 1.0
+set sram_clock_lead 1.2
 
 # clock tree: the kit's fanout limit of 8 holds for the tree too
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -69,7 +71,18 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 50
 set clock_buffer_distance 100
-set clock_tap_pattern clkbuf_*
-set clock_tap_ns_per_um 0.0002
-set sram_clock_buffer sg13g2_buf_8
+set clock_tap_patterns {clkbuf_*}
+set clock_tap_ns_per_um 0.0001
+set early_clock_buffer sg13g2_buf_8
+set clock_max_fanout 8
+set clock_branch_rounds 2
+set clock_tap_choices 4
+set early_branch_delay 0.15
 set hold_margin 0.05
+set setup_margin 0.1
+
+# routing, antennas and fill
+set antenna_diode {sg13g2_antennanp A}
+set antenna_margin 10
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

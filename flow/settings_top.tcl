@@ -41,7 +41,7 @@ set pin_layer Metal4
 set pin_layer_horizontal Metal3
 set pin_edges {
   west  {chn_valid* chn_iq0* chn_iq1* chn_iq2* chn_iq3*}
-  north {clk rst_n tim_* reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
+  north {tim_* reg_clk reg_rst_n reg_req reg_we reg_addr* clk rst_n reg_wdata* reg_ack reg_rdata*}
   east  {rpt_ready rpt_valid rpt_data*}
   south {scan_en test_mode mbist_en mbist_done mbist_fail scan_in* scan_out*}
 }
@@ -78,9 +78,11 @@ set spine_strap_clearance 5.0
 
 # placement
 set free_test_ports {scan_en test_mode mbist_en}
+set port_buffer sg13g2_buf_1
 set setup_repair_moves {unbuffer sizeup swap buffer}
 set place_density 0.50
-set sram_clock_lead 0.9
+set read_flop_gap 1.0
+set sram_clock_lead 1.2
 
 # clock tree: the kit's fanout limit of 8 holds for the tree too
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -88,7 +90,18 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 50
 set clock_buffer_distance 100
-set clock_tap_pattern clkbuf_*
+set clock_tap_patterns {clkbuf_*}
 set clock_tap_ns_per_um 0.0005
-set sram_clock_buffer sg13g2_buf_8
+set early_clock_buffer sg13g2_buf_8
+set clock_max_fanout 8
+set clock_branch_rounds 2
+set clock_tap_choices 4
+set early_branch_delay 0.15
 set hold_margin 0.05
+set setup_margin 0.1
+
+# routing, antennas and fill
+set antenna_diode {sg13g2_antennanp A}
+set antenna_margin 10
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

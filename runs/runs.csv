@@ -13,3 +13,16 @@ lane_place,prach_lane,place,0.118,0.000,0.226,0,not run,265218
 top_place,prach_top,place,0.180,0.000,0.231,0,not run,315874
 lane_cts_trial,prach_lane,cts,0.046,0.000,0.070,,not run,278884
 lane_cts_trial,prach_lane,cts,0.138,0.000,0.064,,not run,277391
+lane_cts,prach_lane,cts,0.001,0.000,0.050,,not run,278536
+lane_cts,prach_lane,cts,0.002,0.000,0.050,,not run,278030
+lane_cts,prach_lane,cts,-0.002,-0.002,0.046,,not run,278193
+lane_route,prach_lane,global route,0.041,0.000,0.050,0,not run,278855
+lane_route,prach_lane,routed,0.156,0.000,0.040,0,0,278871
+lane_route,prach_lane,place,0.049,0.000,0.215,,not run,264570
+lane_route,prach_lane,cts,0.107,0.000,0.050,,not run,278033
+lane_route,prach_lane,global route,0.111,0.000,0.051,0,not run,278837
+lane_route,prach_lane,routed,0.014,0.000,0.048,0,65811,278859
+lane_route,prach_lane,place,0.058,0.000,0.286,,not run,264650
+lane_route,prach_lane,cts,0.009,0.000,0.050,,not run,277990
+lane_route,prach_lane,global route,0.104,0.000,0.047,0,not run,278754
+lane_route,prach_lane,routed,0.019,0.000,0.007,0,0,278786

@@ -12,6 +12,7 @@ import tkinter
 import tomllib
 
 UTILIZATION_LIMIT = 60.0
+FILL_PREFIX = "sg13g2_fill_"
 CHANNEL_WIDTH = 40.0
 TOLERANCE = 0.01
 
@@ -189,7 +190,8 @@ def check_utilization(checks, design):
     """Cell area over the rows less the macros that cover them (at the lane, the core less the macro footprints)."""
     row_area = sum((row[2] - row[0]) * (row[3] - row[1]) for row in design.rows)
     covered = sum(overlap(row, inst["box"]) for row in design.rows for inst in design.macros().values())
-    cell_area = sum(inst["area"] for inst in design.insts.values() if not inst["block"])
+    cell_area = sum(inst["area"] for inst in design.insts.values()
+                    if not inst["block"] and not inst["master"].startswith(FILL_PREFIX))
     utilization = 100 * cell_area / (row_area - covered)
     checks.result("utilization", utilization <= UTILIZATION_LIMIT,
                   f"{utilization:.1f}% of the rows less macros (limit {UTILIZATION_LIMIT:.0f}%), cells {cell_area:.0f} um2")
@@ -404,7 +406,7 @@ def reach(design, net):
             outputs = [n for p, (n, d) in design.pins[inst].items() if d == "OUTPUT"]
             if pin == "SCD":
                 scan_loads.append(inst)
-            elif master.startswith("sg13g2_buf_"):
+            elif is_buffer(master) or is_delay(master):
                 pending += outputs
             elif not is_flop(master) and not design.insts[inst]["block"]:
                 gates += outputs
@@ -487,6 +489,11 @@ def is_buffer(master):
     return master.startswith("sg13g2_buf_")
 
 
+# hold repair puts delay cells on shift paths; in front of an SRAM pin they count as a gate
+def is_delay(master):
+    return master.startswith("sg13g2_dlygate")
+
+
 def test_nets(design, test_ports):
     """Nets that carry a test port, through buffers and inverters."""
     found = set()
@@ -550,6 +557,25 @@ def check_sram_inputs(checks, design, test_ports):
                   + (f"; {'; '.join(problems[:10])}" if problems else ", each at most one gate from a flop, no test logic"))
 
 
+def check_sram_outputs(checks, design):
+    """Every SRAM read-data pin that is used drives exactly one flop's D, with nothing between."""
+    problems = []
+    checked = 0
+    for name, inst in design.macros().items():
+        if not inst["master"].startswith("RM_IHPSG13"):
+            continue
+        for pin, (net, direction) in design.pins[name].items():
+            if direction != "OUTPUT":
+                continue
+            checked += 1
+            loads = design.nets[net]["loads"]
+            if len(loads) != 1 or loads[0][1] != "D" or not is_flop(design.insts[loads[0][0]]["master"]):
+                problems.append(f"{name}/{pin} drives {', '.join(f'{i}/{p}' for i, p in loads) or 'nothing'}")
+    checks.result("SRAM read data", not problems and checked > 0,
+                  f"{checked} read-data pins traced"
+                  + (f"; {'; '.join(problems[:10])}" if problems else ", each straight into one flop"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["lane", "top"])
@@ -586,6 +612,7 @@ def main():
     check_pin_layers(checks, design, value, limits)
     trace_chains(checks, design, value, words, build_dir)
     check_sram_inputs(checks, design, ["scan_en", "test_mode"])
+    check_sram_outputs(checks, design)
     print(f"floorplan {arguments.level}: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

@@ -102,6 +102,7 @@ module prach_top_tb;
   logic        rpt_ready;
   logic        scan_en;
   logic        test_mode;
+  logic        test_mode_before = 1'b0;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
   logic        mbist_en;
@@ -382,8 +383,10 @@ module prach_top_tb;
           fail($sformatf("rpt_data changed from 0x%016h to 0x%016h while rpt_ready was low", offer_data, rpt_data));
       end
       if (core_in_reset() && rpt_valid) fail("rpt_valid high while the core is in reset");
-      if (!test_mode && scan_out != '0) fail($sformatf("scan_out 0x%05h while test_mode is low", scan_out));
+      // judged one edge after test_mode falls, since the stimulus may change it on this same edge
+      if (!test_mode && !test_mode_before && scan_out != '0) fail($sformatf("scan_out 0x%05h while test_mode is low", scan_out));
     end
+    test_mode_before = test_mode;
     case (ready_mode)
       READY_LOW: rpt_ready = 1'b0;
       READY_HIGH: rpt_ready = 1'b1;

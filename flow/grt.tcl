@@ -1,0 +1,84 @@
+source flow/load.tcl
+source flow/macros.tcl
+source flow/report.tcl
+read_libraries {slow fast}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set test_ports [get_ports $free_test_ports]
+
+# a lane's abstract carries no antenna data, so a diode stands beside every lane input and beside
+# every gate that a lane output drives
+set diode_master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
+set diodes 0
+proc add_diode {net x y} {
+  set diode [odb::dbInst_create [block] $::diode_master "lane_diode_$::diodes"]
+  [$diode findITerm [lindex $::antenna_diode 1]] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+foreach lane [macro_insts] {
+  if {[[$lane getMaster] getName] ni $blocks} continue
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+    } else {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        if {[[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+if {$diodes} {
+  global_connect
+  detailed_placement
+  puts "placed $diodes diodes at the lanes' pins"
+}
+
+# layers and their reserve
+set_routing_layers -signal $min_route_layer-$max_route_layer
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+if {[catch {global_route -congestion_report_file $build_dir/5_1_grt.congestion -verbose} message]} {
+  save_image -width 560 -display_option {"Heat Maps/Routing Congestion" true} $build_dir/5_1_grt_congestion.png
+  error $message
+}
+
+# repair on the routed estimate: nets with the test ports free, then setup, then hold at both corners
+estimate_parasitics -global_routing
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_moves
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 $test_ports
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congestion
+
+# antennas by the global routes, before the detailed router fixes the wires
+repair_antennas [lindex $antenna_diode 0] -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+write_stage 5_1_grt
+save_image -width 560 $build_dir/5_1_grt.png
+save_image -width 560 -display_option {"Heat Maps/Routing Congestion" true} $build_dir/5_1_grt_congestion.png
