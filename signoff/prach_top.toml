@@ -54,3 +54,28 @@ reason = "the state register resets to S_IDLE and is only loaded with named stat
 module = "prach_tracker"
 text = ["default: begin"]
 reason = "the state register resets to T_IDLE and is only loaded with named states, so no input leads to an unused state code"
+
+# register port: only the request and the acknowledge cross, each through two stages
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ack_reg", "req_held_reg"]
+reason = "four-phase request and acknowledge of the register port"
+
+# held address, write enable and data are stable while the synchronized request is high
+[[crossing]]
+scheme = "qualified"
+from = ["addr_held[*]_reg", "u_reg_frontend.we_held_reg", "u_reg_frontend.wdata_held[*]_reg"]
+reason = "loaded only while the handshake is idle, used by the core only after the synchronized request"
+
+# held read data are stable while the synchronized acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "loaded only in the access cycle, taken by reg_clk only after the synchronized acknowledge"
+
+# byte address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are word aligned and the register map ignores address bits 1:0"

@@ -12,35 +12,48 @@ and sends 64-bit reports to the MAC scheduler. The design has 18 SRAM macros.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that added them. Placed
-timing uses ideal clocks at the slow corner with scan flops, clock gates, 5%
-OCV and 3% setup uncertainty; figures that cross the lane boundary rest on the
-placed lane's abstract and are estimates.
+Figures come from the runs named, on the commit given. "Sign-off" figures are
+from the installed `signoff` command on the routed layout, with extracted
+parasitics, 5% OCV and 3% setup uncertainty at the slow and fast corners in
+the modes `func`, `mbist` and `shift`. Placed figures use ideal clocks at the
+slow corner.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lane placed worst setup slack | no worse than -0.435 ns | +0.118 ns, TNS 0 | `lane_place`, 3ae050c |
 | top placed worst setup slack (lanes R0, MX, MY, R180) | no worse than -0.435 ns | +0.180 ns, TNS 0 | `top_place`, 3ae050c |
-| global-route overflow at placement | 0 | 0 (lane and top) | `lane_place`, `top_place` |
-| lane cells (without buffers and ties) | 17,000 planned, 34,000 ceiling | 15,172 | `peaks_sizing`, 6ac1862 |
+| lane sign-off setup and hold, every mode | 0 ns | +0.207 ns setup, +0.055 ns hold (fast) | `signoff` on `prach_lane`, 4cdf841 |
+| lane static IR drop | 2.0% | 0.23% at 12.0 mW | `signoff` on `prach_lane`, 4cdf841 |
+| lane DRC, LVS, antenna, routing | clean | clean | `signoff` on `prach_lane`, 4cdf841 |
+| top sign-off setup, every mode | 0 ns | -0.102 ns in `func` and `mbist`, `rpt_ready` to `rpt_data` (8 endpoints) | `signoff` on `prach_top`, 4cdf841 |
+| top DRC, LVS, IR drop (1.0%), routing | clean | clean | `signoff` on `prach_top`, 4cdf841 |
+| global-route overflow | 0 | 0 (lane and top) | `lane_route`, `top_cts` records |
+| lane cells (without buffers and ties) | 17,000 planned, 34,000 ceiling | 15,166 | `peaks_sizing`, sign-off size check |
 | top cells of its own | 15,000 planned, 30,000 ceiling | 12,320 | `top_place`, 3ae050c |
 | candidates per repetition (`PEAKS`) | 2 to 8 | 4 | `peaks_sizing` |
 | worst segment of the sustained workload | 2,450 cycles | 2,329 | bench `workload`, 9feecfb |
 | history overruns in the workload | 0 | 0 | bench `workload`, 9feecfb |
-| MBIST of all 18 macros | 20,000 cycles | 8,006 | bench `mbist`, 9feecfb |
+| MBIST of all 18 macros, RTL | 20,000 cycles | 8,006 | bench `mbist`, 9feecfb |
+| MBIST of all 18 macros, netlist, one fault per macro | 20,000 cycles, own fail bit | 8,007, each fault on its own bit (placed netlists) | `scripts/netlist_mbist.sh` |
 | segment bound at `PEAKS` 2 and 8 | 2,450 cycles | 2,329 at both | `scripts/peaks_range.sh`, 9feecfb |
-| lane utilization | 52% | 49.0% placed | `lane_place` |
+| lane utilization | 52% | 51.2% after the tree | `lane_cts` record |
 | scan chains, at most 1,200 flops | 4 per lane, 4 at the top | lane 471, top 1,053 and 84 (`reg_clk`) | `lane_place`, `top_place` |
 | top aspect ratio | about 1.4:1 | 2,800.80 x 2,003.40 um, 1.40:1 | `top_floorplan` |
-| static IR drop | 2.0% lane, 1.0% top | not yet measured | |
-| flat timing across both levels | met in every mode | not yet run | |
+| coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.9% and 99.0% | `signoff --only coverage` |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | lane 25 and 15, top 28 and 15 | `signoff --only mutants` |
+| flat timing across both levels | met in every mode | estimate on placed databases only: +0.078 ns setup, +0.070 ns hold | `scripts/flat_timing.py --estimate` |
 
 ## State
 
-Both levels are placed at full size with their placed timing within 5% of
-the period. Clock trees, routing, GDS and the full sign-off runs are the next
-work, so the design is not signed off. The open items are listed in
-`signoff/pending`, with their figures.
+The lane is routed to GDS, and its sign-off run ends SIGNOFF OPEN: every
+check passes except mutants, where five survivors change no output but are
+not proved. The top is routed to GDS from the routed lane's views; its
+sign-off run passes DRC, LVS, IR drop, routing and the gate-level bench, and
+fails setup on the `rpt_ready` path by 0.102 ns, slew and capacitance limits
+on a few long nets. Crossings and structure pass with the register port's
+crossing entries and the ignored address bits listed after that run. Flat timing on the final netlists and SPEF has not
+been run yet. The design is therefore not signed off, and RTL freeze is not
+declared. Every open item stands in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
