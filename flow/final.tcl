@@ -2,7 +2,7 @@ source flow/load.tcl
 source flow/macros.tcl
 source flow/report.tcl
 read_libraries {slow fast}
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/$routed_stage.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]

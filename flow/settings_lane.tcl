@@ -86,3 +86,4 @@ set antenna_diode {sg13g2_antennanp A}
 set antenna_margin 10
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set routed_stage 5_2_route

@@ -105,3 +105,6 @@ set antenna_diode {sg13g2_antennanp A}
 set antenna_margin 10
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# last repairs on the routed top, with the wires of touched nets alone redrawn
+set routed_stage 5_3_eco

@@ -17,8 +17,8 @@ slow and the fast corner in one ``sta`` session each::
 Hold, recovery and removal are met across the boundary in every mode. Setup
 misses in ``func`` and ``mbist`` at the slow corner on the same path that the
 top's own sign-off run reports at -0.102 ns, from ``rpt_ready`` to
-``rpt_data[11]_reg/D``, with 57 endpoints failing. The flat figure is worse
-because the SDC's mean clock arrival is taken over both levels' registers
+``rpt_data[11]_reg/D``, with 57 endpoints failing. The flat figure is worse,
+most likely because the SDC's mean clock arrival is taken over both levels' registers
 here, so the east port's 5.65 ns budget counts from a later reference than in
 the top's own run. The path is the skid buffer's enable, which the interface
 keeps to one gate; the next step is to place the skid buffer and the

@@ -26,3 +26,14 @@ lane_route,prach_lane,place,0.058,0.000,0.286,,not run,264650
 lane_route,prach_lane,cts,0.009,0.000,0.050,,not run,277990
 lane_route,prach_lane,global route,0.104,0.000,0.047,0,not run,278754
 lane_route,prach_lane,routed,0.019,0.000,0.007,0,0,278786
+lane_signoff,prach_lane,signoff,0.207,0.000,0.055,0,0,278786
+top_cts,prach_top,cts,-0.771,-60.893,0.047,,not run,385533
+top_cts,prach_top,cts,0.100,0.000,0.051,,not run,353507
+top_cts,prach_top,cts,0.052,0.000,0.050,,not run,353075
+top_cts,prach_top,global route,-0.167,-0.167,-0.176,0,not run,358671
+top_cts,prach_top,place,0.472,0.000,0.180,,not run,314878
+top_cts,prach_top,cts,0.342,0.000,0.050,,not run,355185
+top_route,prach_top,global route,-0.526,-8.937,0.049,0,not run,365239
+top_route,prach_top,routed,-0.112,-0.973,-0.046,0,0,365304
+top_signoff,prach_top,signoff,-0.102,-0.786,0.028,0,0,365304
+top_route,prach_top,eco,-0.119,-0.119,-0.001,0,0,365710
