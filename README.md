@@ -8,7 +8,7 @@ FFT engine. The top level (`prach_top`) places each occasion's 256-lag window
 from the time base, orders the lanes' candidates, tracks every detected window
 and sends 64-bit reports to the MAC scheduler. The design has 18 SRAM macros.
 
-![prach_top placed with four lane abstracts](runs/top_place.png)
+![prach_top routed with four lanes](runs/top_route.png)
 
 ## Targets and results
 
