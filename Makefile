@@ -36,24 +36,15 @@ early-top: build/top/1_synth.v
 	$(SIGNOFF) run signoff/prach_top.toml --early build/top/1_synth.v -j $(JOBS) --out build/signoff/ci_top_early
 
 # both levels from placement to GDS, every sign-off check on each, then the project's own scripts in order
-OWN_CHECKS := flat_timing scan_shift x_after_reset check_layout netlist_mbist
-
 signoff: lane-final lane-abstract top-final
 	@status=0; \
-	$(SIGNOFF) run signoff/prach_lane.toml -j 4 --out build/signoff/lane || status=1; \
-	$(SIGNOFF) run signoff/prach_top.toml -j 4 --out build/signoff/top || status=1; \
-	for name in $(OWN_CHECKS); do \
-	  for script in scripts/$$name.*; do \
-	    [ -e "$$script" ] || continue; \
-	    echo "running $$script"; \
-	    case "$$script" in \
-	      *.py) $(PYTHON) "$$script" || status=1 ;; \
-	      *.sh) bash "$$script" || status=1 ;; \
-	      *.tcl) $(OPENROAD) -exit -no_init "$$script" || status=1 ;; \
-	      *) echo "$$script: no interpreter for this file"; status=1 ;; \
-	    esac; \
-	  done; \
-	done; \
+	$(SIGNOFF) run signoff/prach_lane.toml -j 4 --out build/signoff/prach_lane || status=1; \
+	$(SIGNOFF) run signoff/prach_top.toml -j 4 --out build/signoff/prach_top || status=1; \
+	$(PYTHON) scripts/flat_timing.py || status=1; \
+	$(PYTHON) scripts/scan_shift.py || status=1; \
+	bash scripts/x_after_reset.sh || status=1; \
+	$(PYTHON) scripts/check_layout.py || status=1; \
+	bash scripts/netlist_mbist.sh || status=1; \
 	exit $$status
 
 # register-port held registers carry no reset
@@ -63,3 +54,4 @@ held-check: build/top/1_synth.v
 # no control output unknown after reset, four-state
 x-check:
 	bash scripts/x_after_reset.sh
+

@@ -37,3 +37,4 @@ top_route,prach_top,global route,-0.526,-8.937,0.049,0,not run,365239
 top_route,prach_top,routed,-0.112,-0.973,-0.046,0,0,365304
 top_signoff,prach_top,signoff,-0.102,-0.786,0.028,0,0,365304
 top_route,prach_top,eco,-0.119,-0.119,-0.001,0,0,365710
+top_signoff,prach_top,signoff after eco,0.036,0.000,0.061,0,not run,365710

@@ -35,3 +35,28 @@ register port's RTL, not of the layout. The slack and electrical misses are
 the layout's (see "Top routing, antennas, GDS and the routed-database ECO").
 A run of the slack, electrical and routing checks on the layout after the
 ECO stage gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the ECO
+     - after the ECO
+   * - setup slack, worst
+     - -0.102 ns
+     - +0.036 ns
+   * - hold slack, worst
+     - +0.028 ns
+     - +0.061 ns
+   * - slack items
+     - 61 of 63
+     - 63 of 63 (the pending row for slack now matches nothing)
+   * - electrical items
+     - 15 of 28
+     - 15 of 28, the same slew and capacitance misses
+   * - routing
+     - passed
+     - passed
+
+The ECO layout has not been through DRC, LVS, IR or the other checks, and
+the full run of ``make signoff`` will give them.
