@@ -41,7 +41,7 @@ slow corner.
 | top aspect ratio | about 1.4:1 | 2,800.80 x 2,003.40 um, 1.40:1 | `top_floorplan` |
 | coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.9% and 99.0% | `signoff --only coverage` |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | lane 25 and 15, top 28 and 15 | `signoff --only mutants` |
-| flat timing across both levels | met in every mode | estimate on placed databases only: +0.078 ns setup, +0.070 ns hold | `scripts/flat_timing.py --estimate` |
+| flat timing across both levels, routed netlists and SPEF | met in every mode | hold +0.046 ns, recovery and removal met; setup -0.544 ns in `func` and `mbist` at slow on the `rpt_ready` path | `flat_timing` record, 323eff1 |
 
 ## State
 
@@ -51,8 +51,7 @@ not proved. The top is routed to GDS from the routed lane's views; its
 sign-off run passes DRC, LVS, IR drop, routing and the gate-level bench, and
 fails setup on the `rpt_ready` path by 0.102 ns, slew and capacitance limits
 on a few long nets. Crossings and structure pass with the register port's
-crossing entries and the ignored address bits listed after that run. Flat timing on the final netlists and SPEF has not
-been run yet. The design is therefore not signed off, and RTL freeze is not
+crossing entries and the ignored address bits listed after that run. Flat timing across both levels misses setup on the same path. The design is therefore not signed off, and RTL freeze is not
 declared. Every open item stands in `signoff/pending` with its figure.
 
 ## Layout of the repository
