@@ -25,7 +25,7 @@ slow corner.
 | lane sign-off setup and hold, every mode | 0 ns | +0.207 ns setup, +0.055 ns hold (fast) | `signoff` on `prach_lane`, 4cdf841 |
 | lane static IR drop | 2.0% | 0.23% at 12.0 mW | `signoff` on `prach_lane`, 4cdf841 |
 | lane DRC, LVS, antenna, routing | clean | clean | `signoff` on `prach_lane`, 4cdf841 |
-| top sign-off setup, every mode | 0 ns | -0.102 ns in `func` and `mbist`, `rpt_ready` to `rpt_data` (8 endpoints) | `signoff` on `prach_top`, 4cdf841 |
+| top sign-off setup and hold, every mode | 0 ns | -0.102 ns before the ECO stage (`rpt_ready` to `rpt_data`, 8 endpoints); after it +0.036 ns setup, +0.061 ns hold | `top_signoff` record |
 | top DRC, LVS, IR drop (1.0%), routing | clean | clean | `signoff` on `prach_top`, 4cdf841 |
 | global-route overflow | 0 | 0 (lane and top) | `lane_route`, `top_cts` records |
 | lane cells (without buffers and ties) | 17,000 planned, 34,000 ceiling | 15,166 | `peaks_sizing`, sign-off size check |
@@ -49,8 +49,9 @@ The lane is routed to GDS, and its sign-off run ends SIGNOFF OPEN: every
 check passes except mutants, where five survivors change no output but are
 not proved. The top is routed to GDS from the routed lane's views; its
 sign-off run passes DRC, LVS, IR drop, routing and the gate-level bench, and
-fails setup on the `rpt_ready` path by 0.102 ns, slew and capacitance limits
-on a few long nets. Crossings and structure pass with the register port's
+failed setup on the `rpt_ready` path by 0.102 ns, which the routed-database
+ECO stage mends (+0.036 ns on the ECO layout, whose DRC, LVS and IR drop are
+not yet rerun), and still fails slew and capacitance limits on a few long nets. Crossings and structure pass with the register port's
 crossing entries and the ignored address bits listed after that run. Flat timing across both levels misses setup on the same path. The design is therefore not signed off, and RTL freeze is not
 declared. Every open item stands in `signoff/pending` with its figure.
 
