@@ -7,6 +7,12 @@ synth = "build/lane/1_synth.v"
 odb = "build/lane/6_final.odb"
 gds = "build/lane/6_final.gds"
 
+# the lane at its own pins: stray commands, held candidate lists and seg_clear inside a segment
+[[extra_bench]]
+top = "prach_lane_tb"
+files = ["tb/prach_lane_tb.sv"]
+plusargs = ["+test=segments", "+test=clear"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prach_lane.sdc"]
