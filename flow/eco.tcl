@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/macros.tcl
-source flow/report.tcl
+source flow/extraction.tcl
 read_libraries {slow fast}
 read_db $build_dir/5_2_route.odb
 set ::clock_tree_built 1
@@ -22,16 +22,66 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# slew and capacitance, then setup and hold, on the routed estimate
+# Repairs judge the routed wires by their extraction. The global-route estimate, which nets
+# changed here fall back to, read long nets light and hid slew and load misses.
 global_route -start_incremental
 estimate_parasitics -global_routing
+read_extraction $build_dir/5_2_route
+report_eco before
+
+# Earlier hold repair ran with both corners in one session on estimated clocks, and left delay
+# cells on paths that the extraction shows with hold to spare. On each path short of setup the
+# one with the most hold slack goes, and hold repair below puts back what the extraction asks for.
+set path_cells {}
+foreach end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set names {}
+  foreach pin [[$end path] pins] {
+    set cell [[$pin instance] liberty_cell]
+    if {$cell ne "NULL" && [$cell name] in $hold_cells} {
+      lappend names [get_full_name [$pin instance]]
+    }
+  }
+  lappend path_cells $names
+}
+
+# hold slacks only once the paths are read, since a hold search frees them
+set spare_cells [dict create]
+foreach names $path_cells {
+  set best ""
+  set best_slack $eco_hold_spare
+  foreach name $names {
+    set slack [get_property [get_pins $name/X] slack_min]
+    if {$slack > $best_slack} {
+      set best $name
+      set best_slack $slack
+    }
+  }
+  if {$best ne ""} {
+    dict set spare_cells $best 1
+  }
+}
+set removed_nets {}
+foreach name [dict keys $spare_cells] {
+  foreach iterm [[[block] findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend removed_nets [[$iterm getNet] getName]
+    }
+  }
+}
+puts "eco: [dict size $spare_cells] delay cells removed"
+if {[dict size $spare_cells]} {
+  remove_buffers {*}[dict keys $spare_cells]
+}
+report_eco unbuffered
+
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 $test_ports
-repair_timing -setup -sequence $setup_repair_moves
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_repair_moves
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $test_ports
+report_eco repaired
 
 # changed cells are placed, and the wires of every net that touches them go
 set changed {}
@@ -50,6 +100,12 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach name $removed_nets {
+  set net [[block] findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {

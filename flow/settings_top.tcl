@@ -108,3 +108,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # last repairs on the routed top, with the wires of touched nets alone redrawn
 set routed_stage 5_3_eco
+set eco_slew_margin 30
+set eco_cap_margin 40
+set eco_setup_margin 0.2
+set eco_hold_spare 0.4
+set hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}

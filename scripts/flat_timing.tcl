@@ -64,13 +64,28 @@ if {$parasitics eq "extracted"} {
 }
 set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
+# the top's constraints, with its port reference taken as in the top's own run
+set in [open $::env(FLAT_SDC)]
+set constraints [read $in]
+close $in
+set helper "source /opt/signoff/sdc.tcl"
+if {![regsub -line "^[string map {. \\.} $helper]\$" $constraints "$helper\nsource scripts/flat_reference.tcl" constraints]} {
+  error "$::env(FLAT_SDC) does not source the sign-off's port-budget helper"
+}
+set flat_lane_names [lmap lane $lanes {get_full_name $lane}]
+set flat_sdc $reports/${mode}_$corner.sdc
+set out [open $flat_sdc w]
+puts -nonewline $out $constraints
+close $out
+
 sta::redirect_string_begin
-set failed [catch {read_sdc $::env(FLAT_SDC)} message]
+set failed [catch {read_sdc $flat_sdc} message]
 set captured [sta::redirect_string_end]
 puts -nonewline $captured
 if {$failed} {
   error $message
 }
+puts "reference [lsort [array names ::clock_arrival::chosen]]"
 puts "sdc unmatched [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.?$} $captured]"
 
 # A placed top has no tree, so its clocks stay ideal and every SRAM clock pin gets the planned lead of
