@@ -74,6 +74,48 @@ if {[dict size $spare_cells]} {
 }
 report_eco unbuffered
 
+# Registers whose extracted load is over their limit take their stronger twin at once, since
+# repair on the estimate read several of the long stream nets to the lanes as within it.
+set drive_twin {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set stronger 0
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)/Q\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+  set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || ![dict exists $drive_twin [[$inst getMaster] getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $drive_twin [[$inst getMaster] getName]]]
+  incr stronger
+}
+puts "eco: $stronger registers on their stronger twin"
+
+# an output that meets logic gets a buffer at its pin, as placement gives the others
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getMaster]
+    }
+  }
+  if {[llength $drivers] != 1 || [string match sg13g2_buf_* [[lindex $drivers 0] getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] eco_output$port_buffers]
+  set outer [odb::dbNet_create [block] eco_output_net$port_buffers]
+  $bterm connect $outer
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $outer
+  $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "eco: $port_buffers outputs buffered"
+
 unset_case_analysis $test_ports
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 $test_ports
