@@ -74,16 +74,32 @@ if {[dict size $spare_cells]} {
 }
 report_eco unbuffered
 
-# Registers whose extracted load is over their limit take their stronger twin at once, since
-# repair on the estimate read several of the long stream nets to the lanes as within it.
+# Registers whose extracted load is over their limit, and every register that drives a lane
+# across the channel, take their stronger twin at once. Repair on the estimate read several of
+# the long stream nets to the lanes as within the limit, and rerouting lengthened others.
 set drive_twin {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set violators [sta::redirect_string_end]
-set stronger 0
+set weak {}
 foreach line [split $violators "\n"] {
-  if {![regexp {^(\S+)/Q\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
-  set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {[regexp {^(\S+)/Q\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    lappend weak [[block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+}
+foreach inst [[block] getInsts] {
+  if {![dict exists $drive_twin [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend weak $inst
+      break
+    }
+  }
+}
+set stronger 0
+foreach inst [lsort -unique $weak] {
   if {$inst eq "NULL" || ![dict exists $drive_twin [[$inst getMaster] getName]]} continue
   $inst swapMaster [[ord::get_db] findMaster [dict get $drive_twin [[$inst getMaster] getName]]]
   incr stronger
@@ -98,18 +114,19 @@ foreach bterm [[block] getBTerms] {
   set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend drivers [[$iterm getInst] getMaster]
+      lappend drivers [[$iterm getInst] getMaster] $iterm
     }
   }
-  if {[llength $drivers] != 1 || [string match sg13g2_buf_* [[lindex $drivers 0] getName]]} continue
+  if {[llength $drivers] != 2 || [string match sg13g2_buf_* [[lindex $drivers 0] getName]]} continue
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] eco_output$port_buffers]
-  set outer [odb::dbNet_create [block] eco_output_net$port_buffers]
-  $bterm connect $outer
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $outer
+  set inner [odb::dbNet_create [block] eco_output_net$port_buffers]
+  [lindex $drivers 1] disconnect
+  [lindex $drivers 1] connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
   $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
   $buffer setPlacementStatus PLACED
   incr port_buffers

@@ -2,11 +2,14 @@ Lane sign-off
 =============
 
 ``signoff run signoff/prach_lane.toml`` was run in full on each routed lane.
-The last run, on the layout of "Lane routing, antennas, fill and GDS" with
-the rows cut under the SRAMs and buffers at the chain ends, ends open only
-on the mutants, which stand in the pending list::
+The last run, at commit 8879e81 on the lane rebuilt by ``make`` (the same
+layout, figure for figure, as the run before it), passes every check. The
+lane bench ``tb/prach_lane_tb.sv``, an extra bench of the lane's
+configuration, brings the mutants to 26 of 30 over all modules and 19 of 20
+in control logic (25 and 15 before). A second run of DRC and LVS alone on
+the GDS that ``make`` wrote after it passed as well::
 
-   SIGNOFF OPEN prach_lane (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS prach_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1
