@@ -768,3 +768,15 @@ a current *I*, the drop in the middle is *I* x 0.0145 x 2,800 / (8 *W*). The
 top's 1.0% (12 mV of the 1.20 V supply) then allows 2.4 mA per um of strap
 width, which sets the strap width once the power analysis gives the current of
 each strap.
+
+Design freeze
+-------------
+
+The RTL is frozen as it stands at commit 9feecfb, the last commit that
+changed ``rtl/``. Both levels were built from it to GDS and run through the
+sign-off with ``make signoff`` (the runs in ``runs/``). From then on a change to ``rtl/``
+must give in its commit message the report, review finding or failing test
+that calls for it. The outlines that the 52% lane utilization gives are
+1,360.32 x 669.06 um for the lane (51.5% after routing) and 2,800.80 x
+2,003.40 um for the die (runs ``lane_outline``, ``top_floorplan`` and
+``scripts/check_layout.py`` on the final databases).
