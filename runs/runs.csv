@@ -38,3 +38,4 @@ top_route,prach_top,routed,-0.112,-0.973,-0.046,0,0,365304
 top_signoff,prach_top,signoff,-0.102,-0.786,0.028,0,0,365304
 top_route,prach_top,eco,-0.119,-0.119,-0.001,0,0,365710
 top_signoff,prach_top,signoff after eco,0.036,0.000,0.061,0,not run,365710
+top_eco,prach_top,final,0.203,0.000,0.056,0,0,366449
