@@ -58,7 +58,8 @@ of its run on the layout of its extraction ECO, setup and hold in every mode
 and corner, slew and capacitance, DRC, LVS, IR drop, the netlist benches and
 the mutants. Its first full run on that layout ended SIGNOFF FAIL on `levels` alone, because that check read the report of a later lane run of DRC and LVS only, which is PARTIAL, instead of the lane's full run. Flat timing across both levels meets in every
 mode at both corners, and the scan shift, X-after-reset, layout and netlist
-MBIST scripts pass on the final netlists, so `signoff/pending` is empty.
+MBIST scripts pass on the final netlists. `signoff/pending` holds only the
+`levels` row of the top.
 
 The lane's mutant figure of 26 of 30 counts the lane bench, which the
 sign-off adds as an extra bench. At a release only the lane's own bench (the
