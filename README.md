@@ -97,7 +97,7 @@ numpy and pytest. `.ci/run` installs pytest.
 
 The test command is `make test`, which `.ci/run` calls. It runs the model's
 tests, checks that the committed cases equal a fresh generation, runs
-`signoff run --only lock,design,bench,mutants` on both levels, takes the lane
+`signoff run --only lock,design,bench,mutants,coverage` on both levels, takes the lane
 through global placement with the floorplan check, and runs
 `signoff run --early` on both levels.
 
