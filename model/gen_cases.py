@@ -382,6 +382,7 @@ def write_case(scenario, directory):
     write_hex(directory / "slots.hex", scenario.slots, 3)
     write_hex(directory / "events.hex", scenario.events, 2)
     write_hex(directory / "reports.hex", [(word >> 32, word & 0xFFFFFFFF) for word in result.reports], 2)
+    write_hex(directory / "drops.hex", [result.drop_count])
 
     occasions = sum(1 for occasion in result.occasions if occasion.merged)
     summary = {"name": scenario.name, "samples": scenario.samples, "occasions": occasions,

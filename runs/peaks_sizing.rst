@@ -1,51 +1,115 @@
-PEAKS sizing from the first synthesis
-=====================================
+PEAKS sizing as placed
+======================
 
-``PEAKS`` was set from the first synthesis of both levels at RTL commit
-bf18628 with ``flow/synth.tcl``, the lane on its own and the top with the
-lane as a black box. Counts are cells without buffers and ties, as the plan
-counts them. Flops are all of the level's flops.
+The requirements give the size as placed: about 83,000 cells, of which each
+lane has about 17,000 and the top 15,000 of its own. ``PEAKS`` was first set
+from synthesized counts without buffers and ties, which is not that basis.
+This record sets it again from the placed counts of the sign-off
+(``placed_cells``: every placed cell except fill, decap and tap cells, SRAMs
+and lanes not counted).
+
+Growth at PEAKS = 4
+-------------------
+
+The final layouts at ``PEAKS`` = 4 (commit 0a17812) give, against their
+synthesized netlists (cells less SRAMs and lanes, as the sign-off's
+``synth_cells`` counts them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed
+     - growth
+   * - ``prach_lane``
+     - 16,650
+     - 18,430 (15,780 logic, 2,636 buffers and delay cells, 14 antenna cells)
+     - 1.107
+   * - ``prach_top``
+     - 13,462
+     - 17,862 (12,702 logic, 4,528 buffers and delay cells, 632 antenna cells)
+     - 1.327
+
+Four lanes and the top come to 91,582 placed cells, 10% over the 83,000 of the
+requirements. The top grows more than the lane because of the antenna cells
+beside every lane pin, the port buffers and the hold repair at the lane
+boundary.
+
+Sweep
+-----
+
+Both levels were synthesized with ``flow/synth.tcl`` at every ``PEAKS`` from 2
+to 8, from copies of ``rtl/`` with the package constant changed, in
+``build/peaks_synth``. The placed counts are estimated with the growth above.
 
 .. list-table::
    :header-rows: 1
 
    * - ``PEAKS``
-     - lane cells
-     - top cells
-     - top flops
-     - top ``clk`` scan flops per chain
+     - lane synthesized
+     - top synthesized
+     - lane placed (estimate)
+     - top placed (estimate)
+     - total placed (estimate)
+   * - 2
+     - 15,835
+     - 10,075
+     - 17,528
+     - 13,368
+     - 83,479
+   * - 3
+     - 16,275
+     - 11,906
+     - 18,015
+     - 15,797
+     - 87,857
    * - 4
-     - 15,172
-     - 12,406
-     - 3,389
-     - 1,065
+     - 16,650
+     - 13,462
+     - 18,430 (measured)
+     - 17,862 (measured)
+     - 91,582 (measured)
    * - 5
-     - 15,618
-     - 14,222
-     - 3,841
-     - 1,216
+     - 17,165
+     - 15,124
+     - 19,000
+     - 20,067
+     - 96,067
    * - 6
-     - 15,909
-     - 15,112
-     - 4,269
-     - 1,358
+     - 17,498
+     - 16,436
+     - 19,369
+     - 21,808
+     - 99,283
+   * - 7
+     - 18,019
+     - 18,178
+     - 19,945
+     - 24,119
+     - 103,901
    * - 8
-     - 16,722
-     - 18,121
-     - 5,129
-     - 1,645
+     - 18,460
+     - 19,622
+     - 20,434
+     - 26,035
+     - 107,769
 
-Scan flops per chain exclude the 96 SRAM read-data flops, the 8 synchronizer
-flops and about 90 ``reg_clk`` flops, which form their own chain, and divide
-the rest over the top's three ``clk`` chains.
+``PEAKS`` = 2 comes nearest the 83,000 cells of the requirements (+0.6%), and
+3 is next at +5.9%. ``PEAKS`` is therefore 2, the low end of the accepted
+range. The scan limit plays no part: at 2 the top has 2,488 flops, well
+inside its three ``clk`` chains and the ``reg_clk`` chain.
 
-By cell count alone, 6 comes nearest the planned 17,000 lane and 15,000 top
-cells. Every value above 4 breaks the limit of 1,200 flops per scan chain at
-the top, because the report queue (64 flops per entry, ``4 * PEAKS``
-entries) and the merge's candidate registers grow with ``PEAKS``. ``PEAKS``
-therefore stays at 4, the largest value that meets the scan limit, and the
-planned sizes in the specification are corrected to the measured 15,200 lane
-and 12,400 top cells.
+The same change keeps a register set in each BIST collar (see Specification,
+section Memory BIST collars), which adds 260 cells to the lane and 150 to the
+top at synthesis: 16,091 lane and 10,223 top cells, 84,800 placed by the
+estimate. The measured counts of the layouts built at ``PEAKS`` = 2 are in
+the README's table of targets.
 
-The sweep was made in ``build/peaks_synth`` from copies of ``rtl/`` with the
-package constant changed. Only 4 is built by the flow.
+First sizing
+------------
+
+The first synthesis (RTL commit bf18628) counted cells without buffers and
+ties and set ``PEAKS`` to 4, the largest value whose top ``clk`` chains stayed
+under 1,200 flops, with the report queue of three chains. That basis and that
+reason are replaced by this record.

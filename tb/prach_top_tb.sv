@@ -291,6 +291,7 @@ module prach_top_tb;
   int slot_count;
   int event_count;
   int report_count;
+  logic [31:0] drops_mem [0:1];
 
   // report checking
   int     rpt_mode;
@@ -769,12 +770,14 @@ module prach_top_tb;
     if (!readable({base, "slots.hex"})) fail({"cannot read ", base, "slots.hex"});
     if (!readable({base, "events.hex"})) fail({"cannot read ", base, "events.hex"});
     if (!readable({base, "reports.hex"})) fail({"cannot read ", base, "reports.hex"});
+    if (!readable({base, "drops.hex"})) fail({"cannot read ", base, "drops.hex"});
     if (failed) return;
     $readmemh({base, "config.hex"}, config_mem);
     $readmemh({base, "samples.hex"}, sample_mem);
     $readmemh({base, "slots.hex"}, slot_mem);
     $readmemh({base, "events.hex"}, event_mem);
     $readmemh({base, "reports.hex"}, report_mem);
+    $readmemh({base, "drops.hex"}, drops_mem);
     config_count = int'(config_mem[0]);
     sample_count = int'(sample_mem[0]);
     slot_count = int'(slot_mem[0]);
@@ -928,7 +931,12 @@ module prach_top_tb;
     if (segment_cycles != 0 && segment_cycles < SEGMENT_FLOOR)
       fail($sformatf("SEG_CYCLES %0d is shorter than nine passes", segment_cycles));
     if (overruns != 0) fail($sformatf("OVERRUNS %0d", overruns));
-    if (drops != 32'(gap_drops))
+    // a drop just before a BIST leaves no gap, since the occasion numbers restart at 0 after it
+    if (drops_mem[0] != 32'd1)
+      fail("drops.hex does not hold one entry");
+    if (drops != drops_mem[1])
+      fail($sformatf("DROP_COUNT %0d, the model drops %0d", drops, drops_mem[1]));
+    if (32'(gap_drops) > drops)
       fail($sformatf("DROP_COUNT %0d, the occasion numbers of the reports show %0d", drops, gap_drops));
 
     // clear on write
