@@ -52,8 +52,10 @@ if {$mode eq "shift"} {
 } else {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports mbist_en]
 }
+
+# mbist_en stays free in func: its rising edge starts a BIST in functional operation, and it
+# reaches only the controller's pin register, which the south budget below times
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 come from that
-review, and S1 to S4 from a second review of the plan after it was fixed.
+review, S1 to S4 from a second review of the plan after it was fixed, and T1
+to T4 from a review of the landed design.
 Every finding is fixed in the design. Runs are those of Verification, section
 Runs, and flow checks that do not exist yet are marked planned.
 
@@ -165,3 +166,34 @@ Runs, and flow checks that do not exist yet are marked planned.
        and are excluded from the data-path reset. No new report is formed
        from the start to the end of that reset.
      - ``mbist_queue``
+   * - T1
+     - medium
+     - Size against the requirements, which count about 83,000 cells as
+       placed. ``PEAKS`` had been set from synthesized cells without buffers
+       and ties. At ``PEAKS`` = 4 the final layouts placed 18,430 cells in a
+       lane and 17,862 in the top, 91,582 in all, 10% over.
+     - ``PEAKS`` is set from placed counts to 2, the value in the accepted
+       range nearest 83,000 (run record "PEAKS sizing as placed"). The lane
+       outline was derived again at 52% and the die at 1.4:1.
+     - ``placed_cells`` of both levels' sign-off runs (README), the bench at
+       ``PEAKS`` = 2 in every run, and ``scripts/peaks_range.sh`` at 2 and 8
+   * - T3
+     - low
+     - ``mbist_en`` was held by case analysis in every mode, although it only
+       feeds the BIST controller's pin register, so its path from the pin was
+       timed in no mode while its rising edge starts a BIST in functional
+       operation.
+     - ``func`` leaves ``mbist_en`` free, and the south budget of 4.35 ns
+       times it. ``mbist`` holds it at 1 and ``shift`` at 0.
+     - the top's sign-off timing in ``func``
+   * - T4
+     - medium
+     - Synthesis merged the equal operation registers of a lane's four BIST
+       collars, and the write-data registers of the two history banks, so one
+       register set drove the pins of several macros across the 1,360 um lane
+       instead of a set beside each macro.
+     - ``flow/synth.tcl`` keeps every SRAM wrapper and collar as a module
+       until mapping is done and flattens them after it, so each macro keeps
+       its own registers.
+     - ``scripts/collar_distance.tcl`` on the final lane (run
+       ``lane_collars``), and the lane's sign-off timing in ``mbist``

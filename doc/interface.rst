@@ -17,7 +17,7 @@ Complex samples and words carry the real part (I) in bits 31:16 and the
 imaginary part (Q) in bits 15:0, both two's complement.
 
 ``PEAKS`` is the number of candidates that a lane reports per repetition. It
-is a package constant (``prach_pkg::PEAKS``), 4 in this release, and the
+is a package constant (``prach_pkg::PEAKS``), 2 in this release, and the
 design supports 2 to 8.
 
 Top ports

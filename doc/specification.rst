@@ -68,6 +68,9 @@ each detection and sends the reports to the east edge.
 
 Every SRAM sits behind a wrapper that registers its address, controls and
 write data beside the macro and captures its read data straight into a flop.
+Synthesis keeps each wrapper and its BIST collar as a module until mapping is
+done, so every macro has registers of its own even where two macros get the
+same value, such as the write data of the two history banks.
 Clock gates and synchronizers also sit behind wrappers (``prach_clock_gate``,
 ``prach_sync2`` and ``prach_reset_sync``).
 
@@ -198,7 +201,7 @@ which are on ``reg_clk``. The two clocks are asynchronous.
    * - ``func``
      - 8.70 ns
      - 20 ns
-     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+     - ``test_mode`` 0, ``scan_en`` 0
    * - ``mbist``
      - 8.70 ns
      - 20 ns
@@ -207,6 +210,10 @@ which are on ``reg_clk``. The two clocks are asynchronous.
      - 40 ns
      - 40 ns
      - ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
+
+In ``func`` the pin ``mbist_en`` is timed with the south budget, because its
+rising edge starts a BIST in functional operation. It reaches only the BIST
+controller's pin register.
 
 Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and the
 fast corner, with 5% OCV derates on cells and nets. The kit's fast views are
@@ -261,7 +268,12 @@ because only ``B_DOUT`` has a read-data flop.
 The controller broadcasts the group enables, the operation, the address and
 the data background from registers. The top registers the bus again beside
 each lane, the lane registers it at its pins, and a collar beside each macro
-registers it a last time and drives the macro's BIST pins. The functional
+registers it a last time and drives the macro's BIST pins. The collars of one
+lane see the same bus, and synthesis keeps their registers apart, as it does
+for the wrappers. In the final lane the median distance from a collar's operation
+register to the centre of the macro pins that it drives is 38 to 131 um, and
+the farthest are the data-background registers, which each drive 32 pins
+across the macro's width (run ``lane_collars``). The functional
 read-data flop captures the result, and the collar compares it with the
 background and keeps a sticky fail flag. The flags return through the lane's
 boundary registers to the ``MBIST_FAIL`` bits. The BIST pins are separate
@@ -658,14 +670,14 @@ core area less the macro footprints.
      - 388,010 / 0.52 + 351,975
      - 1,098,147
 
-The planned 17,000 lane and 15,000 top cells are corrected by the first
-synthesis at ``PEAKS`` = 4 (run record "PEAKS sizing from the first
-synthesis"): the lane has 15,200 cells, about 2,050 of them flops, and the
-top 12,400 cells of its own, 3,390 of them flops. ``PEAKS`` = 6 would come
-nearer the planned counts, but every value above 4 takes the top's scan chains
-over 1,200 flops (see `Scan chains`_), so ``PEAKS`` stays at 4 and the
-planned sizes are those measured. The table above is the plan's estimate, from
-which the first floorplan was drawn.
+The requirements count about 83,000 cells as placed, 17,000 in each lane and
+15,000 in the top. ``PEAKS`` sets the size within its accepted range of 2 to
+8. Its value is taken from placed counts (run record "PEAKS sizing as
+placed"): at 4 the final layouts held 18,430 cells in each lane and 17,862 in
+the top, 91,582 in all, and the growth from synthesis to layout measured there
+puts ``PEAKS`` = 2 nearest the requirement, at an estimated 83,479.
+``PEAKS`` is therefore 2. The table above is the plan's estimate, from which
+the first floorplan was drawn.
 
 The first floorplan takes about 1,360 x 810 um. On the grid this becomes
 2,834 sites of 0.48 um by 215 rows of 3.78 um, 1,360.32 x 812.70 um. The outer

@@ -27,6 +27,70 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance
 set_propagated_clock [all_clocks]
+
+# A compact gated branch gets its H-tree levels without buffers, and its root then drives up to
+# 16 leaf buffers. Loads over the fanout limit are split by halves of their spread, each group
+# behind a buffer of the leaves' size at its centre.
+proc split_groups {loads} {
+  if {[llength $loads] <= $::clock_max_fanout} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+
+set split_buffers 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $clock_max_fanout} continue
+  set master [[[lindex $loads 0] getInst] getMaster]
+  foreach group [split_groups $loads] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set branch [odb::dbNet_create [block] "clock_split_net_$split_buffers"]
+    $branch setSigType CLOCK
+    set buffer [odb::dbInst_create [block] $master "clock_split_$split_buffers"]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+}
+puts "clock nets over the fanout limit split behind $split_buffers buffers"
 estimate_parasitics -placement
 
 proc rise_latency {name corner} {

@@ -74,6 +74,13 @@ if {[dict size $spare_cells]} {
 }
 report_eco unbuffered
 
+# A register swapped in the database before the resizer's first repair leaves the extraction in a
+# state that repair then refuses (EST-0104), so slew and load are repaired once here already.
+unset_case_analysis $test_ports
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 $test_ports
+report_eco designed
+
 # Registers whose extracted load is over their limit, and every register that drives a lane
 # across the channel, take their stronger twin at once. Repair on the estimate read several of
 # the long stream nets to the lanes as within the limit, and rerouting lengthened others.

@@ -58,7 +58,7 @@ if {[catch {global_route -congestion_report_file $build_dir/5_1_grt.congestion -
 # repair on the routed estimate: nets with the test ports free, then setup, then hold at both corners
 estimate_parasitics -global_routing
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement

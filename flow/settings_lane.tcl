@@ -14,7 +14,7 @@ set sdc_file constraints/prach_lane.sdc
 
 # outline
 set die_width 1360.32
-set die_height 669.06
+set die_height 653.94
 set core_margin_x 4.80
 set core_margin_y 3.78
 
@@ -63,6 +63,10 @@ set port_buffer sg13g2_buf_1
 set setup_repair_moves {unbuffer sizeup swap buffer}
 set place_density 0.65
 set read_flop_gap 1.0
+
+# the routed estimate reads some long nets light against the extraction
+set repair_slew_margin 20
+set repair_cap_margin 20
 set sram_clock_lead 1.2
 
 # clock tree: the kit's fanout limit of 8 holds for the tree too

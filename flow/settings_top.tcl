@@ -100,6 +100,10 @@ set early_branch_delay 0.15
 set hold_margin 0.05
 set setup_margin 0.1
 
+# the ECO repairs on the extraction with its own margins
+set repair_slew_margin 0
+set repair_cap_margin 0
+
 # routing, antennas and fill
 set antenna_diode {sg13g2_antennanp A}
 set antenna_margin 10

@@ -18,6 +18,11 @@ foreach module $blackbox_modules {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design
 
+# Every SRAM wrapper and BIST collar keeps its own registers beside its macro. They are flattened
+# after mapping, since optimization would merge the equal registers of the four collars and
+# the write data of the two history banks into one set across the lane.
+setattr -mod -set keep_hierarchy 1 prach_sram_* prach_bist_collar*
+
 # wrapper map, read before the scopes are cleaned away
 flatten
 set map [open $build_dir/1_synth.hier w]
@@ -59,6 +64,9 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
+setattr -mod -unset keep_hierarchy prach_sram_* prach_bist_collar*
+flatten
+opt_clean -purge
 check -assert -mapped
 
 # a hardened block is placed with its own defaults, and the netlist readers take no parameters
