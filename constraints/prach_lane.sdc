@@ -38,6 +38,10 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
+# The kit allows 2.5 ns of transition. Long nets of many loads, such as the read-data resets,
+# stay within that at 1.6 ns and still lose timing at their far ends, so repair holds every pin to 1 ns.
+set_max_transition 1.0 [current_design]
+
 # the timing model leaves the clock's driver out, or every arc of the view would carry its delay
 if {![info exists ::timing_model_view]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]

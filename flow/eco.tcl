@@ -140,6 +140,54 @@ foreach bterm [[block] getBTerms] {
 }
 puts "eco: $port_buffers outputs buffered"
 
+# The lane's outputs may change right after the clock at the boundary, and the top's pin registers
+# sit behind them with almost no wire and a late clock, which the lane's timing model hides.
+# Each pin register takes a delay cell at its input, so the top's side holds on its own.
+set boundary_delays 0
+foreach lane [[block] getInsts] {
+  if {![[$lane getMaster] isBlock]} continue
+  foreach iterm [$lane getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set registered 0
+    foreach pattern $lane_registered_outputs {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set registered 1
+      }
+    }
+    if {!$registered} continue
+    set front [list [$iterm getNet]]
+    while {[llength $front]} {
+      set net [lindex $front 0]
+      set front [lrange $front 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_antenna* $master]} {
+          if {[string match sg13g2_buf_* $master]} {
+            lappend front [[$inst findITerm X] getNet]
+          }
+          continue
+        }
+        if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_*df* $master]} {
+          error "[$lane getName]/[[$iterm getMTerm] getName] reaches [$inst getName]/[[$load getMTerm] getName], not a pin register"
+        }
+        set delay [odb::dbInst_create [block] [[ord::get_db] findMaster $boundary_delay_cell] eco_boundary$boundary_delays]
+        set inner [odb::dbNet_create [block] eco_boundary_net$boundary_delays]
+        $load disconnect
+        $load connect $inner
+        [$delay findITerm X] connect $inner
+        [$delay findITerm A] connect $net
+        lassign [$inst getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr boundary_delays
+      }
+    }
+  }
+}
+puts "eco: $boundary_delays delay cells at the lanes' output registers"
+
 unset_case_analysis $test_ports
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 $test_ports

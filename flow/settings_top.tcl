@@ -117,3 +117,5 @@ set eco_cap_margin 40
 set eco_setup_margin 0.2
 set eco_hold_spare 0.4
 set hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set lane_registered_outputs {seg_idle seg_done seg_overrun pk_valid pk_data* bist_fail*}
+set boundary_delay_cell sg13g2_dlygate4sd2_1
