@@ -5,7 +5,7 @@ JOBS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: x-check held-check test model-test cases-check function function-lane function-top early early-lane early-top signoff
+.PHONY: x-check held-check test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff
 
 # the CI entry point
 test: model-test cases-check function ci-flow early held-check x-check
@@ -40,12 +40,24 @@ signoff: lane-final lane-abstract top-final
 	@status=0; \
 	$(SIGNOFF) run signoff/prach_lane.toml -j 4 --out build/signoff/prach_lane || status=1; \
 	$(SIGNOFF) run signoff/prach_top.toml -j 4 --out build/signoff/prach_top || status=1; \
-	$(PYTHON) scripts/flat_timing.py || status=1; \
+	$(PYTHON) scripts/flat_timing.py --rst build/checks/placement_budgets.rst || status=1; \
+	$(PYTHON) scripts/compare_lane_model.py || status=1; \
 	$(PYTHON) scripts/scan_shift.py || status=1; \
 	bash scripts/x_after_reset.sh || status=1; \
 	$(PYTHON) scripts/check_layout.py || status=1; \
+	$(PYTHON) scripts/check_floorplan.py lane --odb build/lane/6_final.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py top --odb build/top/6_final.odb || status=1; \
+	$(OPENROAD) -exit -no_init scripts/collar_distance.tcl || status=1; \
 	bash scripts/netlist_mbist.sh || status=1; \
 	exit $$status
+
+# views for chip integration from the final databases of both levels; an empty HANDOFF_STAGES
+# takes LANE_DIR and TOP_DIR as they stand
+HANDOFF_DIR ?= build/handoff
+HANDOFF_STAGES ?= lane-final lane-abstract top-final
+
+handoff: $(HANDOFF_STAGES)
+	$(PYTHON) flow/handoff_views.py --lane $(LANE_DIR) --top $(TOP_DIR) --out $(HANDOFF_DIR) --openroad $(OPENROAD)
 
 # register-port held registers carry no reset
 held-check: build/top/1_synth.v

@@ -25,6 +25,9 @@ and reports the lanes' detections.
    * - `Integration notes <integration.rst>`_
      - hand-off views, pins, port budgets, clocks, resets, memory BIST, scan
        and power for the chip
+   * - `Pin order <pin_order.rst>`_
+     - every signal pin of both levels in order along its edge, from the
+       final layouts
    * - `Design review <design_review.rst>`_
      - findings of the plan's review, their fixes and the runs that cover
        them

@@ -10,142 +10,177 @@ resets, one memory BIST start and twenty scan chains.
 Hand-off views
 --------------
 
-Every view is built by make from a clean checkout, into the level's build
-folder or the level's sign-off folder. Views marked planned are not built by
-the flow yet.
+``make handoff`` gathers the views of both levels from their final build
+folders into ``build/handoff`` and writes the constraints of each level for
+every mode from its final database. It depends on ``lane-final``,
+``lane-abstract`` and ``top-final``, so it reruns only the stages that are out
+of date, and it fails when a view is missing or empty. ``manifest.txt`` gives
+the size and SHA-256 of every file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 32 24 22
+   :widths: 24 40 36
 
    * - view
-     - ``prach_lane``
-     - ``prach_top``
-     - built by
-   * - layout (GDS)
+     - file in ``build/handoff``
+     - source
+   * - lane layout (GDS)
+     - ``prach_lane.gds``
      - ``build/lane/6_final.gds``
+   * - top layout (GDS)
+     - ``prach_top.gds``
      - ``build/top/6_final.gds``
-     - the final flow stage (planned)
-   * - abstract (LEF)
-     - ``build/lane/prach_lane.lef``
-     - planned
-     - ``make lane-abstract``
-   * - timing model (Liberty)
-     - ``build/lane/prach_lane_slow.lib``, ``prach_lane_typ.lib``,
+   * - lane abstract (LEF)
+     - ``prach_lane.lef``
+     - ``build/lane/prach_lane.lef`` (``make lane-abstract``)
+   * - lane timing model (Liberty)
+     - ``prach_lane_slow.lib``, ``prach_lane_typ.lib``,
        ``prach_lane_fast.lib``
-     - planned
-     - ``make lane-abstract``, slow only from the placed lane so far
-   * - netlist
-     - ``layout/final.v`` of the lane's sign-off run
-     - ``layout/final.v`` of the top's sign-off run
-     - ``make signoff`` (planned)
+     - ``build/lane/prach_lane_CORNER.lib`` (``make lane-abstract``)
+   * - final netlists
+     - ``prach_lane.v``, ``prach_top.v``
+     - ``6_final.v`` of each level
    * - parasitics (SPEF)
-     - ``parasitics/CORNER.spef`` of the lane's sign-off run
-     - the same for the top
-     - ``make signoff`` (planned)
+     - ``prach_lane_CORNER.spef``, ``prach_top_CORNER.spef`` (slow, typ,
+       fast)
+     - ``6_final_slow.spef``, ``6_final.spef``, ``6_final_fast.spef`` of each
+       level
    * - constraints (SDC)
-     - ``constraints/prach_lane.sdc``
-     - ``constraints/prach_top.sdc``
-     - committed
+     - ``prach_lane_MODE.sdc``, ``prach_top_MODE.sdc`` (func, mbist,
+       shift)
+     - ``constraints/prach_LEVEL.sdc`` on ``6_final.odb``, written by
+       ``flow/handoff_sdc.tcl``
+   * - manifest
+     - ``manifest.txt``
+     - ``flow/handoff_views.py``
 
-Both SDC files serve every mode. The mode is chosen by the variable
-``SIGNOFF_MODE`` (``func``, ``mbist`` or ``shift``), set in Tcl or in the
-environment before the file is read. Each Liberty model is written in a
-session with one corner loaded, from the mode's SDC without a driving cell on
-``clk``. A model written with several corners loaded carries the slow clock to
-output at every corner, and a driving cell on the clock port is counted into
-every arc.
+The committed SDC files serve every mode, chosen by the variable
+``SIGNOFF_MODE`` (``func``, ``mbist`` or ``shift``) before the file is read.
+The handed-over SDC files are resolved: each is written by ``write_sdc`` after
+the committed file has been read with its mode set and the clocks propagated,
+so every port delay names its reference register (``-reference_pin``) and the
+file needs neither ``SIGNOFF_MODE`` nor the sign-off's helper procedures. The
+reasons for the timing exceptions stand in the committed files. The slow and
+fast SPEF are the typical extraction with the wire capacitance scaled by +12%
+and -12%.
+
+Each Liberty model is written in a session with one corner loaded, from the
+lane's SDC without a driving cell on ``clk``. A model written with several
+corners loaded carries the slow clock to output at every corner, and a driving
+cell on the clock port is counted into every arc. ``scripts/compare_lane_model.py``
+compares every boundary arc of the model with the lane's own netlist and
+parasitics at each corner.
 
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and
-parasitics, checks the lane budgets in all four placements
-(``scripts/flat_timing.py``).
+parasitics, checks the lane budgets in all four placements (see `Lane
+budgets in the four placements`_).
 
 Pins
 ----
 
-The pins of ``prach_top`` lie on the edge that their signals come from, in the
-order below. Each bus runs from its highest bit. The pin placement of the flow
-follows this order, and the top's LEF gives the positions.
+The pins of ``prach_top`` lie on the edge that their signals come from, and
+the lane's signal pins all lie on its spine-facing edge, in the pin field
+between the accumulator memory and bank 1.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 56 26
 
-   * - edge
-     - order
+   * - edge of ``prach_top``
+     - ports
      - span
-   * - west, north to south
-     - ``chn_valid[3:0]``, ``chn_iq0[31:0]``, ``chn_iq1[31:0]``,
-       ``chn_iq2[31:0]``, ``chn_iq3[31:0]``
+   * - west
+     - ``chn_valid``, ``chn_iq0`` to ``chn_iq3``
      - within the spine's height
-   * - north, west to east
-     - ``tim_delay[23:0]``, ``tim_drift[15:0]``, ``tim_slot``, ``rst_n``,
-       ``clk``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
-       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
-       ``reg_rdata[31:0]``
+   * - north
+     - ``tim_delay``, ``tim_drift``, ``tim_slot``, the register port,
+       ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
      - over the channel between the north lanes and the lanes' strips beside
        it
-   * - east, north to south
-     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
+   * - east
+     - ``rpt_data``, ``rpt_valid``, ``rpt_ready``
      - within the spine's height
-   * - south, west to east
-     - ``test_mode``, ``scan_en``, ``mbist_en``, ``mbist_done``,
-       ``mbist_fail``, then ``scan_in[i]`` and ``scan_out[i]`` for *i* from 0
-       to 19
+   * - south
+     - ``scan_en``, ``test_mode``, ``mbist_en``, ``mbist_done``,
+       ``mbist_fail``, ``scan_in``, ``scan_out``
      - over the channel between the south lanes
 
-The lane's signal pins all lie on its spine-facing edge, in the pin field
-between the accumulator memory and bank 1. From west to east in R0 they are
-grouped as ``in_``, ``seg_``, ``cfg_``, clock, reset and scan, ``pk_`` and
-``bist_``.
+The order of every pin along its edge, with its layer and offset, is given in
+Pin order for both levels. ``scripts/pin_order.py`` writes that page from the
+final layouts, and ``scripts/check_floorplan.py`` fails when a layout places a
+pin in another order, on another layer or at another offset.
 
 Port budgets
 ------------
 
 The budgets count from the mean arrival of the port's clock at the registers.
 Every minimum delay is 0 ns, and every input is driven by ``sg13g2_buf_4``.
+Every output is loaded with 10 fF, except ``rpt_valid`` and ``rpt_data``, which
+are loaded with 20 fF. In ``shift`` every port gets 40% of the 40 ns period.
 
 .. list-table:: ``prach_top``
    :header-rows: 1
-   :widths: 36 24 16 12 12
+   :widths: 44 22 12 12 10
 
    * - ports
      - ``func`` and ``mbist``
      - ``shift``
      - clock
-     - load
+     - edge
    * - ``chn_valid``, ``chn_iq0`` to ``chn_iq3``
      - input 3.90 ns
      - 16 ns
      - ``clk``
-     - 10 fF
-   * - ``tim_delay``, ``tim_drift``, ``tim_slot``
+     - west
+   * - ``tim_delay``, ``tim_drift``, ``tim_slot``, ``rst_n``
      - input 4.35 ns
      - 16 ns
      - ``clk``
-     - 10 fF
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
-       ``reg_rdata``
-     - input and output 8.0 ns (40% of 20 ns)
+     - north
+   * - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - input 8.0 ns (40% of 20 ns)
      - 16 ns
      - ``reg_clk``
-     - 10 fF
-   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
-     - input and output 5.65 ns
+     - north
+   * - ``reg_ack``, ``reg_rdata``
+     - output 8.0 ns
+     - 16 ns
+     - ``reg_clk``
+     - north
+   * - ``rpt_ready``
+     - input 5.65 ns
      - 16 ns
      - ``clk``
-     - 20 fF
-   * - every other port (``mbist_en``, ``mbist_done``, ``mbist_fail``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``rst_n``,
-       ``reg_rst_n``)
+     - east
+   * - ``rpt_valid``, ``rpt_data``
+     - output 5.65 ns
+     - 16 ns
+     - ``clk``
+     - east
+   * - ``mbist_en``, ``scan_en``, ``test_mode``, ``scan_in`` except bit 3
+     - input 4.35 ns
+     - 16 ns
+     - ``clk``
+     - south
+   * - ``mbist_done``, ``mbist_fail``, ``scan_out`` except bit 3
+     - output 4.35 ns
+     - 16 ns
+     - ``clk``
+     - south
+   * - ``scan_in[3]``, ``scan_out[3]``
      - input and output 4.35 ns
      - 16 ns
-     - ``clk``, or ``reg_clk`` for ``reg_rst_n``
-     - 10 fF
+     - ``reg_clk``
+     - south
 
-In ``func`` and ``mbist`` the scan outputs are held at 0 by ``test_mode``, so
-their budget constrains nothing there.
+Where a mode fixes a test pin, the SDC holds it by case analysis, and its
+budget then constrains nothing. ``test_mode`` and ``scan_en`` are held at 0 in
+``func`` and ``mbist`` and at 1 in ``shift``. ``mbist_en`` is held at 1 in
+``mbist`` and at 0 in ``shift``. In ``func`` it is timed with the south budget,
+because its rising edge starts a BIST in functional operation. It reaches only
+the BIST controller's pin register. In ``func`` and ``mbist`` the scan outputs
+are held at 0 by ``test_mode``, so their budget constrains nothing there either.
 
 Every lane port except ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out`` has a register on each side of the boundary, and
@@ -154,6 +189,51 @@ and ``mbist`` and 20 ns in ``shift``. The unregistered ports carry the same
 budgets in the lane's own timing, and flat timing across both levels checks
 each of them as one path, ``rst_n`` for recovery and removal and the scan pins
 in ``shift``.
+
+Lane budgets in the four placements
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/flat_timing.py`` checks the lane budgets on the routed netlists and
+the extracted parasitics of both levels, with the four lanes placed as in
+Specification, section Top floorplan. For every lane instance and mode it
+takes every timed path through a registered lane port and splits it where it
+crosses the boundary. Setup is checked at the slow corner and hold at the slow
+and the fast corner.
+
+Each side counts from the mean clock arrival at the registers of its own
+level, the lane instance's or the top's, as the SDC budgets do. The mean is
+taken as the sign-off's ``at_mean_arrival`` takes it, midway between the early
+and the late arrival at each register, with the SRAM clock pins left out. The
+side that launches runs from the launching clock edge to the boundary, and the
+side that captures runs from the boundary to the capturing edge, with the
+setup or hold time and the uncertainty. The lane's port buffers sit at its
+pins, so the boundary is taken at the lane's port buffer and the net across
+it counts on the top's side.
+
+At setup each side must stay within the half period. At hold each side must be
+at least 0 ns, because each level is timed alone with a minimum delay of 0 ns
+for the other side. A side over its budget fails the check even where the
+whole path meets. Each level is signed off alone against its own half, so a
+side that borrows from the other is covered by neither sign-off, and a later
+change inside one level's budget could then break the chip while both levels
+still pass their own sign-off. The whole path depends on the clock offset as
+well. With
+*t* and *l* the top and the lane side, *T* the period and *d* the mean clock
+arrival at the lane's registers less the top's, the setup slack is
+*T* - *t* - *l* + *d* into the lane and *T* - *t* - *l* - *d* out of it. The
+hold slack is *t* + *l* - *d* into the lane and *t* + *l* + *d* out of it.
+
+The unregistered ports are checked as whole paths, ``rst_n`` for recovery and
+removal in every mode and ``scan_in`` and ``scan_out`` for setup and hold in
+``shift``. A registered port that is constant has no path and is counted
+apart. In every lane these are ``seg_offset`` bits 6 to 0, which the top
+always drives low. The check also fails on a negative slack, on a row without
+a timed path, and on a path through a lane port that starts or ends on another
+clock than ``clk``. It writes every row to ``budgets.csv`` and ``budgets.txt``
+in its output folder. The tables below are written by
+``scripts/flat_timing.py --rst doc/placement_budgets.rst``.
+
+.. include:: placement_budgets.rst
 
 Clocks
 ------
@@ -200,31 +280,202 @@ capture, except in patterns that test the reset paths.
 Memory BIST
 -----------
 
-A BIST is started in one of two ways:
+One controller at the top tests all 18 macros through their BIST ports with
+March C-, the nine 512-word macros together first and the nine 256-word macros
+together after them (see Specification, section Memory BIST). The test runs
+at the functional clock period in mode ``mbist``. Its constraints are
+``constraints/prach_top.sdc`` read with ``SIGNOFF_MODE`` set to ``mbist``, and
+``make handoff`` writes them resolved for the final layout as
+``prach_top_mbist.sdc`` in the hand-off folder (``build/handoff``). Mode
+``func`` times every path that ``mbist`` times, so a test started through the
+register port with ``mbist_en`` low is covered by ``func``.
 
-- a rising edge of ``mbist_en`` at the south edge, or
-- a write of 1 to ``CTRL.mbist_start`` (bit 1 of address 0x0004) through the
-  register port.
+.. list-table:: Pins in mode ``mbist``
+   :header-rows: 1
+   :widths: 26 74
 
-``mbist_en`` is also a mode pin. Mode ``mbist`` is timed with it high and
-``func`` with it low, so it must be raised once with ``clk`` running and held
-high at least until ``mbist_done`` rises. ``test_mode`` and ``scan_en`` must
-stay low, and ``clk`` must run at its functional period. ``reg_clk`` is needed
-only for a start through the register port.
+   * - pin
+     - state
+   * - ``clk``
+     - running at 8.70 ns (115 MHz)
+   * - ``rst_n``
+     - high
+   * - ``mbist_en``
+     - raised from 0 to 1 with ``clk`` running, then held at 1, which the
+       mode's SDC assumes
+   * - ``test_mode``, ``scan_en``
+     - 0
+   * - ``reg_clk``, ``reg_rst_n``
+     - ``reg_clk`` running at 20 ns and ``reg_rst_n`` high, needed only for a
+       start through the register port and to read the results
+   * - ``mbist_done``, ``mbist_fail``
+     - outputs, valid while ``mbist_done`` is high
+   * - ``chn_*``, ``tim_*``, ``rpt_ready``
+     - may keep running, see `Traffic around a test`_
 
-A start abandons the occasion in progress, drops and counts the samples until
-the data-path reset that ends the test, and forms no new report in that time.
-Reports already queued are still offered on ``rpt_*``. After the test the data
-path is reset, every tracker record is invalid and occasion numbers start
-again at 0. The configuration registers keep their values. The full sequence
-is given in Interface, section Memory BIST.
+With ``test_mode`` high every macro fails and ``MBIST_FAIL`` reads 0x3FFFF,
+because the read-data flops are held clear in test mode.
 
-``mbist_done`` rises within the time given in Interface, section Memory
-BIST, and stays high until the next start. ``mbist_fail`` is high if any macro
-failed, ``MBIST_FAIL`` gives the fail bit of each of the 18 macros, and
-``MBIST_CYCLES`` the length of the latest test. ``scripts/netlist_mbist.sh``
-runs the test on the netlists of both levels, once clean and once with a
-stuck bit in each macro in turn, which must set that macro's bit alone.
+Start from the pin
+^^^^^^^^^^^^^^^^^^
+
+1. Set ``test_mode`` and ``scan_en`` low, run ``clk``, and hold ``mbist_en``
+   low for at least one ``clk`` cycle.
+2. Raise ``mbist_en`` and keep it high. The controller registers the pin and
+   starts on its rising edge. ``mbist_done`` falls at the second rising edge of
+   ``clk`` that samples ``mbist_en`` high.
+3. Wait for ``mbist_done`` to rise (see `Test length`_).
+4. Read ``mbist_fail``, or ``MBIST_FAIL`` and ``MBIST_CYCLES`` through the
+   register port.
+5. Lower ``mbist_en`` to leave the mode. Nothing else has to be done, and
+   ``mbist_done`` stays high until the next start. The next test needs a new
+   rising edge of ``mbist_en``.
+
+Start through the register port
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+1. Write ``CTRL`` (address 0x0004) with bit 1 set. Bit 0 of the same write
+   sets ``CTRL.enable``, so 0x3 leaves occasions enabled after the test and
+   0x2 leaves them disabled. ``mbist_en`` can stay as it is.
+2. ``STATUS`` bit 1 reads 1 while the BIST is pending or running.
+3. Poll ``STATUS`` until bit 2 (``mbist_done``) is 1. Bit 3 is
+   ``mbist_fail``.
+4. Read ``MBIST_FAIL`` and ``MBIST_CYCLES``. No exit step is needed.
+
+A start while a BIST is pending or running is ignored, and a register start
+and a rising ``mbist_en`` in the same cycle give one run. A core reset during
+the write of ``CTRL.mbist_start`` can start a BIST after the reset (see
+Interface, section Resets).
+
+Test length
+^^^^^^^^^^^
+
+From idle, the test takes 8,007 ``clk`` cycles (69.7 us at 8.70 ns) from the
+rise of ``mbist_en`` to the rise of ``mbist_done``. The figure is the clean
+run of ``scripts/netlist_mbist.sh`` on the final netlists of commit 0a17812,
+whose bench counts ``clk`` cycles from the rise of ``mbist_en`` until it sees
+``mbist_done`` high and prints the count as ``FIGURE
+netlist_mbist_cycles``. A start during an occasion first waits for the
+running segments and merge, and Specification, section MBIST cycles, derives
+its worst case, about 15,630 cycles. The bound is given in Interface, section
+Memory BIST. ``MBIST_CYCLES`` gives the length of the latest test as the
+controller counts it, from the cycle in which it takes the start.
+
+Macros and fail bits
+^^^^^^^^^^^^^^^^^^^^
+
+The instance paths are those of the final netlists, in which each lane is an
+instance of ``prach_lane`` and the SRAM wrappers are flattened. Bit *n* of
+``MBIST_FAIL`` is 1 when macro *n* miscompared in the latest test, and
+``mbist_fail`` is the OR of all 18 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 36 12
+
+   * - bit
+     - instance
+     - macro
+     - tested
+   * - 0
+     - ``u_lane0/u_bank0.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 1
+     - ``u_lane0/u_bank1.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 2
+     - ``u_lane0/u_work.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - second
+   * - 3
+     - ``u_lane0/u_acc.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - second
+   * - 4
+     - ``u_lane1/u_bank0.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 5
+     - ``u_lane1/u_bank1.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 6
+     - ``u_lane1/u_work.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - second
+   * - 7
+     - ``u_lane1/u_acc.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - second
+   * - 8
+     - ``u_lane2/u_bank0.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 9
+     - ``u_lane2/u_bank1.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 10
+     - ``u_lane2/u_work.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - second
+   * - 11
+     - ``u_lane2/u_acc.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - second
+   * - 12
+     - ``u_lane3/u_bank0.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 13
+     - ``u_lane3/u_bank1.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 14
+     - ``u_lane3/u_work.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - second
+   * - 15
+     - ``u_lane3/u_acc.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - second
+   * - 16
+     - ``u_order.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - first
+   * - 17
+     - ``u_tracker.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - second
+
+The two-port memories are written through port A and read through port B.
+``MBIST_FAIL`` and ``mbist_fail`` are set at the end of each test, so they
+must be read while ``mbist_done`` is high. ``scripts/netlist_mbist.sh`` runs
+the test on the final netlists once clean and then once with a stuck bit in
+each macro in turn, which must set that macro's bit alone.
+
+Traffic around a test
+^^^^^^^^^^^^^^^^^^^^^
+
+From the start, no segment command is issued and no slot strobe starts an
+occasion. Samples are dropped and counted in ``SAMPLE_DROPS``
+(beam 0 only) until the data-path reset that ends the test, and are accepted
+again from the second cycle after ``mbist_done`` rises. Segments that are
+running finish first. An occasion whose merge has started finishes it and
+sends its reports, and an occasion whose merge has not started is abandoned
+without a report.
+
+No new report is formed from the start to the end of the data-path reset.
+Reports already in the queue and the skid buffer stay there and are offered
+on ``rpt_*`` as usual, and the data-path reset does not touch them. That
+reset clears the lanes, the sample count, the occasion period counter, the
+window placer, the scheduler and the orderer, so occasion numbers start again
+at 0. The tracker memory is cleared, so every tracked window is new in the
+next reports. The registers, the report queue and the skid buffer keep their
+contents. The register port can be used throughout. The full sequence is
+given in Interface, section Memory BIST.
 
 Scan
 ----

@@ -11,12 +11,50 @@ read_spef $build_dir/6_final[dict get {slow _slow fast _fast typ {}} $corner].sp
 # the test ports stay free, so that the view keeps the scan and test arcs for every mode at the top
 unset_case_analysis [get_ports $free_test_ports]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+set lib $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib.raw
 
 # the registers' mean clock arrival behind the clock pin, which the top's tree allows for
 set out [open $build_dir/${design}_$corner.latency w]
 puts $out [format "%.4f" [mean_clock_arrival clk]]
 close $out
+
+# write_timing_model drops the derates and counts the driving cell of each input into its checks,
+# so the boundary is timed here with the derates and without, and flow/abstract_derate.py moves the view
+set out [open $build_dir/${design}_$corner.derate w]
+foreach state {derated nominal} {
+  if {$state eq "nominal"} {
+    unset_timing_derate
+  }
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set worst ""
+        foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1] {
+          if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+            set worst $end
+          }
+        }
+        if {$worst eq ""} {
+          puts $out "$state input [get_full_name $port] $edge $side INF INF INF"
+          continue
+        }
+        lassign [get_property $worst points] start load
+        puts $out "$state input [get_full_name $port] $edge $side [get_property $worst slack] [get_property $start arrival] [get_property $load arrival]"
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        puts $out "$state output [get_full_name $port] $edge $side [get_property $pin arrival_${side}_$edge]"
+      }
+    }
+  }
+}
+close $out
+puts [exec python3 flow/abstract_derate.py $lib.raw $build_dir/${design}_$corner.derate $lib]
 
 # the block's own routing layers are closed to the top, except for a notch that reaches the pins
 # on the north edge; TopMetal1 stays open beside the straps

@@ -90,4 +90,12 @@ set antenna_diode {sg13g2_antennanp A}
 set antenna_margin 10
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set routed_stage 5_2_route
+set routed_stage 5_3_eco
+
+# last repairs on the routed lane, on its own extraction: the routed estimate read the read-data
+# nets of the work memory light, which left 1.13 ns of transition against the 1 ns limit
+set eco_slew_margin 30
+set eco_cap_margin 40
+set eco_setup_margin 0.1
+set eco_hold_spare 0.4
+set hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}

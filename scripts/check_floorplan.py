@@ -11,6 +11,8 @@ import tempfile
 import tkinter
 import tomllib
 
+from pin_order import Failure as PinOrderFailure, disagreements, order_pins, read_written
+
 UTILIZATION_LIMIT = 60.0
 FILL_PREFIX = "sg13g2_fill_"
 CHANNEL_WIDTH = 40.0
@@ -390,6 +392,19 @@ def check_pin_layers(checks, design, value, limits):
                   "; ".join(problems[:10]) if problems else f"signal pins up to {order[top]}, supply pins on {supply}")
 
 
+def check_pin_order(checks, design, name, written_file):
+    signal = {port: design.shapes.get(port, []) for port, info in design.ports.items() if info["signal"]}
+    try:
+        written = read_written(written_file)
+        if name not in written:
+            raise PinOrderFailure(f"{written_file} has no table of {name}")
+        problems = disagreements(written[name], order_pins(design.die, signal))
+    except (PinOrderFailure, OSError, ValueError) as failure:
+        problems = [str(failure)]
+    checks.result("pin order", not problems,
+                  "; ".join(problems[:10]) if problems else f"{len(signal)} signal pins as {written_file} gives them")
+
+
 def reach(design, net):
     """Scan inputs, ports and gate outputs that a net reaches through buffers."""
     scan_loads, ports, gates = [], [], []
@@ -581,6 +596,8 @@ def main():
     parser.add_argument("level", choices=["lane", "top"])
     parser.add_argument("--settings", help="settings file, default flow/settings_LEVEL.tcl")
     parser.add_argument("--odb", help="placed database, default BUILD/3_place.odb")
+    parser.add_argument("--pin-order", default="doc/pin_order.rst",
+                        help="written pin order, the document or the JSON copy from scripts/pin_order.py")
     arguments = parser.parse_args()
     os.chdir(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
@@ -610,6 +627,7 @@ def main():
         check_macro_rows(checks, design, rows, band)
     check_routing_layers(checks, value, limits)
     check_pin_layers(checks, design, value, limits)
+    check_pin_order(checks, design, value("design"), arguments.pin_order)
     trace_chains(checks, design, value, words, build_dir)
     check_sram_inputs(checks, design, ["scan_en", "test_mode"])
     check_sram_outputs(checks, design)

@@ -2,6 +2,7 @@
 """Flat timing of the top with its four lanes, one sta session for each mode and corner."""
 
 import argparse
+import csv
 import os
 import re
 import shutil
@@ -52,9 +53,13 @@ def estimate(level, odb, out):
 
 
 def signed_off(folder):
-    """Final netlist and extracted parasitics of a sign-off run."""
-    netlist = os.path.join(folder, "layout", "final.v")
-    spefs = {corner: os.path.join(folder, "parasitics", f"{SPEF_NAMES[corner]}.spef") for corner in CORNERS}
+    """Final netlist and extracted parasitics of a sign-off run, or of a level's build folder."""
+    if os.path.isfile(os.path.join(folder, "6_final.v")):
+        netlist = os.path.join(folder, "6_final.v")
+        spefs = {corner: os.path.join(folder, f"6_final_{corner}.spef") for corner in CORNERS}
+    else:
+        netlist = os.path.join(folder, "layout", "final.v")
+        spefs = {corner: os.path.join(folder, "parasitics", f"{SPEF_NAMES[corner]}.spef") for corner in CORNERS}
     for path in [netlist, *spefs.values()]:
         if not os.path.isfile(path):
             raise Failure(f"missing {path}")
@@ -109,19 +114,158 @@ def judge(mode, corner, status, text, log):
     return figures, [f"{mode} {corner}: {problem} (see {log})" for problem in problems]
 
 
+LANES = [f"u_lane{index}" for index in range(4)]
+REGISTERED = ["top_to_lane", "lane_to_top"]
+BUDGET_CHECKS = {"slow": ["setup", "hold"], "fast": ["hold"]}
+RESET_CHECKS = {"slow": ["recovery", "removal"], "fast": ["removal"]}
+COLUMNS = ["instance", "mode", "corner", "check", "direction", "slack_ns", "top_side_ns", "lane_side_ns",
+           "budget", "clock_offset_ns", "endpoint", "top_side_at", "lane_side_at"]
+
+
+def budgets(mode, corner, text, log):
+    """The lane boundary rows of one session and their problems."""
+    rows = []
+    problems = []
+    means = dict(re.findall(r"^budget mean (\S+) (\S+)$", text, re.M))
+    for line in re.findall(r"^budget (u_lane\d+ (?:unmapped|\S+ \S+ (?:untimed|foreign)) .*)$", text, re.M):
+        problems.append(f"{mode} {corner}: {line} (see {log})")
+    expected = [(lane, check, direction) for lane in LANES for check in BUDGET_CHECKS[corner] for direction in REGISTERED]
+    expected += [(lane, check, "rst_n") for lane in LANES for check in RESET_CHECKS[corner]]
+    if mode == "shift":
+        expected += [(lane, check, port) for lane in LANES for check in BUDGET_CHECKS[corner]
+                     for port in ("scan_in", "scan_out")]
+    for lane, check, direction in expected:
+        row = dict(instance=lane, mode=mode, corner=corner, check=check, direction=direction)
+        rows.append(row)
+        prefix = f"{mode} {corner} {lane} {check} {direction}"
+        match = re.search(rf"^budget {lane} {check} {direction} slack (\S+)(?: top (\S+) lane (\S+) half (\S+) .*)? end (\S+)"
+                          r"(?: top_at (\S+) lane_at (\S+))?$", text, re.M)
+        if match is None:
+            problems.append(f"{prefix}: no timed path (see {log})")
+            continue
+        row["slack_ns"] = float(match[1])
+        row["endpoint"] = match[5]
+        if row["slack_ns"] < 0:
+            problems.append(f"{prefix}: slack {match[1]} ns at {match[5]}")
+        if direction not in REGISTERED:
+            row["budget"] = "whole path"
+            continue
+        if lane not in means or "top" not in means:
+            problems.append(f"{prefix}: no mean clock arrival (see {log})")
+            continue
+        row["top_side_at"] = match[6]
+        row["lane_side_at"] = match[7]
+        row["top_side_ns"] = float(match[2])
+        row["lane_side_ns"] = float(match[3])
+        row["clock_offset_ns"] = round(float(means[lane]) - float(means["top"]), 3)
+        half = float(match[4])
+        row["budget"] = f"max {half:.2f}" if check == "setup" else "min 0"
+        for side in ("top", "lane"):
+            value = row[f"{side}_side_ns"]
+            if value > half if check == "setup" else value < 0:
+                problems.append(f"{prefix}: {side} side {value:.3f} ns against its budget of {row['budget']} ns")
+    return rows, problems
+
+
+def cell(row, key):
+    value = row.get(key, "")
+    return f"{value:.3f}" if isinstance(value, float) else str(value)
+
+
+def write_tables(rows, out):
+    with open(os.path.join(out, "budgets.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(COLUMNS)
+        for row in rows:
+            writer.writerow([cell(row, key) for key in COLUMNS])
+    widths = [max(len(key), *(len(cell(row, key)) for row in rows)) for key in COLUMNS]
+    with open(os.path.join(out, "budgets.txt"), "w") as handle:
+        for line in [COLUMNS] + [[cell(row, key) for key in COLUMNS] for row in rows]:
+            handle.write("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() + "\n")
+
+
+def list_table(title, header, lines):
+    text = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for line in [header] + lines:
+        text.append(f"   * - {line[0]}")
+        text += [f"     - {item}" for item in line[1:]]
+    return "\n".join(text) + "\n"
+
+
+def write_rst(rows, path, source, verdict, problems):
+    """Tables for the integration notes, with func and mbist in one row where their figures agree."""
+    figures = {}
+    for row in rows:
+        figures[(row["instance"], row["mode"], row["corner"], row["check"], row["direction"])] = \
+            [cell(row, key) for key in ("slack_ns", "top_side_ns", "lane_side_ns")]
+
+    def grouped(label, parts):
+        """Modes with equal figures share a row."""
+        merged = {}
+        for mode in MODES:
+            values = tuple(tuple(figures.get((lane, mode, corner, check, direction), ("", "", "")))
+                           for lane, corner, check, direction in parts)
+            if any(any(value) for value in values):
+                merged.setdefault(values, []).append(mode)
+        return [(label, ", ".join(modes), values) for values, modes in merged.items()]
+
+    lines = []
+    for lane in LANES:
+        for corner in CORNERS:
+            for check in BUDGET_CHECKS[corner]:
+                parts = [(lane, corner, check, direction) for direction in REGISTERED]
+                for label, modes, values in grouped(f"``{lane}``", parts):
+                    lines.append([label, modes, f"{check} {corner}", *values[0], *values[1]])
+    text = [".. generated by scripts/flat_timing.py --rst, do not edit", "", source, ""]
+    text.append(list_table("Registered lane ports", ["instance", "mode", "check", "top to lane slack", "top side",
+                                                     "lane side", "lane to top slack", "top side", "lane side"], lines))
+
+    whole = [("rst_n", corner, check) for corner in CORNERS for check in RESET_CHECKS[corner]]
+    whole += [(port, corner, check) for port in ("scan_in", "scan_out") for corner in CORNERS for check in BUDGET_CHECKS[corner]]
+    lines = []
+    for port, corner, check in whole:
+        parts = [(lane, corner, check, port) for lane in LANES]
+        for label, modes, values in grouped(f"``{port}``", parts):
+            lines.append([label, modes, f"{check} {corner}", *(value[0] for value in values)])
+    text.append(list_table("Unregistered lane ports, worst slack of the whole path",
+                           ["port", "mode", "check", *(f"``{lane}``" for lane in LANES)], lines))
+
+    offsets = {(row["instance"], row["corner"]): row["clock_offset_ns"] for row in rows if "clock_offset_ns" in row}
+    corners = [corner for corner in CORNERS if any(key[1] == corner for key in offsets)]
+    lines = [[f"``{lane}``", *(f"{offsets[(lane, corner)]:+.3f}" if (lane, corner) in offsets else "" for corner in corners)]
+             for lane in LANES]
+    text.append(list_table("Mean clock arrival at the lane's registers less the top's", ["instance", *corners], lines))
+    text.append(f"The run ended ``{verdict}``" + (" on these rows:" if problems else "."))
+    if problems:
+        text.append("")
+        text += [f"- ``{re.sub(r' [(]see [^)]*[)]', '', problem)}``" for problem in problems]
+    with open(path, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        clean = subprocess.run(["git", "diff-index", "--quiet", "HEAD", "--"]).returncode == 0
+    except (OSError, subprocess.CalledProcessError):
+        return "an unknown commit"
+    return f"commit {head}" + ("" if clean else " with uncommitted changes")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--estimate", action="store_true",
                         help="take placed databases and placement parasitics instead of sign-off's")
-    parser.add_argument("--lane", help="the lane's sign-off folder, or its database with --estimate "
+    parser.add_argument("--lane", help="the lane's sign-off or build folder, or its database with --estimate "
                         "(default build/signoff/prach_lane)")
-    parser.add_argument("--top", help="the top's sign-off folder, or its database with --estimate "
+    parser.add_argument("--top", help="the top's sign-off or build folder, or its database with --estimate "
                         "(default build/signoff/prach_top)")
     parser.add_argument("--sdc", default="constraints/prach_top.sdc")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--rst", help="also write the lane budget tables as reStructuredText to this file")
     arguments = parser.parse_args()
     os.chdir(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
@@ -130,6 +274,7 @@ def main():
     label = "estimate from placement parasitics and ideal clocks" if arguments.estimate else "extracted parasitics"
     problems = []
     results = {}
+    rows = []
     try:
         if set(modes) - set(MODES) or set(corners) - set(CORNERS) or not 1 <= arguments.jobs <= 4:
             raise Failure(f"modes are {MODES}, corners {CORNERS}, jobs 1 to 4")
@@ -155,9 +300,16 @@ def main():
             jobs = {(mode, corner): pool.submit(session, mode, corner, (*lane, *top), arguments)
                     for mode in modes for corner in corners}
             for (mode, corner), job in jobs.items():
-                figures, found = judge(mode, corner, *job.result())
+                status, output, log = job.result()
+                figures, found = judge(mode, corner, status, output, log)
                 results[(mode, corner)] = figures
                 problems += found
+                found_rows, found = budgets(mode, corner, output, log)
+                rows += found_rows
+                problems += found
+        order = {name: index for index, name in enumerate(MODES + CORNERS + KINDS + REGISTERED + ["rst_n", "scan_in", "scan_out"])}
+        rows.sort(key=lambda row: (row["instance"], *(order[row[key]] for key in ("mode", "corner", "check", "direction"))))
+        write_tables(rows, arguments.out)
     except (Failure, OSError, subprocess.SubprocessError) as failure:
         print(f"FLAT TIMING FAIL: {failure}")
         return 1
@@ -171,15 +323,28 @@ def main():
         values = [figures[kind][0] for figures in results.values() if kind in figures]
         if values:
             print(f"FIGURE flat_{kind}_slack_ns {min(values):.3f}")
+    timed = [row for row in rows if "slack_ns" in row]
+    if timed:
+        print(f"FIGURE lane_budget_slack_ns {min(row['slack_ns'] for row in timed):.3f}")
+    setup = [row[f"{side}_side_ns"] for row in timed if row["check"] == "setup" and "top_side_ns" in row for side in ("top", "lane")]
+    hold = [row[f"{side}_side_ns"] for row in timed if row["check"] == "hold" and "top_side_ns" in row for side in ("top", "lane")]
+    if setup:
+        print(f"FIGURE lane_budget_setup_side_max_ns {max(setup):.3f}")
+    if hold:
+        print(f"FIGURE lane_budget_hold_side_min_ns {min(hold):.3f}")
+    print(f"lane budgets: {len(timed)} of {len(rows)} rows timed, table in {os.path.join(arguments.out, 'budgets.txt')}")
     for problem in problems:
         print(problem)
 
     suffix = f" ({label})" if arguments.estimate else ""
-    if problems:
-        print(f"FLAT TIMING FAIL{suffix}: {len(problems)} problems")
-        return 1
-    print(f"FLAT TIMING PASS{suffix}")
-    return 0
+    verdict = f"FLAT TIMING FAIL{suffix}: {len(problems)} problems" if problems else f"FLAT TIMING PASS{suffix}"
+    if arguments.rst:
+        names = f"the lane of ``{arguments.lane or 'build/signoff/prach_lane'}`` and the top of " \
+                f"``{arguments.top or 'build/signoff/prach_top'}``"
+        write_rst(rows, arguments.rst, f"Run of ``scripts/flat_timing.py`` on {names}, {label}, {commit()}.",
+                  verdict, problems)
+    print(verdict)
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

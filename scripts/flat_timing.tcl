@@ -142,6 +142,204 @@ foreach {kind side async} {setup max 0 recovery max 1 hold min 0 removal min 1} 
   }
 }
 
+# Lane budgets. Each side of a registered lane port counts from the mean clock arrival at its own
+# level's registers, as the SDC budgets do. The crossing net is counted on the top's side, because
+# the lane's port buffers sit at its pins.
+set period [get_property [get_clocks clk] period]
+set half [expr {$period / 2.0}]
+set mean(top) [mean_clock_arrival clk]
+foreach lane $lanes {
+  set mean([get_full_name $lane]) 0.0
+}
+if {[[sta::find_clock clk] is_propagated]} {
+  dict for {pin corners} [dict get [::clock_arrival::all_latencies] clk] {
+    if {![regexp {^(u_lane\d+)/} [get_full_name $pin] -> lane_name]} continue
+    if {[string match RM_IHPSG13* [get_property [$pin instance] ref_name]]} continue
+    dict lappend lane_arrivals $lane_name [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  dict for {lane_name values} $lane_arrivals {
+    set mean($lane_name) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+foreach level [lsort [array names mean]] {
+  puts [format "budget mean %s %.4f" $level $mean($level)]
+}
+
+set budget_checks [dict get {slow {setup max hold min} fast {hold min}} $corner]
+set unregistered {clk rst_n scan_en test_mode scan_in scan_out}
+
+# every path end through a set of lane pins, with its check
+proc ends_through {pins side roles} {
+  set found {}
+  foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+    if {[lindex [$end check_role] end] in $roles} {
+      lappend found $end
+    }
+  }
+  return $found
+}
+
+proc worst_through {pins side roles} {
+  set worst ""
+  foreach end [ends_through $pins $side $roles] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [$end pin]]]
+    }
+  }
+  return $worst
+}
+
+# both sides of one path, split at its leaf pin on the boundary
+proc account {key end boundary check launch capture} {
+  upvar #0 budget_figures figures
+  set clocks [list [get_name [get_property $end startpoint_clock]] [get_name [get_property $end endpoint_clock]]]
+  if {$clocks ne "clk clk"} {
+    dict set figures $key foreign "[get_full_name [$end pin]] $clocks"
+    return
+  }
+  set at ""
+  foreach point [get_property $end points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[dict exists $boundary $name]} {
+      set at $name
+      set arrival [get_property $point arrival]
+      break
+    }
+  }
+  if {$at eq ""} {
+    dict set figures $key foreign "[get_full_name [$end pin]] crosses no boundary pin"
+    return
+  }
+  dict set figures $key seen $at 1
+  set slack [get_property $end slack]
+  if {$check eq "setup"} {
+    set required [expr {$arrival + $slack}]
+    set parts [list launch [expr {$arrival - $::mean($launch)}] capture [expr {$::period + $::mean($capture) - $required}]]
+    set worse max
+  } else {
+    set required [expr {$arrival - $slack}]
+    set parts [list launch [expr {$arrival - $::mean($launch)}] capture [expr {$::mean($capture) - $required}]]
+    set worse min
+  }
+  if {![dict exists $figures $key slack] || $slack < [dict get $figures $key slack]} {
+    dict set figures $key slack $slack
+    dict set figures $key end [get_full_name [$end pin]]
+  }
+  foreach {part value} $parts {
+    if {![dict exists $figures $key $part] || [tcl::mathfunc::$worse $value [dict get $figures $key $part]] != [dict get $figures $key $part]} {
+      dict set figures $key $part $value
+      dict set figures $key ${part}_at [dict get $boundary $at]
+    }
+  }
+}
+
+# leaf pins of a lane port on the lane's side, loads of an input and the driver of an output
+proc leaves {hierarchical} {
+  set direction [get_property $hierarchical direction]
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $hierarchical]]] {
+    if {![$pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+set budget_figures {}
+foreach lane $lanes {
+  set lane_name [get_full_name $lane]
+  set boundary {input {} output {}}
+  set through {input {} output {}}
+  set unknown {}
+  foreach hierarchical [get_pins $lane_name/*] {
+    set port [string range [get_full_name $hierarchical] [string length $lane_name/] end]
+    if {[regsub {\[\d+\]$} $port {}] in $unregistered} continue
+    set direction [get_property $hierarchical direction]
+    if {$direction ni {input output}} {
+      lappend unknown $port
+      continue
+    }
+    set found [leaves $hierarchical]
+    if {![llength $found]} {
+      lappend unknown $port
+    }
+    foreach pin $found {
+      dict set boundary $direction [get_full_name $pin] $port
+      dict lappend through $direction $pin
+    }
+  }
+  if {[llength $unknown]} {
+    puts "budget $lane_name unmapped [join $unknown ,]"
+  }
+
+  foreach {direction key_name launch capture} [list input top_to_lane top $lane_name output lane_to_top $lane_name top] {
+    set pins [dict get $boundary $direction]
+    foreach {check side} $budget_checks {
+      set key [list $lane_name $check $key_name]
+      dict set budget_figures $key seen {}
+      foreach end [ends_through [dict get $through $direction] $side $check] {
+        account $key $end $pins $check $launch $capture
+      }
+
+      # a pin that no worst path crossed is timed alone, unless it is constant
+      set constant 0
+      set untimed {}
+      dict for {pin port} $pins {
+        if {[dict exists $budget_figures $key seen $pin]} continue
+        if {[sta::pin_sim_logic_value [get_pins $pin]] in {0 1}} {
+          incr constant
+          continue
+        }
+        foreach end [ends_through [get_pins $pin] $side $check] {
+          account $key $end $pins $check $launch $capture
+        }
+        if {![dict exists $budget_figures $key seen $pin]} {
+          lappend untimed $port
+        }
+      }
+      if {[llength $untimed]} {
+        puts "budget $lane_name $check $key_name untimed [join $untimed ,]"
+      }
+
+      set figures [dict get $budget_figures $key]
+      if {[dict exists $figures foreign]} {
+        puts "budget $lane_name $check $key_name foreign [dict get $figures foreign]"
+      }
+      if {![dict exists $figures slack]} {
+        puts "budget $lane_name $check $key_name none"
+        continue
+      }
+      set top_part [expr {$direction eq "input" ? "launch" : "capture"}]
+      set lane_part [expr {$direction eq "input" ? "capture" : "launch"}]
+      puts [format "budget %s %s %s slack %.3f top %.3f lane %.3f half %.3f pins %d constant %d end %s top_at %s lane_at %s" \
+        $lane_name $check $key_name [dict get $figures slack] [dict get $figures $top_part] [dict get $figures $lane_part] \
+        $half [dict size [dict get $figures seen]] $constant [dict get $figures end] \
+        $lane_name/[dict get $figures ${top_part}_at] $lane_name/[dict get $figures ${lane_part}_at]]
+    }
+  }
+
+  # unregistered ports as whole paths
+  set whole [list rst_n [dict get {slow {recovery max removal min} fast {removal min}} $corner]]
+  if {$mode eq "shift"} {
+    lappend whole scan_in $budget_checks scan_out $budget_checks
+  }
+  foreach {key_name checks} $whole {
+    set pins {}
+    foreach hierarchical [get_pins $lane_name/$key_name*] {
+      lappend pins {*}[leaves $hierarchical]
+    }
+    foreach {check side} $checks {
+      set worst [worst_through $pins $side $check]
+      if {$worst eq ""} {
+        puts "budget $lane_name $check $key_name none"
+      } else {
+        puts [format "budget %s %s %s slack %.3f end %s" $lane_name $check $key_name {*}$worst]
+      }
+    }
+  }
+}
+
 set name $reports/${mode}_$corner
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $name.setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $name.hold
