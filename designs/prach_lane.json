@@ -22,30 +22,21 @@
     "sync": false
   },
   "bench": {
-    "top": "prach_top_tb",
+    "top": "prach_lane_tb",
     "files": [
-      "rtl/common/prach_sram_1p256x64.sv",
-      "rtl/common/prach_sync2.sv",
-      "rtl/common/prach_reset_sync.sv",
-      "rtl/top/*.sv",
-      "tb/prach_top_tb.sv"
+      "tb/prach_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
-      "+test=mbist_mid",
-      "+test=mbist_stall",
-      "+test=mbist_queue",
-      "+test=aligned",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=regs",
-      "+test=tracking"
+      "+test=segments",
+      "+test=clear",
+      "+test=bist",
+      "+test=overrun",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -434,7 +434,9 @@ A BIST starts on a rising edge of ``mbist_en`` or a write of 1 to
    ordering memory together, then on the eight lane two-port memories
    (written through port A and read through port B) and the tracker memory
    together.
-5. ``BIST_EN`` falls, two idle cycles follow, and the data path is reset: the
+5. ``BIST_EN`` falls and is followed by idle cycles, at least two at every
+   macro, while the lanes' fail flags return through their registers (16
+   cycles). The data path is then reset: the
    lanes, the sample count, the occasion period counter, the window placer,
    the scheduler, the orderer and the occasion number. The tracker memory is
    cleared, so every record is invalid. The report queue, the skid buffer

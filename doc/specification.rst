@@ -266,8 +266,8 @@ tested as they are used, written through port A and read through port B,
 because only ``B_DOUT`` has a read-data flop.
 
 The controller broadcasts the group enables, the operation, the address and
-the data background from registers. The top registers the bus again beside
-each lane, the lane registers it at its pins, and a collar beside each macro
+the data background from registers, which drive the ``bist_`` pins of every
+lane directly. The lane registers the bus at its pins, and a collar beside each macro
 registers it a last time and drives the macro's BIST pins. The collars of one
 lane see the same bus, and synthesis keeps their registers apart, as it does
 for the wrappers. In the final lane the median distance from a collar's operation

@@ -427,6 +427,7 @@ def write_lane_vectors(directory, peaks):
     lane = Lane(peaks)
     fed = 0
     commands = []
+    lists = []
     index = 0
     for start, root, count, _ in VECTOR_SEGMENTS:
         for segment in range(count):
@@ -434,13 +435,93 @@ def write_lane_vectors(directory, peaks):
             due = first_sample + 256
             lane.write(real[fed:due], imag[fed:due])
             fed = due
-            command, _ = dump_segment(directory / f"seg{index:02d}", lane, first_sample % 1024,
-                                      128 * (segment % 2), root, segment == 0, segment % 2 == 1)
+            command, result = dump_segment(directory / f"seg{index:02d}", lane, first_sample % 1024,
+                                           128 * (segment % 2), root, segment == 0, segment % 2 == 1)
             commands.append((due,) + command)
+            if result.candidates:
+                lists.append(result.candidates)
             index += 1
+    write_lane_case(directory, real, imag, commands, lists)
+    return index
+
+
+# lane runs at the lane's own pins: (root at the pins, root of the preambles, UEs as (lag, amplitude))
+LANE_REPETITIONS = 12
+LANE_OCCASIONS = [
+    # the strongest UEs sit on the quarter boundaries 192 and 0, which the picker decides after pass 8
+    (1, 1, [(192, 1300), (121, 1100), (40, 950)]),
+    # a root above 138 acts modulo 139
+    (164, 25, [(70, 1000), (0, 1400), (150, 1200)]),
+]
+LANE_FIRST_WINDOW = 128
+
+
+def occasion_commands(window, repetitions, root):
+    commands = []
+    for segment in range(2 * repetitions):
+        first_sample = window + 128 * segment
+        commands.append((first_sample + 256, first_sample % 1024, 128 * (segment % 2), root,
+                         int(segment == 0), segment % 2))
+    return commands
+
+
+def run_lane_commands(lane, real, imag, commands):
+    fed = 0
+    lists = []
+    for due, start, offset, root, first, picking in commands:
+        lane.write(real[fed:due], imag[fed:due])
+        fed = due
+        result = lane.segment(start, offset, root, bool(first), bool(picking))
+        if picking:
+            lists.append(result.candidates)
+    return lists
+
+
+def write_lane_case(directory, real, imag, commands, lists):
+    directory.mkdir(parents=True, exist_ok=True)
     write_hex(directory / "samples.hex", pack_complex(real, imag))
     write_hex(directory / "segments.hex", commands, 6)
-    return index
+    write_hex(directory / "peaks.hex", [word for words in lists for word in words])
+
+
+def lane_workload(directory, peaks):
+    """Occasions back to back on one lane, a segment every 128 samples."""
+    span = 256 * LANE_REPETITIONS
+    count = LANE_FIRST_WINDOW + span * len(LANE_OCCASIONS) + 128
+    signal = noise(count, 1, NOISE, 31)
+    commands = []
+    for index, (root, preamble_root, ues) in enumerate(LANE_OCCASIONS):
+        window = LANE_FIRST_WINDOW + span * index
+        for lag, amplitude in ues:
+            add_preamble(signal, Preamble(0, preamble_root, window + lag, amplitude, LANE_REPETITIONS))
+        commands += occasion_commands(window, LANE_REPETITIONS, root)
+    real, imag = quantize(signal)
+    real, imag = real[:, 0], imag[:, 0]
+    lists = run_lane_commands(Lane(peaks), real, imag, commands)
+
+    for index, (_, _, ues) in enumerate(LANE_OCCASIONS):
+        final = lists[(index + 1) * LANE_REPETITIONS - 1]
+        strongest = max(ues, key=lambda ue: ue[1])[0]
+        if not all(final) or circular_distance(word_lag(final[0]), strongest) > 1:
+            raise CaseError(f"lane_workload: occasion {index} ends with the list "
+                            f"{[hex(word) for word in final]}")
+    write_lane_case(directory, real, imag, commands, lists)
+
+
+def lane_bist(directory, peaks):
+    """Two segments that start 204 samples before the first sample after a BIST."""
+    count = 180
+    generator = np.random.default_rng(32)
+    samples = np.arange(count)
+    signal = 3000.0 * preamble_symbol(1)[(samples - 30) % 256]
+    signal += 500.0 * (generator.standard_normal(count) + 1j * generator.standard_normal(count))
+    real, imag = quantize(signal[:, None])
+    real, imag = real[:, 0], imag[:, 0]
+    commands = [(52, 820, 0, 1, 1, 0), (180, 948, 128, 1, 0, 1)]
+    lists = run_lane_commands(Lane(peaks), real, imag, commands)
+    if not lists[0][0]:
+        raise CaseError("lane_bist: no candidate")
+    write_lane_case(directory, real, imag, commands, lists)
 
 
 README = """\
@@ -489,7 +570,9 @@ the lane's data-path reset, one word per sample. ``segments.hex`` has one
 entry of six words per segment: the number of samples written before the
 command, ``seg_start``, ``seg_offset``, ``cfg_root``, ``seg_first`` and
 ``seg_pick``. The segments are issued in file order, each after the previous
-one has finished. Folder ``segNN`` holds the vectors of segment *NN*:
+one has finished. ``peaks.hex`` holds the ``PEAKS`` candidate words of every
+picking segment in the same order. Folder ``segNN`` holds the vectors of
+segment *NN*:
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +596,15 @@ one has finished. Folder ``segNN`` holds the vectors of segment *NN*:
 Pass 8 writes the accumulator, not the work memory, so the work memory keeps
 the pass-7 image. A first segment does not read ``acc_in.hex``. The segments
 are {descriptions}.
+
+``lane_workload`` and ``lane_bist`` have the same ``samples.hex``,
+``segments.hex`` and ``peaks.hex`` for the lane bench. ``lane_workload`` has
+two occasions of 12 repetitions back to back, with a segment every 128
+samples and three preambles in each occasion, the strongest at lag 192 and
+at lag 0. The second occasion has ``cfg_root`` 164, which acts as root 25.
+``lane_bist`` starts after a memory BIST and a ``seg_clear``, and its two
+segments start 204 samples before sample 0, so they read history words that
+the March has left at 0.
 """
 
 
@@ -560,6 +652,8 @@ def main():
     segments = 0
     if arguments.peaks is None and not arguments.only:
         segments = write_lane_vectors(output / "lane_vectors", peaks)
+        lane_workload(output / "lane_workload", peaks)
+        lane_bist(output / "lane_bist", peaks)
     write_readme(output, peaks, summaries, segments)
 
 

@@ -7,12 +7,6 @@ synth = "build/lane/1_synth.v"
 odb = "build/lane/6_final.odb"
 gds = "build/lane/6_final.gds"
 
-# the lane at its own pins: stray commands, held candidate lists and seg_clear inside a segment
-[[extra_bench]]
-top = "prach_lane_tb"
-files = ["tb/prach_lane_tb.sv"]
-plusargs = ["+test=segments", "+test=clear"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/prach_lane.sdc"]
@@ -30,10 +24,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# the tracker memory of the top, which the lane's bench simulates around it
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -7,8 +7,17 @@ module prach_lane_tb;
   localparam int SEGMENT_BOUND = 2450;
   localparam int SEGMENT_FLOOR = 9 * 256;
   localparam int WATCHDOG      = 12000;
-  localparam int MAX_SAMPLES   = 4096;
-  localparam int MAX_SEGMENTS  = 16;
+  localparam int MAX_SAMPLES   = 8192;
+  localparam int MAX_SEGMENTS  = 64;
+  localparam int MAX_WORDS     = 8 * MAX_SEGMENTS;
+
+  localparam int PACE_NOMINAL = 0;
+  localparam int PACE_PAIRS   = 1;
+  localparam int PACE_FULL    = 2;
+
+  localparam int DATA_FILE   = 0;
+  localparam int DATA_ZERO   = 1;
+  localparam int DATA_RANDOM = 2;
 
   logic        clk;
   logic        rst_n = 1'b1;
@@ -73,10 +82,10 @@ module prach_lane_tb;
   );
 
   // clock and verdict
-  real    clk_period;
+  real    clk_period = 8.7;
   longint cycle = 0;
-  bit     failed;
-  bit     passed;
+  bit     failed = 1'b0;
+  bit     passed = 1'b0;
   longint last_progress = 0;
 
   initial begin
@@ -105,56 +114,83 @@ module prach_lane_tb;
       fail($sformatf("watchdog: no progress for %0d cycles", WATCHDOG));
   end
 
-  // lane vectors of the model
+  // vectors of the model
   logic [31:0] sample_words [MAX_SAMPLES + 1];
   logic [31:0] segment_words [6 * MAX_SEGMENTS + 1];
-  logic [31:0] peak_words [9];
-  string       vectors;
-  int          sample_count;
-  int          segment_count;
-
-  task automatic load_vectors();
-    sample_words[0] = '0;
-    segment_words[0] = '0;
-    $readmemh({vectors, "/samples.hex"}, sample_words);
-    $readmemh({vectors, "/segments.hex"}, segment_words);
-    sample_count = int'(sample_words[0]);
-    segment_count = int'(segment_words[0]);
-    if (sample_count == 0 || sample_count > MAX_SAMPLES || segment_count == 0 || segment_count > MAX_SEGMENTS)
-      fail($sformatf("no usable lane vectors in %s", vectors));
-  endtask
+  logic [31:0] list_words [MAX_WORDS + 1];
+  string       vectors = "";
+  int          sample_count = 0;
+  int          segment_count = 0;
 
   function automatic int field(int segment, int index);
     return int'(segment_words[1 + 6 * segment + index]);
   endfunction
 
-  task automatic load_peaks(int segment);
-    peak_words[0] = '1;
-    $readmemh($sformatf("%s/seg%02d/peaks.hex", vectors, segment), peak_words);
-    if (peak_words[0] > 32'd8) fail($sformatf("no candidate file for segment %0d", segment));
+  task automatic load_vectors();
+    int picking = 0;
+    sample_words[0] = '0;
+    segment_words[0] = '0;
+    list_words[0] = '1;
+    $readmemh({vectors, "/samples.hex"}, sample_words);
+    $readmemh({vectors, "/segments.hex"}, segment_words);
+    $readmemh({vectors, "/peaks.hex"}, list_words);
+    sample_count = int'(sample_words[0]);
+    segment_count = int'(segment_words[0]);
+    if (sample_count == 0 || sample_count > MAX_SAMPLES || segment_count == 0 || segment_count > MAX_SEGMENTS)
+      fail($sformatf("no usable lane vectors in %s", vectors));
+    for (int s = 0; s < segment_count; s++)
+      if (field(s, 5) != 0) picking++;
+    if (int'(list_words[0]) != PEAKS * picking)
+      fail($sformatf("%s/peaks.hex has %0d words for %0d picking segments", vectors, list_words[0], picking));
   endtask
 
-  // sample k of the stream in cycle floor(k * 2875 / 96) after it starts
-  bit     stream_on;
-  bit     stream_zero;
-  int     stream_end;
-  int     sent;
-  longint stream_base;
+  // expected list
+  function automatic void expected_list(int n, output logic [31:0] words [8]);
+    words = '{default: '0};
+    for (int i = 0; i < PEAKS; i++) words[i] = list_words[1 + PEAKS * n + i];
+  endfunction
+
+  // sample stream, nominal at 3.84 Msps
+  bit     stream_on = 1'b0;
+  int     stream_pace = PACE_NOMINAL;
+  int     stream_data = DATA_FILE;
+  int     stream_end = 0;
+  int     sent = 0;
+  longint stream_base = 0;
+  bit     reset_noise = 1'b0;
+
+  function automatic longint pace_cycle(int index);
+    case (stream_pace)
+      PACE_PAIRS: return (longint'(index - index % 2) * 2875) / 96 + index % 2;
+      PACE_FULL: return longint'(index);
+      default: return (longint'(index) * 2875) / 96;
+    endcase
+  endfunction
 
   always @(negedge clk) begin
     in_valid <= 1'b0;
-    if (stream_on && sent < stream_end && cycle - stream_base == (longint'(sent) * 2875) / 96) begin
+    if (reset_noise) begin
       in_valid <= 1'b1;
-      in_data <= stream_zero ? 32'd0 : sample_words[1 + sent];
+      in_data <= $urandom;
+    end else if (stream_on && sent < stream_end && cycle - stream_base == pace_cycle(sent)) begin
+      in_valid <= 1'b1;
+      case (stream_data)
+        DATA_ZERO: in_data <= 32'd0;
+        DATA_RANDOM: in_data <= $urandom;
+        default: in_data <= sample_words[1 + sent];
+      endcase
       sent++;
     end
   end
 
-  task automatic stream(int count, bit zero);
+  // Lead 0 drives sample 0 at the next falling edge, so that a call just
+  // after a rising edge puts it into the first cycle after that edge.
+  task automatic stream(int count, int pace, int data, int lead = 1);
     sent = 0;
     stream_end = count;
-    stream_zero = zero;
-    stream_base = cycle + 1;
+    stream_pace = pace;
+    stream_data = data;
+    stream_base = cycle + lead;
     stream_on = 1'b1;
   endtask
 
@@ -166,16 +202,20 @@ module prach_lane_tb;
   endtask
 
   // port monitor
-  bit     judge;
-  bit     pick_running;
-  bit     list_open;
+  bit     judge = 1'b0;
+  bit     pick_running = 1'b0;
+  bit     list_open = 1'b0;
   longint list_closed = 0;
-  int     done_count;
-  int     overrun_count;
-  bit     done_before;
+  int     done_count = 0;
+  int     overrun_count = 0;
+  bit     done_before = 1'b0;
+  logic [3:0] fail_expected = 4'd0;
+  bit     fail_settled = 1'b1;
 
   always @(negedge clk) begin
-    if (judge && rst_n) begin
+    if (judge && !rst_n) begin
+      if (pk_valid || seg_done || seg_overrun || seg_idle || bist_fail != 4'd0) fail("lane outputs active in reset");
+    end else if (judge) begin
       if (seg_done && done_before) fail("seg_done longer than one cycle");
       done_before = seg_done;
       if (seg_overrun) overrun_count++;
@@ -185,15 +225,17 @@ module prach_lane_tb;
       end
       if (list_open && seg_idle) fail("seg_idle high while candidates are still to be taken");
       if (pk_valid && !list_open && cycle > list_closed + 3) fail("pk_valid without a candidate list");
+      if (fail_settled && bist_fail != fail_expected)
+        fail($sformatf("bist_fail %04b, expected %04b", bist_fail, fail_expected));
     end
   end
 
   // segment commands, whose fields stay on the pins until the next one
   longint last_command = -100;
-  logic [9:0] held_start;
-  logic [7:0] held_offset;
-  logic held_first;
-  logic held_pick;
+  logic [9:0] held_start = '0;
+  logic [7:0] held_offset = '0;
+  logic held_first = 1'b0;
+  logic held_pick = 1'b0;
 
   task automatic wait_idle();
     int waited = 0;
@@ -284,9 +326,8 @@ module prach_lane_tb;
   endtask
 
   // a picking segment's list is held for a while before it is taken
-  task automatic run_segment(string name, int start, int offset, int first, int pick, int root, bit stray,
-                             int hold, output logic [31:0] words [8]);
-    int elapsed;
+  task automatic run_segment(int start, int offset, int first, int pick, int root, bit stray, int hold,
+                             output logic [31:0] words [8], output int elapsed);
     command(start, offset, first, pick, root);
     wait_done(stray, elapsed);
     words = '{default: '0};
@@ -295,6 +336,26 @@ module prach_lane_tb;
       if (stray) stray_command();
       repeat (hold) @(negedge clk);
       take_list(words);
+    end
+  endtask
+
+  // segments in file order
+  task automatic play_segments(int count, bit stray, output int longest);
+    logic [31:0] words [8];
+    logic [31:0] expected [8];
+    int elapsed;
+    int lists = 0;
+    longest = 0;
+    for (int s = 0; s < count; s++) begin
+      stream_until(field(s, 0));
+      run_segment(field(s, 1), field(s, 2), field(s, 4), field(s, 5), field(s, 3), stray,
+                  stray ? 12 + 9 * s : 0, words, elapsed);
+      if (elapsed > longest) longest = elapsed;
+      if (field(s, 5) != 0) begin
+        expected_list(lists, expected);
+        check_list($sformatf("%s segment %0d", vectors, s), words, expected);
+        lists++;
+      end
     end
   endtask
 
@@ -316,20 +377,39 @@ module prach_lane_tb;
       fail("outputs after reset");
   endtask
 
+  task automatic clear_pulse();
+    @(negedge clk);
+    seg_clear <= 1'b1;
+    @(negedge clk);
+    seg_clear <= 1'b0;
+    pick_running = 1'b0;
+  endtask
+
+  task automatic wait_seg_idle(string after);
+    int waited = 0;
+    while (!seg_idle) begin
+      @(negedge clk);
+      if (++waited > 64) fail({"lane not idle after ", after});
+    end
+  endtask
+
+  // sustained workload, activity for power
+  task automatic run_workload();
+    int longest;
+    stream(sample_count, PACE_NOMINAL, DATA_FILE);
+    play_segments(segment_count, 1'b0, longest);
+    repeat (64) @(negedge clk);
+    $display("FIGURE segment_cycles %0d", longest);
+    $display("FIGURE overruns %0d", overrun_count);
+    if (done_count != segment_count) fail($sformatf("%0d seg_done pulses for %0d segments", done_count, segment_count));
+    if (overrun_count != 0) fail($sformatf("%0d overruns in the workload", overrun_count));
+  endtask
+
   // every segment of the vectors at the nominal rate, with stray commands
   task automatic run_segments();
-    logic [31:0] words [8];
-    logic [31:0] expected [8];
-    stream(sample_count, 1'b0);
-    for (int s = 0; s < segment_count; s++) begin
-      stream_until(field(s, 0));
-      load_peaks(s);
-      expected = '{default: '0};
-      for (int i = 0; i < int'(peak_words[0]); i++) expected[i] = peak_words[1 + i];
-      run_segment($sformatf("seg%02d", s), field(s, 1), field(s, 2), field(s, 4), field(s, 5), field(s, 3),
-                  1'b1, 12 + 9 * s, words);
-      check_list($sformatf("seg%02d", s), words, expected);
-    end
+    int longest;
+    stream(sample_count, PACE_NOMINAL, DATA_FILE);
+    play_segments(segment_count, 1'b1, longest);
     if (done_count != segment_count) fail($sformatf("%0d seg_done pulses for %0d segments", done_count, segment_count));
     if (overrun_count != 0) fail($sformatf("%0d overruns in the nominal stream", overrun_count));
   endtask
@@ -344,17 +424,17 @@ module prach_lane_tb;
     logic [31:0] words [8];
     logic [31:0] zeros [8];
     int elapsed;
+    int ignored;
     int start;
     int offset;
     int root;
-    int waited;
 
     // the random-data window of segment 3, as a first segment
     start = field(3, 1);
     offset = field(3, 2);
     root = field(3, 3);
     zeros = '{default: '0};
-    stream(field(3, 0), 1'b0);
+    stream(field(3, 0), PACE_NOMINAL, DATA_FILE);
     stream_until(field(3, 0));
     command(start, offset, 1, 1, root);
     wait_done(1'b0, elapsed);
@@ -369,7 +449,7 @@ module prach_lane_tb;
       last_progress = cycle;
 
       // the first clear meets sample 0 of a zero stream, the second a command
-      if (t == 0) stream(256, 1'b1);
+      if (t == 0) stream(256, PACE_NOMINAL, DATA_ZERO);
       @(negedge clk);
       seg_clear <= 1'b1;
       if (t == 1) seg_valid <= 1'b1;
@@ -377,11 +457,7 @@ module prach_lane_tb;
       seg_clear <= 1'b0;
       seg_valid <= 1'b0;
       pick_running = 1'b0;
-      waited = 0;
-      while (!seg_idle) begin
-        @(negedge clk);
-        if (++waited > 64) fail("lane not idle after seg_clear");
-      end
+      wait_seg_idle("seg_clear");
       repeat (16) @(negedge clk);
       if (done_count != previous) fail("seg_done after seg_clear");
       if (t == 0) begin
@@ -389,26 +465,219 @@ module prach_lane_tb;
         repeat (4) @(negedge clk);
       end
 
-      run_segment($sformatf("zero window after clear %0d", t), 0, 64, 1, 1, root, 1'b0, 2, words);
+      run_segment(0, 64, 1, 1, root, 1'b0, 2, words, ignored);
       check_list($sformatf("zero window after clear %0d", t), words, zeros);
     end
 
-    run_segment("reference again", start, offset, 1, 1, root, 1'b0, 2, words);
+    run_segment(start, offset, 1, 1, root, 1'b0, 2, words, ignored);
     check_list("reference again", words, reference);
     if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
   endtask
 
-  string test_name;
+  // March C-, banks then two-port memories
+  localparam int ELEMENTS = 6;
+  localparam bit ELEMENT_DOWN [ELEMENTS] = '{0, 0, 0, 1, 1, 0};
+  localparam bit ELEMENT_READS [ELEMENTS] = '{0, 1, 1, 1, 1, 1};
+  localparam bit ELEMENT_WRITES [ELEMENTS] = '{1, 1, 1, 1, 1, 0};
+  localparam bit READ_VALUE [ELEMENTS] = '{0, 0, 1, 0, 1, 0};
+  localparam bit WRITE_VALUE [ELEMENTS] = '{0, 1, 0, 1, 0, 0};
+
+  task automatic march_operation(bit read, int address, bit value);
+    bist_read <= read;
+    bist_write <= !read;
+    bist_addr <= 9'(address);
+    bist_data <= value;
+    @(negedge clk);
+  endtask
+
+  task automatic march_group(bit banks);
+    int words = banks ? 512 : 256;
+    repeat (2) @(negedge clk);
+    if (banks) bist_en_512 <= 1'b1;
+    else bist_en_256 <= 1'b1;
+    repeat (2) @(negedge clk);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      for (int n = 0; n < words; n++) begin
+        int address = ELEMENT_DOWN[e] ? words - 1 - n : n;
+        if (ELEMENT_READS[e]) march_operation(1'b1, address, READ_VALUE[e]);
+        if (ELEMENT_WRITES[e]) march_operation(1'b0, address, WRITE_VALUE[e]);
+      end
+      last_progress = cycle;
+    end
+    bist_read <= 1'b0;
+    bist_write <= 1'b0;
+    repeat (2) @(negedge clk);
+    bist_en_512 <= 1'b0;
+    bist_en_256 <= 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic march(logic [3:0] expected);
+    fail_settled = 1'b0;
+    @(negedge clk);
+    bist_clear <= 1'b1;
+    @(negedge clk);
+    bist_clear <= 1'b0;
+    march_group(1'b1);
+    march_group(1'b0);
+    repeat (16) @(negedge clk);
+    fail_expected = expected;
+    fail_settled = 1'b1;
+    @(negedge clk);
+  endtask
+
+  // BIST at the lane pins
+  task automatic run_bist();
+    int ignored;
+    int longest;
+
+    // memories hold data before the test
+    stream(1024, PACE_FULL, DATA_RANDOM);
+    stream_until(1024);
+    command(0, 0, 1, 0, 7);
+    wait_done(1'b0, ignored);
+    stream_on = 1'b0;
+
+    march(4'b0000);
+    $display("%0d: March C- passes", cycle);
+
+    test_mode = 1'b1;
+    march(4'b1111);
+    test_mode = 1'b0;
+    repeat (40) @(negedge clk);
+    fail_settled = 1'b0;
+    @(negedge clk);
+    bist_clear <= 1'b1;
+    @(negedge clk);
+    bist_clear <= 1'b0;
+    repeat (8) @(negedge clk);
+    fail_expected = 4'b0000;
+    fail_settled = 1'b1;
+    $display("%0d: March C- in test mode fails every macro", cycle);
+
+    test_mode = 1'b1;
+    march(4'b1111);
+    test_mode = 1'b0;
+    march(4'b0000);
+
+    // data-path reset, then windows over the zeros
+    clear_pulse();
+    wait_seg_idle("seg_clear");
+    stream(sample_count, PACE_NOMINAL, DATA_FILE);
+    play_segments(segment_count, 1'b0, longest);
+    if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
+  endtask
+
+  // write buffer and overruns
+  task automatic run_overrun();
+    int longest;
+    int ignored;
+    int start;
+    int sent_then;
+
+    stream(sample_count, PACE_PAIRS, DATA_FILE);
+    play_segments(segment_count, 1'b0, longest);
+    if (overrun_count != 0) fail($sformatf("%0d overruns with samples in pairs", overrun_count));
+    $display("%0d: samples in pairs checked", cycle);
+
+    // samples 456 to 511 land in the running window
+    clear_pulse();
+    wait_seg_idle("seg_clear");
+    stream(700, PACE_NOMINAL, DATA_ZERO);
+    stream_until(456);
+    command(256, 0, 1, 0, 1);
+    sent_then = sent;
+    wait_done(1'b0, ignored);
+    if (overrun_count == 0) fail("no overrun for samples written into the running window");
+    if (overrun_count > sent - sent_then)
+      fail($sformatf("%0d overruns for %0d samples during the segment", overrun_count, sent - sent_then));
+    $display("%0d: %0d overruns in the running window", cycle, overrun_count);
+
+    // a sample in every cycle during pass 0
+    stream_until(700);
+    overrun_count = 0;
+    start = (700 - 256) % 1024;
+    command(start, 0, 1, 0, 1);
+    stream(300, PACE_FULL, DATA_ZERO);
+    wait_done(1'b0, ignored);
+    if (overrun_count == 0) fail("no overrun with a sample in every cycle");
+    if (overrun_count > 300) fail($sformatf("%0d overruns for 300 samples", overrun_count));
+    $display("%0d: %0d overruns with a sample in every cycle", cycle, overrun_count);
+  endtask
+
+  // rst_n is released just after a rising edge, as the top's synchronizer
+  // releases it, and sample 0 comes in the first cycle after the release.
+  task automatic core_reset();
+    #(clk_period * (0.1 + 0.8 * real'($urandom_range(0, 100)) / 100.0));
+    rst_n = 1'b0;
+    reset_noise = 1'b1;
+    stream_on = 1'b0;
+    seg_valid = 1'b1;
+    pk_ready = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    reset_noise = 1'b0;
+    seg_valid = 1'b0;
+    pk_ready = 1'b0;
+    pick_running = 1'b0;
+    list_open = 1'b0;
+    done_before = 1'b0;
+    last_command = cycle;
+    stream(sample_count, PACE_NOMINAL, DATA_FILE, 0);
+    wait_seg_idle("rst_n");
+    if (pk_valid || seg_done || seg_overrun) fail("outputs after rst_n");
+  endtask
+
+  task automatic run_resets();
+    int longest;
+    int ignored;
+
+    // in the middle of a segment
+    stream(sample_count, PACE_NOMINAL, DATA_FILE);
+    stream_until(field(0, 0));
+    command(field(0, 1), field(0, 2), field(0, 4), field(0, 5), field(0, 3));
+    repeat (1000) @(negedge clk);
+    core_reset();
+    done_count = 0;
+    play_segments(3, 1'b0, longest);
+    $display("%0d: rst_n inside a segment checked", cycle);
+
+    // while a candidate list waits to be taken
+    stream_until(field(3, 0));
+    command(field(3, 1), field(3, 2), field(3, 4), field(3, 5), field(3, 3));
+    wait_done(1'b0, ignored);
+    repeat (20) @(negedge clk);
+    if (!pk_valid) fail("no candidate list before the reset");
+    core_reset();
+    repeat (16) @(negedge clk);
+    if (pk_valid) fail("pk_valid after rst_n");
+    done_count = 0;
+    play_segments(2, 1'b0, longest);
+    $display("%0d: rst_n with a candidate list held checked", cycle);
+    if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
+  endtask
+
+  string test_name = "";
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "segments";
-    if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases/lane_vectors";
-    $display("test %s, clk %0.3f ns, PEAKS %0d", test_name, clk_period, PEAKS);
+    case (test_name)
+      "workload": vectors = "tests/cases/lane_workload";
+      "bist": vectors = "tests/cases/lane_bist";
+      default: vectors = "tests/cases/lane_vectors";
+    endcase
+    void'($value$plusargs("vectors=%s", vectors));
+    $display("test %s, clk %0.3f ns, PEAKS %0d, vectors %s", test_name, clk_period, PEAKS, vectors);
     load_vectors();
     power_up();
     case (test_name)
+      "workload": run_workload();
       "segments": run_segments();
       "clear": run_clears();
+      "bist": run_bist();
+      "overrun": run_overrun();
+      "resets": run_resets();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     if (!failed) begin
