@@ -35,11 +35,18 @@ early-lane: build/lane/3_place.odb
 early-top: build/top/1_synth.v
 	$(SIGNOFF) run signoff/prach_top.toml --early build/top/1_synth.v -j $(JOBS) --out build/signoff/ci_top_early
 
-# both levels from placement to GDS, every sign-off check on each, then the project's own scripts in order
-signoff: lane-final lane-abstract top-final
+# both levels to GDS, the lane checked while the top is built, every sign-off check on each, then the project's own scripts in order;
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+signoff:
+	@$(MAKE) lane-final lane-abstract
+	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/prach_lane.toml -j 4 --out build/signoff/prach_lane || status=1; \
-	$(SIGNOFF) run signoff/prach_top.toml -j 4 --out build/signoff/prach_top || status=1; \
+	$(SIGNOFF) run signoff/prach_lane.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/prach_lane > build/signoff/prach_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) top-final || status=1; \
+	wait $$lane || status=1; \
+	cat build/signoff/prach_lane.log; \
+	$(SIGNOFF) run signoff/prach_top.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/prach_top || status=1; \
 	$(PYTHON) scripts/flat_timing.py --rst build/checks/placement_budgets.rst || status=1; \
 	$(PYTHON) scripts/compare_lane_model.py || status=1; \
 	$(PYTHON) scripts/scan_shift.py || status=1; \

@@ -177,6 +177,18 @@ Runs, and flow checks that do not exist yet are marked planned.
        outline was derived again at 52% and the die at 1.4:1.
      - ``placed_cells`` of both levels' sign-off runs (README), the bench at
        ``PEAKS`` = 2 in every run, and ``scripts/peaks_range.sh`` at 2 and 8
+   * - T2
+     - medium
+     - At a release only the design's own bench counts. The lane's bench was
+       the top bench around ``u_lane0``, which caught 25 of 30 lane mutants,
+       one under the bar of 85%. The lane-level bench that caught the 26th
+       counted only as an extra bench.
+     - The lane-level bench ``tb/prach_lane_tb.sv`` is the lane's own bench,
+       with a sustained workload for the lane's activity, a BIST run at the
+       lane's pins, and overrun, reset, segment and clear runs. It catches 26
+       of 30 and 20 of 20. The four survivors cannot be observed at the pins
+       (Verification, section Lane bench).
+     - ``signoff run --release`` on both levels
    * - T3
      - low
      - ``mbist_en`` was held by case analysis in every mode, although it only
@@ -189,11 +201,10 @@ Runs, and flow checks that do not exist yet are marked planned.
    * - T4
      - medium
      - Synthesis merged the equal operation registers of a lane's four BIST
-       collars, and the write-data registers of the two history banks, so one
-       register set drove the pins of several macros across the 1,360 um lane
-       instead of a set beside each macro.
-     - ``flow/synth.tcl`` keeps every SRAM wrapper and collar as a module
-       until mapping is done and flattens them after it, so each macro keeps
-       its own registers.
+       collars, so one register set drove the BIST pins of four macros across
+       the 1,360 um lane instead of a set beside each macro.
+     - ``flow/synth.tcl`` keeps every collar as a module until mapping is done
+       and flattens it after, so each macro keeps its own operation
+       registers.
      - ``scripts/collar_distance.tcl`` on the final lane (run
        ``lane_collars``), and the lane's sign-off timing in ``mbist``

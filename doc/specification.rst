@@ -68,9 +68,9 @@ each detection and sends the reports to the east edge.
 
 Every SRAM sits behind a wrapper that registers its address, controls and
 write data beside the macro and captures its read data straight into a flop.
-Synthesis keeps each wrapper and its BIST collar as a module until mapping is
-done, so every macro has registers of its own even where two macros get the
-same value, such as the write data of the two history banks.
+Synthesis may merge equal wrapper registers of two macros. This happens once,
+to the write data of the two history banks, which is one register set beside
+the pair.
 Clock gates and synchronizers also sit behind wrappers (``prach_clock_gate``,
 ``prach_sync2`` and ``prach_reset_sync``).
 
@@ -269,8 +269,8 @@ The controller broadcasts the group enables, the operation, the address and
 the data background from registers, which drive the ``bist_`` pins of every
 lane directly. The lane registers the bus at its pins, and a collar beside each macro
 registers it a last time and drives the macro's BIST pins. The collars of one
-lane see the same bus, and synthesis keeps their registers apart, as it does
-for the wrappers. In the final lane the median distance from a collar's operation
+lane see the same bus, and synthesis keeps every collar as a module until
+mapping is done, so their equal registers are not merged into one set. In the final lane the median distance from a collar's operation
 register to the centre of the macro pins that it drives is 38 to 131 um, and
 the farthest are the data-background registers, which each drive 32 pins
 across the macro's width (run ``lane_collars``). The functional

@@ -82,7 +82,7 @@ set_case_analysis 0 $test_ports
 report_eco designed
 
 # Registers whose extracted load is over their limit, and every register that drives a lane
-# across the channel, take their stronger twin at once. Repair on the estimate read several of
+# across the channel or an SRAM, take their stronger twin at once. Repair on the estimate read several of
 # the long stream nets to the lanes as within the limit, and rerouting lengthened others.
 set drive_twin {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 sta::redirect_string_begin
@@ -145,7 +145,7 @@ puts "eco: $port_buffers outputs buffered"
 # Each pin register takes a delay cell at its input, so the top's side holds on its own.
 set boundary_delays 0
 foreach lane [[block] getInsts] {
-  if {![[$lane getMaster] isBlock]} continue
+  if {[[$lane getMaster] getName] ni $blocks} continue
   foreach iterm [$lane getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set registered 0

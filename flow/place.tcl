@@ -50,6 +50,26 @@ with_test_ports_free {
 }
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# timing-driven placement keeps the buffers that its repair put on long read-data nets, which would
+# leave a buffer between a macro and its read-data flop: they go before the flops are moved
+set read_buffers {}
+foreach inst [macro_insts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        lappend read_buffers [[$load getInst] getName]
+      }
+    }
+  }
+}
+puts "read-data buffers from timing-driven placement: [llength $read_buffers]"
+if {[llength $read_buffers]} {
+  estimate_parasitics -placement
+  remove_buffers {*}$read_buffers
+}
+
 # each SRAM read-data flop goes beside its DOUT pin, just outside the halo: placed with the logic that
 # reads it, a flop sat up to 360 um away and got wire buffers between it and the macro
 foreach inst [macro_insts] {

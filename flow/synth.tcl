@@ -18,10 +18,10 @@ foreach module $blackbox_modules {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design
 
-# Every SRAM wrapper and BIST collar keeps its own registers beside its macro. They are flattened
-# after mapping, since optimization would merge the equal registers of the four collars and
-# the write data of the two history banks into one set across the lane.
-setattr -mod -set keep_hierarchy 1 prach_sram_* prach_bist_collar*
+# Every BIST collar keeps its own registers beside its macro. The collars are flattened after
+# mapping, since optimization would merge the equal registers of all collars into one set across
+# the lane. The wrappers stay flat: mapped on their own, an OR before a BIST pin came out as three gates.
+setattr -mod -set keep_hierarchy 1 prach_bist_collar*
 
 # wrapper map, read before the scopes are cleaned away
 flatten
@@ -64,7 +64,7 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
-setattr -mod -unset keep_hierarchy prach_sram_* prach_bist_collar*
+setattr -mod -unset keep_hierarchy prach_bist_collar*
 flatten
 opt_clean -purge
 check -assert -mapped
