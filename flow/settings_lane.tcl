@@ -94,7 +94,7 @@ set routed_stage 5_3_eco
 
 # last repairs on the routed lane, on its own extraction: the routed estimate read the read-data
 # nets of the work memory light, which left 1.13 ns of transition against the 1 ns limit
-set eco_slew_margin 30
+set eco_slew_margin 50
 set eco_cap_margin 40
 set eco_setup_margin 0.1
 set eco_hold_spare 0.4
