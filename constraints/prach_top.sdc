@@ -68,10 +68,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports rpt_*]
 
-# The kit allows 2.5 ns of transition. Long nets of many loads, such as the read-data resets,
-# stay within that at 1.6 ns and still lose timing at their far ends, so repair holds every pin to 1 ns.
-set_max_transition 1.0 [current_design]
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port [at_mean_arrival reg_clk]

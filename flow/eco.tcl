@@ -140,6 +140,28 @@ foreach bterm [[block] getBTerms] {
 }
 puts "eco: $port_buffers outputs buffered"
 
+# An output that crosses a lane or a channel is driven from the spine, the nearest rows, and the
+# extraction reads up to 2.7 ns of transition at its pin where repair saw the estimate within the limit.
+# Its buffer takes the strongest size.
+set strong_port_buffer sg13g2_buf_16
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set strong_outputs 0
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster $strong_port_buffer]
+      incr strong_outputs
+    }
+  }
+}
+puts "eco: $strong_outputs output buffers at their strongest size"
+
 # The lane's outputs may change right after the clock at the boundary, and the top's pin registers
 # sit behind them with almost no wire and a late clock, which the lane's timing model hides.
 # Each pin register takes a delay cell at its input, so the top's side holds on its own.
