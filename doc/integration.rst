@@ -231,7 +231,8 @@ always drives low. The check also fails on a negative slack, on a row without
 a timed path, and on a path through a lane port that starts or ends on another
 clock than ``clk``. It writes every row to ``budgets.csv`` and ``budgets.txt``
 in its output folder. The tables below are written by
-``scripts/flat_timing.py --rst doc/placement_budgets.rst``.
+``scripts/flat_timing.py --rst``, copied from the release run (run record
+"Release 1.0").
 
 .. include:: placement_budgets.rst
 
@@ -352,7 +353,8 @@ Test length
 
 From idle, the test takes 8,007 ``clk`` cycles (69.7 us at 8.70 ns) from the
 rise of ``mbist_en`` to the rise of ``mbist_done``. The figure is the clean
-run of ``scripts/netlist_mbist.sh`` on the final netlists of commit 0a17812,
+run of ``scripts/netlist_mbist.sh`` on the final netlists of the release run
+(commit 669045d),
 whose bench counts ``clk`` cycles from the rise of ``mbist_en`` until it sees
 ``mbist_done`` high and prints the count as ``FIGURE
 netlist_mbist_cycles``. A start during an occasion first waits for the
@@ -496,15 +498,15 @@ section Scan chains.
    * - 0 to 2
      - top chains 0 to 2
      - ``clk``
-     - 1,053, 1,053, 1,051 (run top_place)
+     - 767, 767, 766 (release run)
    * - 3
      - top chain 3
      - ``reg_clk``
-     - 84 (run top_place)
+     - 84 (release run)
    * - 4 + 4\ *k* + *i*
      - chain *i* of lane *k* (``u_lane``\ *k*)
      - ``clk``
-     - 471, 471, 471, 469 (run lane_place)
+     - 461, 461, 461, 460 (release run)
 
 No chain holds more than 1,200 flops. The SRAMs' read-data flops are not in
 any chain and are held at 0 while ``test_mode`` is high, so for test

@@ -220,7 +220,11 @@ fast corner, with 5% OCV derates on cells and nets. The kit's fast views are
 1.32 V at -40 C for the standard cells and 1.32 V at -55 C for the SRAMs, and
 the fast corner uses both as supplied. The setup uncertainty is 3% of the
 period (0.261 ns at 8.70 ns, 1.2 ns at 40 ns) and the hold uncertainty is
-50 ps.
+50 ps. The lane holds every pin to a transition of 1 ns, where the kit
+allows 2.5 ns, because a long net with many loads, such as a macro's
+read-data reset, loses recovery at its far end well inside the kit's limit.
+The top keeps the kit's limit, since its register-port outputs cross a
+channel and a lane, where no cell can stand.
 
 The clock root sits at the centre of the spine. Every SRAM's ``CLK`` and
 ``BIST_CLK`` share one net, driven from an early branch of its level's clock
@@ -364,8 +368,8 @@ lanes.
      - lane_place
    * - lane height
      - 812.70 um
-     - 669.06 um
-     - lane_outline
+     - 665.28 um
+     - lane_outline, Release 1.0
    * - lane utilization
      - 52%
      - 49.0% placed, 51.2% after the clock-tree trial
@@ -380,17 +384,17 @@ lanes.
      - top_floorplan
    * - spine height
      - 285 um
-     - 551.88 um
-     - top_floorplan
+     - 559.44 um
+     - top_floorplan, Release 1.0
    * - channel width
      - 40 um
      - 39.84 um (x), 37.80 um (y)
      - top_floorplan
 
-The lane came out 669 um tall instead of 810, because the first synthesis
-gave fewer cells than planned. The die keeps the required 1.4:1 aspect ratio,
-so the spine grows to 552 um and the top's own cells fill only about a
-quarter of it. A 285 um spine would give 1.61:1. The run records named in
+The lane came out 665 um tall instead of 810, because synthesis gave fewer
+cells than planned, and fewer again at ``PEAKS`` = 2. The die keeps the
+required 1.4:1 aspect ratio, so the spine grows to 559 um and the top's own
+cells fill only about a quarter of it. A 285 um spine would give 1.62:1. The run records named in
 the table hold the derivations.
 
 Power grid
@@ -717,13 +721,12 @@ A lane's 3,100 scan flops in four chains give about 775 per chain. The top's
 other 2,610 give 870 per chain. The top's ``clk`` flops can grow to 3,600
 before a chain passes 1,200.
 
-The report queue holds ``4 * PEAKS`` reports of 64 bits, 1,024 flops at
-``PEAKS`` = 4, and the merge keeps the last repetition's ``4 * PEAKS``
-candidates in registers. The first synthesis gives the top 3,389 flops at
-``PEAKS`` = 4. Less the 96 SRAM read-data flops, the synchronizers and the
-``reg_clk`` chain, 3,195 remain for three chains, 1,065 per chain. At
-``PEAKS`` = 5 the same count is 1,216 per chain, over the limit, which is why
-``PEAKS`` is 4.
+The report queue holds ``4 * PEAKS`` reports of 64 bits, and the merge keeps
+the last repetition's ``4 * PEAKS`` candidates in registers, so the top's
+flops grow with ``PEAKS``: 3,389 at 4 and 2,503 at 2 after synthesis. Less the
+SRAM read-data flops, the synchronizers and the ``reg_clk`` chain, the three
+``clk`` chains stay far below 1,200 flops at 2, and at 4 they held 1,053
+each.
 
 North ports
 ^^^^^^^^^^^
@@ -784,11 +787,13 @@ each strap.
 Design freeze
 -------------
 
-The RTL is frozen as it stands at commit 9feecfb, the last commit that
-changed ``rtl/``. Both levels were built from it to GDS and run through the
-sign-off with ``make signoff`` (the runs in ``runs/``). From then on a change to ``rtl/``
-must give in its commit message the report, review finding or failing test
-that calls for it. The outlines that the 52% lane utilization gives are
-1,360.32 x 669.06 um for the lane (51.5% after routing) and 2,800.80 x
-2,003.40 um for the die (runs ``lane_outline``, ``top_floorplan`` and
-``scripts/check_layout.py`` on the final databases).
+The RTL is frozen as it stands at commit 6e30301, which set ``PEAKS`` to 2
+for the size that the requirements give as placed (Design review, T1). The
+only change to ``rtl/`` since the first freeze at 9feecfb is that constant.
+Both levels are built from it to GDS by ``make signoff``. A later change to
+``rtl/`` must give in its commit message the report, review finding or
+failing test that calls for it. The outlines that the 52% lane utilization
+gives are 1,360.32 x 665.28 um for the lane and 2,800.80 x 2,003.40 um for
+the die (run record "Release 1.0"). The first outline at ``PEAKS`` = 2,
+653.94 um, came to 52.9% once the lane's transition limit and ECO had added
+their buffers.

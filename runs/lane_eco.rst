@@ -17,8 +17,12 @@ read-data flops::
 The reset of the read-data flops (``rst_n`` and not ``test_mode``) drove 32
 flops per macro across the 700 um macro width through a ``nor2_2`` and one
 ``buf_1``, with transitions of 1.64 and 1.42 ns. The kit allows 2.5 ns, so
-no repair touched the net. Both SDC files now hold every pin to 1 ns
-(``set_max_transition 1.0``), and repair buffers such nets.
+no repair touched the net. The lane's SDC now holds every pin to 1 ns
+(``set_max_transition 1.0``), and repair buffers such nets. The top keeps the
+kit's limit: its register-port outputs cross the north channel and a lane,
+where no cell can stand, and read up to 2.7 ns at their pins on the
+extraction, so the top's ECO gives the buffer of every output over the limit
+the strongest size instead.
 
 Transitions on the extraction
 -----------------------------

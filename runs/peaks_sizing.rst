@@ -103,8 +103,12 @@ inside its three ``clk`` chains and the ``reg_clk`` chain.
 The same change keeps a register set in each BIST collar (see Specification,
 section Memory BIST collars), which adds 260 cells to the lane and 150 to the
 top at synthesis: 16,091 lane and 10,223 top cells, 84,800 placed by the
-estimate. The measured counts of the layouts built at ``PEAKS`` = 2 are in
-the README's table of targets.
+estimate. The layouts built at ``PEAKS`` = 2 in the release run (commit
+669045d, run record "Release 1.0") place 18,181 cells in the lane and 13,372
+in the top, 86,096 in all, 3.7% over the requirement. The lane grew by 1.130
+from synthesis, a little more than at 4, because its ECO repairs on the
+extraction with a 1 ns transition limit, and the top by 1.308. At 3 the same
+growth would give about 89,100.
 
 First sizing
 ------------

@@ -39,3 +39,6 @@ top_signoff,prach_top,signoff,-0.102,-0.786,0.028,0,0,365304
 top_route,prach_top,eco,-0.119,-0.119,-0.001,0,0,365710
 top_signoff,prach_top,signoff after eco,0.036,0.000,0.061,0,not run,365710
 top_eco,prach_top,final,0.203,0.000,0.056,0,0,366449
+lane_eco,prach_lane,eco,0.447,0.000,0.050,0,not run,275662
+release_1_0,prach_lane,signoff,0.702,0.000,0.078,0,0,275662
+release_1_0,prach_top,signoff,0.697,0.000,0.066,0,0,268065

@@ -1,0 +1,116 @@
+Release 1.0
+===========
+
+Release run at 669045d
+----------------------
+
+A fresh clone of commit 669045d, with an empty ``build/``, ran
+``make signoff SIGNOFF_ARGS=--record`` as one command in 78 minutes on 15
+cores (``real 78m3.783s``). It rebuilt both levels from the RTL to GDS, ran
+the sign-off on the lane while the top was built, then on the top, and then
+every project script. ``runs/signoff.csv`` holds the figures that it
+recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff`` on ``prach_lane``
+     - ``SIGNOFF PASS prach_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``
+   * - ``signoff`` on ``prach_top``
+     - ``SIGNOFF FAIL prach_top (not signed off): 29 passed; failed: levels``
+   * - ``scripts/flat_timing.py``
+     - ``FLAT TIMING PASS``: setup +0.432 ns, hold +0.049 ns, recovery
+       +1.037 ns, removal +0.072 ns; lane budgets in all four placements,
+       worst slack +0.080 ns, largest setup side 2.904 ns of 4.35 ns,
+       smallest hold side +0.071 ns
+   * - ``scripts/compare_lane_model.py``
+     - ``LANE MODEL PASS``: the model at most 0.001 ns optimistic in setup
+       and 0.000 ns in hold
+   * - ``scripts/scan_shift.py``
+     - ``SCAN SHIFT PASS``: lane chains 461, 461, 461, 460; top chains 767,
+       767, 766 and 84
+   * - ``scripts/x_after_reset.sh``
+     - ``X AFTER RESET PASS``
+   * - ``scripts/check_layout.py``
+     - ``LAYOUT FAIL: 1 failed``, lane utilization 52.9% against 52%; aspect
+       ratio 1.398, channels 39.84 um, skew at slow lane 0.438 ns and top
+       0.439 ns (1.108 ns over both levels)
+   * - ``scripts/check_floorplan.py``
+     - lane 14 passed, top 14 passed, pin order included
+   * - ``scripts/collar_distance.tcl``
+     - median distance of a collar's operation registers to their macro pins
+       46.2, 38.1, 47.2 and 57.2 um (banks 0 and 1, work and accumulator
+       memory)
+   * - ``scripts/netlist_mbist.sh``
+     - ``NETLIST MBIST PASS``: 8,007 cycles, each of the 18 stuck bits on its
+       own ``MBIST_FAIL`` bit
+
+The top's one failed item was the pending list, not the design::
+
+   fail pending/* nothing fails under the pending row prach_top:levels: remove the row
+
+The row named an earlier run whose ``levels`` check had read a partial lane
+run. In this run ``levels`` read the lane's full run (``build/signoff/prach_lane/report.json
+says PASS``), so the row was stale, and the sign-off fails a row under which
+nothing fails. Every other check of the top passed, setup and hold in every
+mode and corner among them. The row is removed.
+
+The lane's utilization was 275,662 um2 of cells over 521,105 um2 of core less
+the macros. The outline of 653.94 um had been derived from an estimate of
+270,600 um2, before the lane's 1 ns transition limit and its ECO added
+buffers. The lane is now 665.28 um tall (176 rows), which at the same cell
+area gives 51.4%.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``prach_lane``
+     - ``prach_top``
+   * - placed cells (sign-off ``placed_cells``)
+     - 18,181
+     - 13,372
+   * - synthesized cells
+     - 16,091
+     - 10,223
+   * - setup slack, every mode and corner
+     - +0.702 ns
+     - +0.697 ns
+   * - hold slack, every mode and corner
+     - +0.078 ns
+     - +0.066 ns
+   * - power (workload, typical)
+     - 13.98 mW
+     - 73.49 mW with the four lanes
+   * - static IR drop (limit 2.0% and 1.0%)
+     - 0.148%
+     - 0.184%
+   * - die
+     - 1,360.32 x 653.94 um, 889,568 um2
+     - 2,800.80 x 2,003.40 um, 5,611,123 um2
+   * - DRC, LVS, antenna, router
+     - clean
+     - clean
+
+Four lanes and the top place 4 x 18,181 + 13,372 = 86,096 cells, 3.7% over
+the 83,000 of the requirements.
+
+Release bars
+------------
+
+``signoff run --release`` on the lane of this run first failed on its
+``record`` check alone, because it started before the make's own lane run had
+recorded its figures. Run again after that, it ended ``SIGNOFF PASS
+prach_lane: 29 passed``, with 26 of 30 mutants (86.7%) and 20 of 20 control
+mutants caught by the lane's own bench.
+
+Hand-off views
+--------------
+
+``make handoff`` on this run's databases: ``HANDOFF PASS: 20 views in
+build/handoff, listed in build/handoff/manifest.txt``.
