@@ -206,5 +206,6 @@ Runs, and flow checks that do not exist yet are marked planned.
      - ``flow/synth.tcl`` keeps every collar as a module until mapping is done
        and flattens it after, so each macro keeps its own operation
        registers.
-     - ``scripts/collar_distance.tcl`` on the final lane (run
-       ``lane_collars``), and the lane's sign-off timing in ``mbist``
+     - ``scripts/collar_distance.tcl`` on the final lane in ``make
+       signoff`` (run record "Release 1.0"), and the lane's sign-off timing
+       in ``mbist``
