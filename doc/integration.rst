@@ -354,7 +354,7 @@ Test length
 From idle, the test takes 8,007 ``clk`` cycles (69.7 us at 8.70 ns) from the
 rise of ``mbist_en`` to the rise of ``mbist_done``. The figure is the clean
 run of ``scripts/netlist_mbist.sh`` on the final netlists of the release run
-(commit 669045d),
+(commit 7bafa18),
 whose bench counts ``clk`` cycles from the rise of ``mbist_en`` until it sees
 ``mbist_done`` high and prints the count as ``FIGURE
 netlist_mbist_cycles``. A start during an occasion first waits for the

@@ -275,7 +275,7 @@ lane directly. The lane registers the bus at its pins, and a collar beside each 
 registers it a last time and drives the macro's BIST pins. The collars of one
 lane see the same bus, and synthesis keeps every collar as a module until
 mapping is done, so their equal registers are not merged into one set. In the final lane the median distance from a collar's operation
-register to the centre of the macro pins that it drives is 38 to 57 um. The
+register to the centre of the macro pins that it drives is 47 to 134 um. The
 farthest are the data-background registers, which each drive 32 pins across
 the macro's width (run record "Release 1.0"). The functional
 read-data flop captures the result, and the collar compares it with the

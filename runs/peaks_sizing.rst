@@ -105,7 +105,7 @@ section Memory BIST collars), which adds 260 cells to the lane and 150 to the
 top at synthesis: 16,091 lane and 10,223 top cells, 84,800 placed by the
 estimate. The layouts built at ``PEAKS`` = 2 in the release run (commit
 669045d, run record "Release 1.0") place 18,181 cells in the lane and 13,372
-in the top, 86,096 in all, 3.7% over the requirement. The lane grew by 1.130
+in the top, 86,096 in all, 3.7% over the requirement. On the 665.28 um lane of the later release run (7bafa18) they are 18,174 and 13,677, 86,373 in all. The lane grew by 1.130
 from synthesis, a little more than at 4, because its ECO repairs on the
 extraction with a 1 ns transition limit, and the top by 1.308. At 3 the same
 growth would give about 89,100.

@@ -1,8 +1,91 @@
 Release 1.0
 ===========
 
-Release run at 669045d
+Two runs of ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an
+empty ``build/`` decided the release state. The first, at 669045d, found a
+stale pending row and the lane's utilization over 52%. The second, at 7bafa18,
+on the taller lane, is the release run. It found a ``gatesim`` miss at the top
+that the first had not shown.
+
+Release run at 7bafa18
 ----------------------
+
+The run took 75 minutes (``real 74m35.190s``). Before its checks ran, its
+``doc/pin_order.rst`` was replaced by the one committed as ff2e722, written
+from this run's own lane and top floorplan. No flow stage reads that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff`` on ``prach_lane``
+     - ``SIGNOFF PASS prach_lane: 28 passed``; with ``--release`` ``SIGNOFF
+       PASS prach_lane: 29 passed``
+   * - ``signoff`` on ``prach_top``
+     - ``SIGNOFF FAIL prach_top (not signed off): 29 passed; failed: gatesim``
+   * - ``scripts/flat_timing.py``
+     - ``FLAT TIMING PASS``: setup +0.465 ns, hold +0.030 ns, recovery
+       +0.779 ns, removal +0.162 ns; lane budgets in all four placements,
+       worst slack +0.089 ns, largest setup side 2.867 ns, smallest hold side
+       +0.057 ns
+   * - ``scripts/compare_lane_model.py``
+     - ``LANE MODEL PASS``, 0.001 ns setup and 0.000 ns hold optimism
+   * - ``scripts/scan_shift.py``
+     - ``SCAN SHIFT PASS``: lane 461, 461, 461, 460; top 767, 767, 766, 84
+   * - ``scripts/x_after_reset.sh``
+     - ``X AFTER RESET PASS``
+   * - ``scripts/check_layout.py``
+     - ``LAYOUT PASS``: lane utilization 51.5%, aspect ratio 1.398, channels
+       39.84 um, skew at slow lane 0.368 ns, top 0.384 ns, flat 1.165 ns
+   * - ``scripts/check_floorplan.py``
+     - lane and top pass, pin order included
+   * - ``scripts/collar_distance.tcl``
+     - medians 133.9, 47.1, 48.2 and 59.6 um (banks 0 and 1, work and
+       accumulator memory)
+   * - ``scripts/netlist_mbist.sh``
+     - ``NETLIST MBIST PASS``, 8,007 cycles
+
+The top's ``gatesim`` runs the bench on the final netlist from several start
+states. From ``seed2`` nine of the ten runs fail, all through ``u_lane3``::
+
+   fail final/test=regs: fails from seed2: BENCH FAIL, after: 59332: OVERRUNS reads 0x000001eb, expected 0x00000000
+   fail final/test=mbist: fails from seed2: %Error: prach_sram_1p512x32.sv:116: Assertion failed in prach_top_tb.dut.u_u_lane3.u_bank0: macro access next to a BIST_EN change
+   fail final/test=workload: fails from seed2: BENCH FAIL, after: 103099: report 1 mismatch, expected/seen: lag 90/169
+
+The other start states pass, the lane's own ``gatesim`` passes from every
+start state, and the top's ``gatesim`` of the run at 669045d passed. A lane
+state that the reset leaves to its start value is the likely cause. It was not
+found in this session, and ``prach_top:gatesim`` stands in
+``signoff/pending``. ``signoff run --release`` was not run on this top.
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - figure
+     - ``prach_lane``
+     - ``prach_top``
+   * - placed cells
+     - 18,174
+     - 13,677
+   * - setup and hold slack
+     - +0.581, +0.054 ns
+     - +0.554, +0.071 ns
+   * - power (workload, typical)
+     - 14.03 mW
+     - 73.95 mW with the four lanes
+   * - static IR drop
+     - 0.174%
+     - 0.190%
+   * - die
+     - 1,360.32 x 665.28 um, 904,994 um2
+     - 2,800.80 x 2,003.40 um, 5,611,123 um2
+
+Four lanes and the top place 86,373 cells, 4.1% over the 83,000 of the
+requirements.
+
+Run at 669045d
+--------------
 
 A fresh clone of commit 669045d, with an empty ``build/``, ran
 ``make signoff SIGNOFF_ARGS=--record`` as one command in 78 minutes on 15
@@ -63,8 +146,8 @@ the macros. The outline of 653.94 um had been derived from an estimate of
 buffers. The lane is now 665.28 um tall (176 rows), which at the same cell
 area gives 51.4%.
 
-Figures
--------
+Figures at 669045d
+^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -100,17 +183,19 @@ Figures
 Four lanes and the top place 4 x 18,181 + 13,372 = 86,096 cells, 3.7% over
 the 83,000 of the requirements.
 
-Release bars
-------------
+Release bars at 669045d
+^^^^^^^^^^^^^^^^^^^^^^^
 
-``signoff run --release`` on the lane of this run first failed on its
+``signoff run --release`` on the top of this run, with the stale row
+removed from the clone's pending list, ended ``SIGNOFF PASS prach_top: 31
+passed``. On the lane of this run it first failed on its
 ``record`` check alone, because it started before the make's own lane run had
 recorded its figures. Run again after that, it ended ``SIGNOFF PASS
 prach_lane: 29 passed``, with 26 of 30 mutants (86.7%) and 20 of 20 control
 mutants caught by the lane's own bench.
 
-Hand-off views
---------------
+Hand-off views at 669045d
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make handoff`` on this run's databases: ``HANDOFF PASS: 20 views in
 build/handoff, listed in build/handoff/manifest.txt``.

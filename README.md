@@ -13,23 +13,20 @@ and keeps `PEAKS` = 2 candidates per lane and repetition.
 
 ## State
 
-Release 1.0 is not signed off yet. The release run, one
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 669045d with
-an empty `build/` (run record "Release 1.0"), built both levels to GDS in 78
-minutes and ended SIGNOFF PASS for `prach_lane`. `prach_top` passed all 29 of
-its checks but ended SIGNOFF FAIL, because `signoff/pending` still held a row
-of an earlier run under which nothing failed any more. The project scripts
-passed (flat timing with the lane budgets in all four placements, the lane
-model comparison, scan shift, X after reset, the floorplan and pin order, the
-collar distances and the netlist MBIST), except the layout targets, where the
-lane's utilization came to 52.9% against its 52%. `signoff run --release`
-passed on the lane. `make handoff` built every view from that run.
-
-Both causes are removed in the commits after 669045d: the pending row is gone,
-and the lane is 665.28 um tall, which gives 51.4% at the same cell area. A
-second run of the same command on commit 7bafa18 had not finished when this
-was written, so the figures below are those of the run at 669045d, on the
-653.94 um lane. `signoff/pending` lists the utilization until a run shows it.
+Release 1.0 is not signed off. Its release run, one
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 7bafa18 with
+an empty `build/` (run record "Release 1.0", 75 minutes), built both levels to
+GDS and ended SIGNOFF PASS for `prach_lane`. `prach_top` passed 29 checks and
+failed `gatesim`: its final netlist fails 9 of 10 bench runs when started from
+the random state `seed2`, with wrong results in `u_lane3`, while the other
+start states pass. The run at 669045d before it, on a 653.94 um lane, had
+passed `gatesim`. The cause was not found, and the item stands in
+`signoff/pending`. Every project script passed: flat timing with the lane
+budgets in all four placements, the lane model comparison, scan shift, X after
+reset, the layout targets (lane utilization 51.5%), the floorplan and pin
+order, the collar distances and the netlist MBIST. `signoff run --release`
+passed on the lane of this run, and on the top of the run at 669045d.
+`make handoff` built every view from the run at 669045d.
 
 The RTL is frozen at commit 6e30301, which set `PEAKS` to 2 for the size that
 the requirements give as placed (see the specification, Design freeze).
@@ -44,31 +41,31 @@ corners in the modes `func`, `mbist` and `shift`.
 | target | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 with `--release` | release run |
-| top sign-off | SIGNOFF PASS | 29 checks pass; SIGNOFF FAIL on a stale pending row alone (see Release 1.0) | release run |
-| setup and hold slack, every mode and corner | 0 ns | lane +0.702 and +0.078 ns, top +0.697 and +0.066 ns | release run |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `gatesim` from one start state, 29 checks pass (see State) | release run |
+| setup and hold slack, every mode and corner | 0 ns | lane +0.581 and +0.054 ns, top +0.554 and +0.071 ns | release run |
 | slew, capacitance, fanout | kit limits, lane transition 1 ns | within at both levels | release run |
 | DRC, LVS, antenna, routing | clean | clean at both levels | release run |
-| static IR drop | 2.0% lane, 1.0% top | 0.148% lane, 0.184% top | release run |
-| power, sustained workload at typical |  | lane 13.98 mW, top with four lanes 73.49 mW | release run |
-| flat timing across both levels, every mode, slow and fast | met | setup +0.432 ns, hold +0.049 ns, recovery +1.037 ns, removal +0.072 ns | release run |
-| lane budgets in all four placements | each side within its half period, hold sides at least 0 ns | worst slack +0.080 ns, setup side at most 2.904 of 4.35 ns, hold side at least +0.071 ns | release run, `doc/placement_budgets.rst` |
+| static IR drop | 2.0% lane, 1.0% top | 0.174% lane, 0.190% top | release run |
+| power, sustained workload at typical |  | lane 14.03 mW, top with four lanes 73.95 mW | release run |
+| flat timing across both levels, every mode, slow and fast | met | setup +0.465 ns, hold +0.030 ns, recovery +0.779 ns, removal +0.162 ns | release run |
+| lane budgets in all four placements | each side within its half period, hold sides at least 0 ns | worst slack +0.089 ns, setup side at most 2.867 of 4.35 ns, hold side at least +0.057 ns (`doc/placement_budgets.rst`) | release run |
 | lane timing model against the layout | at most 5 ps optimistic | 0.001 ns setup, 0.000 ns hold | release run |
-| cells as placed (`placed_cells`) | about 83,000; lane 17,000, top 15,000 | 86,096; lane 18,181, top 13,372 | release run, `peaks_sizing` |
-| candidates per repetition (`PEAKS`) | 2 to 8 | 2 | `peaks_sizing` |
+| cells as placed (`placed_cells`) | about 83,000; lane 17,000, top 15,000 | 86,373; lane 18,174, top 13,677 | release run |
+| candidates per repetition (`PEAKS`) | 2 to 8 | 2 (`peaks_sizing`) | release run |
 | worst segment of the sustained workload | 2,450 cycles | 2,329 (top bench), 2,331 (lane bench) | release run |
 | history overruns in the workload | 0 | 0 | release run |
-| segment bound at `PEAKS` 2 and 8 | 2,450 cycles | 2,329 at both | `scripts/peaks_range.sh`, 6e30301 |
+| segment bound at `PEAKS` 2 and 8 | 2,450 cycles | 2,329 at both (`scripts/peaks_range.sh` at 6e30301) | release run |
 | MBIST of all 18 macros, RTL and final netlists | 20,000 cycles | 8,006 (RTL), 8,007 (netlists), each stuck bit on its own fail bit | release run |
-| lane utilization (cells over the core less the macros) | 52% | 52.9% on the 653.94 um outline; 665.28 um since (see State) | release run |
-| outlines | top about 1.4:1 | lane 1,360.32 x 653.94 um (889,568 um2), die 2,800.80 x 2,003.40 um (5,611,123 um2), 1.398:1 | release run |
+| lane utilization (cells over the core less the macros) | 52% | 51.5% | release run |
+| outlines | top about 1.4:1 | lane 1,360.32 x 665.28 um (904,994 um2), die 2,800.80 x 2,003.40 um (5,611,123 um2), 1.398:1 | release run |
 | plain channels | at most 40 um | 39.84 um between lanes, 37.80 um to the spine | release run |
-| clock skew at slow |  | lane 0.438 ns, top 0.439 ns, both levels flat 1.108 ns | release run |
+| clock skew at slow |  | lane 0.368 ns, top 0.384 ns, both levels flat 1.165 ns | release run |
 | scan chains, shifted through on the final netlists | 4 per level, at most 1,200 flops | lane 461, top 767 and 84 (`reg_clk`) | release run |
 | no control output unknown after reset | none | none | release run |
 | coverage, lines and branches | 90% | lane 99.7% and 98.7%, top 99.9% and 99.0% | release run |
 | mutants caught by each level's own bench | 85% and 70% | lane 26 of 30 and 20 of 20, top 27 of 30 and 14 of 20 | release run |
-| BIST collar registers beside their macros |  | median 38 to 57 um to the macro pins | release run, `scripts/collar_distance.tcl` |
-| hand-off views | every view from make | 20 views, `make handoff` | release run |
+| BIST collar registers beside their macros |  | median 47 to 134 um to the macro pins (`scripts/collar_distance.tcl`) | release run |
+| hand-off views | every view from make | 20 views, `make handoff`, run at 669045d | release run |
 
 ## Layout of the repository
 
