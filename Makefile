@@ -5,10 +5,10 @@ JOBS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: x-check held-check test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff
+.PHONY: x-check held-check start-states test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff
 
 # the CI entry point
-test: model-test cases-check function ci-flow early held-check x-check
+test: model-test cases-check function ci-flow early held-check x-check start-states
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -73,4 +73,9 @@ held-check: build/top/1_synth.v
 # no control output unknown after reset, four-state
 x-check:
 	bash scripts/x_after_reset.sh
+
+# every bench run of both levels from zeros, ones and random start states, two-state
+START_SEEDS ?= 8
+start-states:
+	JOBS=$(JOBS) bash scripts/start_states.sh --seeds $(START_SEEDS)
 

@@ -620,10 +620,18 @@ module prach_top_tb;
   endtask
 
   // power-up: both resets, judged once they have acted
+  // A two-state simulator with a random start reads an asynchronous reset only at an edge of it
+  // or of the flop's clock. A synchronizer whose last stage starts at 0 would give the internal
+  // reset no falling edge, and flops behind a closed clock gate would keep their start value,
+  // which silicon, where the reset acts on its level, never does. So the pins fall while test_mode
+  // routes them past the synchronizers, before any clock edge, and test_mode then drops with both
+  // synchronizers cleared.
   task automatic power_up();
     #1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     repeat (2) @(posedge clk);
     repeat (2) @(posedge reg_clk);
     judge = 1'b1;
@@ -1396,6 +1404,9 @@ module prach_top_tb;
     pattern_config(32'h2);
     random_traffic(longint'($urandom_range(3000, 15000)), $urandom_range(0, 1) == 1);
     generator = GEN_IDLE;
+    // one idle tick ends the last sample: a chn_valid left high would be counted by the design
+    // once rst_n ends, before the bench starts its own count at the end of reg_rst_n
+    tick();
     mbist_en = 1'b0;
     #(clk_period * random_phase());
     rst_n = 1'b0;
@@ -1456,7 +1467,9 @@ module prach_top_tb;
     reg_addr = 16'd0;
     reg_wdata = 32'd0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    // test_mode starts high so that both reset pins reach every flop through the synchronizers'
+    // test bypass and fall before the first clock edge (see power_up)
+    test_mode = 1'b1;
     scan_in = 20'd0;
     mbist_en = 1'b0;
     rpt_mode = RPT_NONE;
