@@ -96,11 +96,12 @@ tests, checks that the committed cases equal a fresh generation, runs
 `signoff run --only lock,design,bench,mutants,coverage` on both levels, takes
 the lane through global placement with the floorplan check, runs
 `signoff run --early` on both levels, and runs the held-register and X
-checks.
+checks and every bench run of both levels from zeros, ones and eight random
+start states (`scripts/start_states.sh`).
 
 | target | result |
 |---|---|
-| `make signoff` | both levels from the RTL to GDS, `signoff` on each into `build/signoff/prach_lane` and `build/signoff/prach_top`, then the project's scripts; about two hours. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | both levels from the RTL to GDS, `signoff` on each into `build/signoff/prach_lane` and `build/signoff/prach_top`, then the project's scripts; about 75 minutes on 15 cores. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | every view for chip integration in `build/handoff` (Integration notes, section Hand-off views) |
 | `make lane-place`, `make top-place` | a level through placement in `build/lane` or `build/top` |
 | `make lane-abstract` | the lane's LEF and its Liberty at each corner, with the sign-off derates |
