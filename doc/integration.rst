@@ -278,6 +278,17 @@ In ``test_mode`` the synchronizers are bypassed and each reset pin acts on its
 flops directly. The tester must hold both reset pins high through shift and
 capture, except in patterns that test the reset paths.
 
+Chip-level simulation of the netlists in a two-state simulator with random
+start values (Verilator, for one) reads an asynchronous reset only at an edge
+of the reset or of the flop's clock. If a synchronizer's last stage starts at
+0, the internal reset never falls, and flops behind a closed clock gate keep
+their start value, which silicon, where the reset acts on its level, does not
+do. The block's own bench therefore starts with ``test_mode`` high and both
+reset pins high, lets the pins fall before the first clock edge, so that they
+reach every flop through the bypass, and drops ``test_mode`` 1 ns later
+(Verification, section Start states). A four-state simulator sees the fall
+from the unknown start and needs none of this.
+
 Memory BIST
 -----------
 
@@ -354,7 +365,7 @@ Test length
 From idle, the test takes 8,007 ``clk`` cycles (69.7 us at 8.70 ns) from the
 rise of ``mbist_en`` to the rise of ``mbist_done``. The figure is the clean
 run of ``scripts/netlist_mbist.sh`` on the final netlists of the release run
-(commit 7bafa18),
+(commit bc99f28),
 whose bench counts ``clk`` cycles from the rise of ``mbist_en`` until it sees
 ``mbist_done`` high and prints the count as ``FIGURE
 netlist_mbist_cycles``. A start during an occasion first waits for the

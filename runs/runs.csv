@@ -44,3 +44,5 @@ release_1_0,prach_lane,signoff,0.702,0.000,0.078,0,0,275662
 release_1_0,prach_top,signoff,0.697,0.000,0.066,0,0,268065
 release_1_0_b,prach_lane,signoff,0.581,0.000,0.054,0,0,276132
 release_1_0_b,prach_top,signoff,0.554,0.000,0.071,0,0,271260
+release_1_0_c,prach_lane,signoff,0.581,0.000,0.054,0,0,276132
+release_1_0_c,prach_top,signoff,0.554,0.000,0.071,0,0,271260

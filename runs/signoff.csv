@@ -24,7 +24,7 @@ prach_top,exceptions,12
 prach_top,hold_slack_ns,0.071338
 prach_top,max_delays_ns,8.7
 prach_top,period_ns,8.7
-prach_top,power_mw,73.945
+prach_top,power_mw,73.9451
 prach_top,setup_slack_ns,0.55444
 prach_top,synth_cells,10223
 prach_top,timed_endpoints,23700

@@ -13,20 +13,18 @@ and keeps `PEAKS` = 2 candidates per lane and repetition.
 
 ## State
 
-Release 1.0 is not signed off. Its release run, one
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 7bafa18 with
-an empty `build/` (run record "Release 1.0", 75 minutes), built both levels to
-GDS and ended SIGNOFF PASS for `prach_lane`. `prach_top` passed 29 checks and
-failed `gatesim`: its final netlist fails 9 of 10 bench runs when started from
-the random state `seed2`, with wrong results in `u_lane3`, while the other
-start states pass. The run at 669045d before it, on a 653.94 um lane, had
-passed `gatesim`. The cause was not found, and the item stands in
-`signoff/pending`. Every project script passed: flat timing with the lane
-budgets in all four placements, the lane model comparison, scan shift, X after
-reset, the layout targets (lane utilization 51.5%), the floorplan and pin
-order, the collar distances and the netlist MBIST. `signoff run --release`
-passed on the lane of this run, and on the top of the run at 669045d.
-`make handoff` built every view from the run at 669045d.
+Release 1.0 is commit bc99f28. Its release run, one
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty
+`build/` (run record "Release 1.0", 73 minutes on 15 cores), built both levels
+to GDS and ended SIGNOFF PASS for `prach_lane` and for `prach_top`. Every
+project script passed on it: flat timing with the lane budgets in all four
+placements, the lane model comparison, scan shift, X after reset, the layout
+targets (lane utilization 51.5%), the floorplan and pin order, the collar
+distances and the netlist MBIST. `signoff run --release` passed on both
+levels of that run, and `make handoff` built every view from its databases.
+`signoff/pending` is empty.
+
+What stays open is listed under Known limits below.
 
 The RTL is frozen at commit 6e30301, which set `PEAKS` to 2 for the size that
 the requirements give as placed (see the specification, Design freeze).
@@ -41,7 +39,7 @@ corners in the modes `func`, `mbist` and `shift`.
 | target | limit | measured | run |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 with `--release` | release run |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `gatesim` from one start state, 29 checks pass (see State) | release run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and 31 with `--release` | release run |
 | setup and hold slack, every mode and corner | 0 ns | lane +0.581 and +0.054 ns, top +0.554 and +0.071 ns | release run |
 | slew, capacitance, fanout | kit limits, lane transition 1 ns | within at both levels | release run |
 | DRC, LVS, antenna, routing | clean | clean at both levels | release run |
@@ -63,9 +61,39 @@ corners in the modes `func`, `mbist` and `shift`.
 | scan chains, shifted through on the final netlists | 4 per level, at most 1,200 flops | lane 461, top 767 and 84 (`reg_clk`) | release run |
 | no control output unknown after reset | none | none | release run |
 | coverage, lines and branches | 90% | lane 99.7% and 98.7%, top 99.9% and 99.0% | release run |
+| bench runs from zeros, ones and random start states, RTL |  | 160 of 160 in `make test`; 544 of 544 at 32 seeds | 90ff6e6 (`scripts/start_states.sh`) |
 | mutants caught by each level's own bench | 85% and 70% | lane 26 of 30 and 20 of 20, top 27 of 30 and 14 of 20 | release run |
 | BIST collar registers beside their macros |  | median 47 to 134 um to the macro pins (`scripts/collar_distance.tcl`) | release run |
-| hand-off views | every view from make | 20 views, `make handoff`, run at 669045d | release run |
+| hand-off views | every view from make | 20 views, `make handoff` | release run |
+
+## Known limits
+
+- Four lanes and the top place 86,373 cells, 4.1% over the 83,000 that the
+  requirements give; `PEAKS` = 2 is the value in its range that comes nearest
+  (`runs/peaks_sizing.rst`).
+- Four of the lane's drawn mutants change nothing that a legal use can see at
+  the lane's pins, and the accumulator's saturation lines are not covered
+  (Verification).
+- The lanes' registers are clocked about 0.4 ns after the top's at slow (skew
+  over both levels 1.165 ns). Hold repair and the lane budgets cover it; an
+  earlier clock tap for the lanes was not tried.
+- The lane's Liberty model gives each output two clock-to-output arcs with
+  always-true `when` conditions, a workaround for OpenSTA that other readers
+  may treat differently; its `rst_n` recovery in `shift` is 0.1 to 0.2 ns
+  pessimistic.
+- The sign-off's gate-level run of the top simulates the lanes as RTL. The
+  lane's netlist is simulated by the lane's own gate-level run,
+  `scripts/scan_shift.py` and `scripts/netlist_mbist.sh`.
+- In a two-state simulator with random start values the internal resets need
+  the power-up sequence of Integration notes, section Resets.
+- The register front end's wait of four cycles after an access relies on
+  `clk` being faster than `reg_clk`.
+- The two history banks share one write-data register set.
+- A stricter copy of the kit's antenna deck, which counts no driver joined
+  only by a higher metal as a diode, finds cumulative ratios of 200.3 to 214.6
+  against 200 on four nets (run record "Release 1.0"). They stand within the
+  220 that the sign-off's help allows with that deck; it is not part of
+  `make signoff`.
 
 ## Layout of the repository
 
