@@ -116,7 +116,7 @@ Antennas with the stricter deck
 The sign-off's antenna check and the kit's ``antenna.drc`` count a driver
 that only a higher metal joins as protection. A copy of the kit's deck that
 counts no such diode (the edit that ``signoff help closing`` gives for
-ihp-sg13g2) ran in KLayout on this run's GDS, by hand and outside make: the
+ihp-sg13g2) ran in KLayout on this run's GDS, outside make: the
 lane in 4 minutes, the top in 9.5. Cumulative metal ratios over the limit of
 200, each reported once for each gate shape of its net:
 
