@@ -27,3 +27,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# lane outline at 52% utilization: 1,360.32 x 665.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 905000

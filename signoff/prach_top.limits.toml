@@ -110,3 +110,8 @@ max = 0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# die at about 1.4:1 around four lanes and the spine: 2,800.80 x 2,003.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 5612000
