@@ -159,7 +159,8 @@ proc add_branch {inst pins} {
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set index [llength $::branches]
+  set index $::branch_count
+  incr ::branch_count
   set net [odb::dbNet_create [block] "early_clock_$index"]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::early_clock_buffer] "early_clock_buffer_$index"]
@@ -172,14 +173,123 @@ proc add_branch {inst pins} {
   return [list $buffer [lindex $pins 0] $x $y]
 }
 set branches {}
+set branch_count 0
 
-# SRAMs lead the registers by their own lead, and a lane by the latency of its own tree, so that
-# its registers arrive with the top's
-dict for {inst pins} $early_pins {
-  set lead [expr {[[$inst getMaster] getName] in $blocks ? $lane_latency : $sram_clock_lead}]
+# The lanes' clock pins hang on a branch of their own from the clock port: any tap of the register
+# tree comes too late for a lane's own tree. Root at the centre of the pins, one buffer for each side.
+set lane_pins [dict filter $early_pins script {inst pins} {expr {[[$inst getMaster] getName] in $blocks}}]
+set sram_pins [dict filter $early_pins script {inst pins} {expr {[[$inst getMaster] getName] ni $blocks}}]
+proc place_buffer {master name input x y} {
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set port_net [[[block] findBTerm clk] getNet]
+set lane_leaves {}
+set tree_roots {}
+foreach iterm [$port_net getITerms] {
+  lappend tree_roots $iterm
+}
+if {[dict size $lane_pins]} {
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {inst pins} $lane_pins {
+    lassign [pin_centre [lindex $pins 0]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [dict size $lane_pins]}]
+  set centre_y [expr {$sum_y / [dict size $lane_pins]}]
+  set lane_root [place_buffer $lane_clock_buffer lane_clock_root $port_net $centre_x $centre_y]
+  set sides {}
+  dict for {inst pins} $lane_pins {
+    lassign [pin_centre [lindex $pins 0]] x y
+    dict lappend sides [expr {$x < $centre_x ? "west" : "east"}] [list $inst $pins $x]
+  }
+  dict for {side members} $sides {
+    set sum_x 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 2]}]
+    }
+    set side_buffer [place_buffer $lane_clock_buffer lane_clock_$side [[$lane_root findITerm X] getNet] \
+      [expr {$sum_x / [llength $members]}] $centre_y]
+    foreach member $members {
+      lassign $member inst pins
+      lassign [add_branch $inst $pins] buffer
+      [$buffer findITerm A] connect [[$side_buffer findITerm X] getNet]
+      lappend lane_leaves $inst $buffer
+    }
+  }
+}
+
+# the top's tree waits for the lanes: buffers between the port and the tree's roots until the
+# registers' mean arrival comes within half a buffer of the lanes' registers
+proc lane_register_arrival {} {
+  set sum 0.0
+  dict for {inst pins} $::lane_pins {
+    set sum [expr {$sum + [rise_latency [$inst getName]/clk slow] + $::lane_latency}]
+  }
+  return [expr {$sum / [dict size $::lane_pins]}]
+}
+set tree_delays 0
+if {[dict size $lane_pins]} {
+  estimate_parasitics -placement
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $tree_roots {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set delay_x [expr {$sum_x / [llength $tree_roots]}]
+  set delay_y [expr {$sum_y / [llength $tree_roots]}]
+  while {$tree_delays < $tree_delay_limit} {
+    set short [expr {[lane_register_arrival] - [mean_clock_arrival clk slow]}]
+    if {$short < $tree_delay_step / 2} break
+    set input [expr {$tree_delays ? [[$delay findITerm X] getNet] : $port_net}]
+    set delay [place_buffer $tree_delay_buffer tree_delay_$tree_delays $input $delay_x $delay_y]
+    foreach iterm $tree_roots {
+      $iterm disconnect
+      $iterm connect [[$delay findITerm X] getNet]
+    }
+    incr tree_delays
+    estimate_parasitics -placement
+  }
+
+  # each lane's last buffer takes the size that brings its registers nearest the top's
+  set mean [mean_clock_arrival clk slow]
+  foreach {inst buffer} $lane_leaves {
+    set best {}
+    foreach master $lane_leaf_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set miss [expr {abs([rise_latency [$inst getName]/clk slow] + $lane_latency - $mean)}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $master]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  }
+  estimate_parasitics -placement
+  puts [format "top tree delayed by %d buffers: registers %.3f ns, lanes' registers %.3f ns at slow" \
+    $tree_delays [mean_clock_arrival clk slow] [lane_register_arrival]]
+}
+
+# SRAMs lead the registers by their own lead
+set mean [mean_clock_arrival clk slow]
+dict for {inst pins} $sram_pins {
   set branch [add_branch $inst $pins]
   lassign $branch buffer pin x y
-  set target [expr {$mean - $lead}]
+  set target [expr {$mean - $sram_clock_lead}]
   [$buffer findITerm A] connect [lindex [nearest_taps $x $y [expr {$target - $early_branch_delay}] 1] 0]
   lappend branches [list $buffer $pin $x $y $target]
 }
@@ -224,6 +334,12 @@ foreach branch $branches {
   puts $report [format "%s arrival %.3f lead %.3f slow, lead %.3f fast, wanted %.3f" $name $slow \
     [expr {$mean - $slow}] [expr {[mean_clock_arrival clk fast] - $fast}] [expr {$mean - $target}]]
 }
+foreach {inst buffer} $lane_leaves {
+  set slow [rise_latency [$inst getName]/clk slow]
+  puts $report [format "%s/clk arrival %.3f through %s, registers %+.3f slow against the top's" [$inst getName] $slow \
+    [[$buffer getMaster] getName] [expr {$slow + $lane_latency - $mean}]]
+}
+puts $report "top tree delayed by $tree_delays buffers"
 close $report
 
 # port budgets count from the tree's mean arrival from here on

@@ -97,6 +97,11 @@ set clock_max_fanout 8
 set clock_branch_rounds 2
 set clock_tap_choices 4
 set early_branch_delay 0.15
+set lane_clock_buffer sg13g2_buf_16
+set lane_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_delay_buffer sg13g2_buf_8
+set tree_delay_step 0.08
+set tree_delay_limit 12
 set hold_margin 0.05
 set setup_margin 0.1
 
