@@ -5,7 +5,7 @@ JOBS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: x-check held-check start-states test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff
+.PHONY: x-check held-check start-states test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff cell-classes
 
 # the CI entry point
 test: model-test cases-check function ci-flow early held-check x-check start-states
@@ -65,6 +65,13 @@ HANDOFF_STAGES ?= lane-final lane-abstract top-final
 
 handoff: $(HANDOFF_STAGES)
 	$(PYTHON) flow/handoff_views.py --lane $(LANE_DIR) --top $(TOP_DIR) --out $(HANDOFF_DIR) --openroad $(OPENROAD)
+
+# cells and power of both levels by class, after make signoff; the CSV files are what
+# scripts/compare_releases.py reads of a build folder
+cell-classes:
+	@mkdir -p build/checks/cell_classes
+	$(PYTHON) scripts/cell_classes.py lane --signoff build/signoff/prach_lane --csv build/checks/cell_classes/lane.csv
+	$(PYTHON) scripts/cell_classes.py top --signoff build/signoff/prach_top --csv build/checks/cell_classes/top.csv
 
 # register-port held registers carry no reset
 held-check: build/top/1_synth.v
