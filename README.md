@@ -134,6 +134,7 @@ start states (`scripts/start_states.sh`).
 | `make lane-place`, `make top-place` | a level through placement in `build/lane` or `build/top` |
 | `make lane-abstract` | the lane's LEF and its Liberty at each corner, with the sign-off derates |
 | `make ci-flow` | the lane through placement, then `scripts/check_floorplan.py` |
+| `make cell-classes` | after `make signoff`, cells, area and power of both levels by class, with the CSV files that `scripts/compare_releases.py` reads (`runs/area_baseline.rst` for release 1.0) |
 | `scripts/peaks_range.sh` | the bench at `PEAKS` 2 and 8 |
 
 `build/` is a working folder and is not kept in the repository.
