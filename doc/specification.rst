@@ -234,6 +234,32 @@ amount (see `Macro inputs and the early clock branch`_). Clock gates are
 ``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``, so every gate
 is open during shift.
 
+A lane's registers sit behind the lane's own tree, whose mean insertion delay
+is written with the lane's views (1.59 ns at slow and 0.69 ns at fast in
+release 1.0). That delay cannot be made much shorter, because the lane's
+SRAMs must lead its registers by 1.2 ns and the earliest point of the lane's
+tree is about 0.6 ns from its clock pin. At the top, each lane's ``clk`` pin
+is therefore driven from a branch of its own that leaves the clock port ahead
+of the register tree: a root buffer at the centre of the four lane clock
+pins, one buffer for the west and one for the east pair, and a buffer beside
+each pin. This branch reaches the pins about 1.17 ns after the port at slow,
+because the port lies on the north edge, about 1 mm from the spine.
+
+The top's own register tree reaches its registers about 2.2 ns after the
+port, which would leave the lanes' registers about 0.55 ns late. The top's
+tree is therefore delayed at its root by a chain of buffers, added one at a
+time until the top's mean register arrival is within half a buffer's delay
+of the lanes' registers at slow. Each lane's last buffer then takes the size
+that brings that lane nearest to the top's mean. Port budgets follow the
+tree's mean arrival, so the later tree moves no port budget. The top's SRAM
+branches tap the delayed tree and keep their lead.
+
+With both levels on one mean, paths in either direction across a lane
+boundary see the same clock, less the on-chip variation of the two branches
+below the port (5% of about 2.3 ns on each side at slow). Before this change
+the lanes' registers were 0.5 to 0.7 ns late, which left every top-to-lane
+path with a hold deficit that delay cells at the top made up.
+
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The core reset is synchronized once at the top
 and reaches the lanes unregistered, with recovery and removal timed across

@@ -57,6 +57,8 @@ CLOCK_NAMES = [
     ("clkload*", r"clkload\d+$"),
     ("early_clock_buffer_*", r"early_clock_buffer_\d+$"),
     ("clock_split_*", r"clock_split_\d+$"),
+    ("lane_clock_*", r"lane_clock_(root|west|east)$"),
+    ("tree_delay_*", r"tree_delay_\d+$"),
 ]
 CLOCK_GATES = r"sg13g2_s?lgcp_\d+$"
 
