@@ -246,7 +246,8 @@ def write_rst(rows, path, source, verdict, problems):
 def commit():
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-        clean = subprocess.run(["git", "diff-index", "--quiet", "HEAD", "--"]).returncode == 0
+        # the sign-off's --record rewrites runs/signoff.csv before this script runs
+        clean = subprocess.run(["git", "diff-index", "--quiet", "HEAD", "--", ".", ":(exclude)runs/signoff.csv"]).returncode == 0
     except (OSError, subprocess.CalledProcessError):
         return "an unknown commit"
     return f"commit {head}" + ("" if clean else " with uncommitted changes")
