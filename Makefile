@@ -51,11 +51,12 @@ signoff:
 	$(PYTHON) scripts/compare_lane_model.py || status=1; \
 	$(PYTHON) scripts/scan_shift.py || status=1; \
 	bash scripts/x_after_reset.sh || status=1; \
-	$(PYTHON) scripts/check_layout.py || status=1; \
+	mkdir -p build/checks; $(PYTHON) scripts/check_layout.py > build/checks/layout.txt || status=1; cat build/checks/layout.txt; \
 	$(PYTHON) scripts/check_floorplan.py lane --odb build/lane/6_final.odb || status=1; \
 	$(PYTHON) scripts/check_floorplan.py top --odb build/top/6_final.odb || status=1; \
 	$(OPENROAD) -exit -no_init scripts/collar_distance.tcl || status=1; \
 	bash scripts/netlist_mbist.sh || status=1; \
+	$(MAKE) cell-classes || status=1; \
 	exit $$status
 
 # views for chip integration from the final databases of both levels; an empty HANDOFF_STAGES

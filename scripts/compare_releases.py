@@ -130,12 +130,20 @@ def flat_slacks(folder):
     return worst, ", ".join(sorted(parasitics))
 
 
-def both_levels_skew(offsets, lane_skew, top_skew):
-    """Latest less earliest register over the top and the four lanes at slow, with the registers of each
-    level taken as spread evenly about their mean."""
-    late = max(top_skew / 2, max(offsets[lane]["slow"] for lane in LANES) + lane_skew / 2)
-    early = min(-top_skew / 2, min(offsets[lane]["slow"] for lane in LANES) - lane_skew / 2)
-    return late - early
+def layout_figures(path):
+    """The FIGURE lines that scripts/check_layout.py printed in the run, which make signoff keeps."""
+    text = read_file(path)
+    need(re.search(r"^LAYOUT (PASS|FAIL)", text, re.MULTILINE), f"{path}: no LAYOUT verdict")
+    figures = {}
+    for line in text.splitlines():
+        if line.startswith("FIGURE "):
+            fields = line.split()
+            need(len(fields) == 3, f"{path}: unread line {line}")
+            try:
+                figures[fields[1]] = float(fields[2])
+            except ValueError:
+                raise Failure(f"{path}: unread line {line}")
+    return figures
 
 
 def load(folder):
@@ -147,6 +155,12 @@ def load(folder):
     reports = {level: read_report(path) for level, path in report_paths.items()}
     offsets, flat_verdict = arrival_offsets(os.path.join(folder, "checks", "placement_budgets.rst"))
     flat, parasitics = flat_slacks(os.path.join(folder, "checks", "flat_timing"))
+    layout_path = os.path.join(folder, "checks", "layout.txt")
+    layout = layout_figures(layout_path)
+
+    def layout_value(key):
+        need(key in layout, f"{layout_path}: no figure {key}")
+        return layout[key]
 
     def value(level, key):
         return figure(reports[level], report_paths[level], key)
@@ -192,11 +206,10 @@ def load(folder):
     for corner in CORNERS:
         for lane in LANES:
             rows.append((f"{lane} registers less the top's, flat at {corner} (ns)", "ns", offsets[lane][corner]))
-    lane_skew = value("lane", "clock_skew_ns")
-    top_skew = value("top", "clock_skew_ns")
-    rows.append(("lane clock skew at slow (ns)", "ns", lane_skew))
-    rows.append(("top clock skew at slow (ns)", "ns", top_skew))
-    rows.append(("clock skew over both levels at slow, estimated (ns)", "ns", both_levels_skew(offsets, lane_skew, top_skew)))
+    for corner in CORNERS:
+        rows.append((f"lane clock skew at {corner} (ns)", "ns", layout_value(f"lane_clk_skew_{corner}_ns")))
+        rows.append((f"top clock skew at {corner} (ns)", "ns", layout_value(f"top_clk_skew_{corner}_ns")))
+        rows.append((f"clock skew over both levels at {corner} (ns)", "ns", layout_value(f"flat_clk_skew_{corner}_ns")))
 
     for level in LEVELS:
         rows.append((f"{level} setup slack (ns)", "ns", value(level, "setup_slack_ns")))
