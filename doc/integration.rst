@@ -253,9 +253,13 @@ Clocks
 
 The periods of each mode are given in Specification, section Clocks, resets
 and modes, and the setup and hold uncertainties given there must cover the
-jitter of the chip's clocks. Both clocks enter at the north edge. ``clk``
-reaches the clock root at the centre of the spine, and the lanes' ``clk`` pins
-are fed from that tree.
+jitter of the chip's clocks. Both clocks enter at the north edge. From the
+``clk`` port one branch feeds the four lanes' ``clk`` pins and another, behind
+a chain of buffers, the top's register tree at the centre of the spine, so
+that the lanes' registers and the top's arrive together (Specification,
+section Clocks, resets and modes). The chip's clock tree sees ``clk`` as one
+sink and must allow for the top's insertion delay, the mean register arrival
+that the sign-off reports as ``clock_latency_ns``.
 
 The two clocks have no phase or frequency relation. Only the register port's
 request and acknowledge cross between them, each through a two-stage
@@ -562,3 +566,7 @@ following rules.
   from the top's single core reset synchronizer.
 - The spine memories are clocked from an early branch, with the lead given in
   Specification, section Macro inputs and the early clock branch.
+- Each lane's ``clk`` pin is driven from the lanes' own branch of the clock
+  port, not from a tap of the top's register tree, with its arrival equal to
+  the top's mean register arrival less the lane's insertion delay
+  (``prach_lane_CORNER.latency``).
