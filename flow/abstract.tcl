@@ -54,7 +54,11 @@ foreach state {derated nominal} {
   }
 }
 close $out
-puts [exec python3 flow/abstract_derate.py $lib.raw $build_dir/${design}_$corner.derate $lib]
+
+# the sign-off reads one library a corner, so the combined one carries both output arcs, and the
+# late and early libraries carry one each, for read_liberty -max and -min
+puts [exec python3 flow/abstract_derate.py $lib.raw $build_dir/${design}_$corner.derate $lib \
+  $build_dir/${design}_${corner}_late.lib $build_dir/${design}_${corner}_early.lib]
 
 # the block's own routing layers are closed to the top, except for a notch that reaches the pins
 # on the north edge; TopMetal1 stays open beside the straps
