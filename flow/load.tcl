@@ -23,7 +23,8 @@ proc read_libraries {corners} {
       read_liberty {*}$option [sram_lib $master $corner]
     }
     foreach block $::blocks {
-      read_liberty {*}$option $::block_dir/${block}_$corner.lib
+      read_liberty {*}$option -max $::block_dir/${block}_${corner}_late.lib
+      read_liberty {*}$option -min $::block_dir/${block}_${corner}_early.lib
     }
   }
 }
