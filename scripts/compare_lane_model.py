@@ -12,6 +12,11 @@ DESIGN = "prach_lane"
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "mbist", "shift"]
 KINDS = ["setup", "hold"]
+
+# the sign-off reads the combined library alone, and the top's flow reads the pair with -max and -min,
+# so the late library gives the pair's setup side and the early library its hold side
+LIBRARIES = {"combined": {"setup": "combined", "hold": "combined"}, "pair": {"setup": "late", "hold": "early"}}
+
 SESSION_SECONDS = 1800
 
 # The model comes from the same netlist, parasitics and constraints, so only its scalar check
@@ -137,10 +142,40 @@ def compare(layout, model):
     return arcs, missing, extra
 
 
+def judge(side, mode, corner, layout, model, out):
+    """Rows of the summary and the problems of one side of the model against the layout."""
+    libraries = LIBRARIES[side]
+    arcs, missing, extra = compare(layout, model)
+    with open(os.path.join(out, f"arcs_{side}_{mode}_{corner}.txt"), "w") as handle:
+        handle.write("port check library model layout difference\n")
+        for port, kind, ours, theirs in arcs:
+            handle.write(f"{port} {kind} {libraries[kind]} {ours:.4f} {theirs:.4f} {ours - theirs:+.4f}\n")
+
+    if not arcs:
+        missing.append("no arc seen on both sides")
+    problems = [f"{mode} {corner} {side}: {item}" for item in missing]
+    if extra:
+        print(f"{mode} {corner} {side}: {len(extra)} model arcs without a layout path, such as {extra[0]}")
+    rows = []
+    for kind in KINDS:
+        timed = [arc for arc in arcs if arc[1] == kind]
+        if not timed:
+            continue
+        worst = min(timed, key=lambda arc: arc[2])
+        optimistic = max(timed, key=lambda arc: arc[2] - arc[3])
+        pessimistic = min(timed, key=lambda arc: arc[2] - arc[3])
+        rows.append((mode, corner, libraries[kind], kind, len(timed), worst, optimistic, pessimistic))
+        if optimistic[2] - optimistic[3] > OPTIMISM_LIMIT:
+            problems.append(f"{mode} {corner}: {kind} of the {libraries[kind]} library at {optimistic[0]} is "
+                            f"{optimistic[2]:.3f} ns in the model, {optimistic[3]:.3f} ns in the layout")
+    return rows, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lane", default="build/lane", help="the lane's final folder (6_final.odb and SPEF)")
-    parser.add_argument("--model", help=f"the folder of {DESIGN}.lef and {DESIGN}_CORNER.lib (default --lane)")
+    parser.add_argument("--model", help=f"the folder of {DESIGN}.lef, {DESIGN}_CORNER.lib and its late and early "
+                                        "libraries (default --lane)")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--out", default="build/checks/lane_model")
@@ -159,7 +194,8 @@ def main():
             raise Failure("openroad not found")
         inputs = [os.path.join(arguments.lane, "6_final.odb"), os.path.join(arguments.model, f"{DESIGN}.lef")]
         for corner in corners:
-            inputs.append(os.path.join(arguments.model, f"{DESIGN}_{corner}.lib"))
+            for suffix in ("", "_late", "_early"):
+                inputs.append(os.path.join(arguments.model, f"{DESIGN}_{corner}{suffix}.lib"))
             inputs.append(os.path.join(arguments.lane, f"6_final{'' if corner == 'typ' else '_' + corner}.spef"))
         for path in inputs:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -173,45 +209,27 @@ def main():
             for mode in modes:
                 (pin, early, late), layout = session("layout", corner, mode, arguments)
                 print(f"{mode} {corner}: port delays count from {pin}, {early:.3f} ns early, {late:.3f} ns late")
-                _, model = session("model", corner, mode, arguments, wrapper)
 
                 supplies = {port for port, row in layout.items() if row[0] not in ("input", "output")}
                 layout = {port: row for port, row in layout.items() if port not in supplies}
-                model = {port: row for port, row in model.items() if port not in supplies}
-                arcs, missing, extra = compare(layout, shift(model, early, late))
-                with open(os.path.join(arguments.out, f"arcs_{mode}_{corner}.txt"), "w") as handle:
-                    handle.write("port check model layout difference\n")
-                    for port, kind, ours, theirs in arcs:
-                        handle.write(f"{port} {kind} {ours:.4f} {theirs:.4f} {ours - theirs:+.4f}\n")
-
-                if not arcs:
-                    missing.append("no arc seen on both sides")
-                problems += [f"{mode} {corner}: {item}" for item in missing]
-                if extra:
-                    print(f"{mode} {corner}: {len(extra)} model arcs without a layout path, such as {extra[0]}")
-                for kind in KINDS:
-                    timed = [arc for arc in arcs if arc[1] == kind]
-                    if not timed:
-                        continue
-                    worst = min(timed, key=lambda arc: arc[2])
-                    optimistic = max(timed, key=lambda arc: arc[2] - arc[3])
-                    pessimistic = min(timed, key=lambda arc: arc[2] - arc[3])
-                    rows.append((mode, corner, kind, len(timed), worst, optimistic, pessimistic))
-                    if optimistic[2] - optimistic[3] > OPTIMISM_LIMIT:
-                        problems.append(f"{mode} {corner}: {kind} at {optimistic[0]} is {optimistic[2]:.3f} ns in the "
-                                        f"model, {optimistic[3]:.3f} ns in the layout")
+                for side in LIBRARIES:
+                    _, model = session(side, corner, mode, arguments, wrapper)
+                    model = {port: row for port, row in model.items() if port not in supplies}
+                    found, failed = judge(side, mode, corner, layout, shift(model, early, late), arguments.out)
+                    rows += found
+                    problems += failed
     except (Failure, OSError, ValueError, subprocess.SubprocessError) as failure:
         print(f"LANE MODEL FAIL: {failure}")
         return 1
 
-    print(f"{'mode':6} {'corner':6} {'check':6} {'arcs':>5}  {'worst arc':16} {'model':>7} {'layout':>7} {'diff':>7}"
-          f"  {'most optimistic':16} {'diff':>7}  {'most pessimistic':16} {'diff':>7}")
-    for mode, corner, kind, count, worst, optimistic, pessimistic in rows:
-        print(f"{mode:6} {corner:6} {kind:6} {count:>5}  {worst[0]:16} {worst[2]:>7.3f} {worst[3]:>7.3f} "
+    print(f"{'mode':6} {'corner':6} {'library':8} {'check':6} {'arcs':>5}  {'worst arc':16} {'model':>7} {'layout':>7} "
+          f"{'diff':>7}  {'most optimistic':16} {'diff':>7}  {'most pessimistic':16} {'diff':>7}")
+    for mode, corner, library, kind, count, worst, optimistic, pessimistic in rows:
+        print(f"{mode:6} {corner:6} {library:8} {kind:6} {count:>5}  {worst[0]:16} {worst[2]:>7.3f} {worst[3]:>7.3f} "
               f"{worst[2] - worst[3]:>+7.3f}  {optimistic[0]:16} {optimistic[2] - optimistic[3]:>+7.3f}  "
               f"{pessimistic[0]:16} {pessimistic[2] - pessimistic[3]:>+7.3f}")
     for kind in KINDS:
-        differences = [optimistic[2] - optimistic[3] for _, _, check, _, _, optimistic, _ in rows if check == kind]
+        differences = [optimistic[2] - optimistic[3] for _, _, _, check, _, _, optimistic, _ in rows if check == kind]
         if differences:
             print(f"FIGURE lane_model_{kind}_optimism_ns {max(differences):.3f}")
     for problem in problems:

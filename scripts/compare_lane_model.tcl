@@ -6,7 +6,8 @@ set corner $::env(COMPARE_CORNER)
 set mode $::env(COMPARE_MODE)
 set build_dir $::env(COMPARE_LANE_DIR)
 
-# the lane read as flow/abstract.tcl reads it, or the model alone in its wrapper
+# the lane read as flow/abstract.tcl reads it, or the model alone in its wrapper, as the combined
+# library that the sign-off reads or as the late and early pair that the top's flow reads
 if {$side eq "layout"} {
   read_libraries $corner
   read_db $build_dir/6_final.odb
@@ -16,10 +17,18 @@ if {$side eq "layout"} {
   set_propagated_clock [all_clocks]
   read_spef $build_dir/6_final[dict get {slow _slow fast _fast typ {}} $corner].spef
 } else {
-  set blocks $design
   set block_dir $::env(COMPARE_MODEL_DIR)
   set macro_masters {}
-  read_libraries $corner
+  if {$side eq "pair"} {
+    set blocks $design
+    read_libraries $corner
+  } elseif {$side eq "combined"} {
+    read_libraries $corner
+    read_lef $block_dir/$design.lef
+    read_liberty $block_dir/${design}_$corner.lib
+  } else {
+    error "unknown side $side"
+  }
   read_verilog $::env(COMPARE_WRAPPER)
   link_design ${design}_wrapper
   set timing_model_view 1
