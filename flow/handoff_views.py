@@ -22,7 +22,9 @@ def copies(lane, top):
     """{view: source} of every view that is a copy of a final file."""
     views = {"prach_lane.lef": os.path.join(lane, "prach_lane.lef")}
     for corner in CORNERS:
-        views[f"prach_lane_{corner}.lib"] = os.path.join(lane, f"prach_lane_{corner}.lib")
+        views[f"prach_lane_{corner}_late.lib"] = os.path.join(lane, f"prach_lane_{corner}_late.lib")
+        views[f"prach_lane_{corner}_early.lib"] = os.path.join(lane, f"prach_lane_{corner}_early.lib")
+        views[f"prach_lane_{corner}_signoff.lib"] = os.path.join(lane, f"prach_lane_{corner}.lib")
     for design, folder in (("prach_lane", lane), ("prach_top", top)):
         views[f"{design}.gds"] = os.path.join(folder, "6_final.gds")
         views[f"{design}.v"] = os.path.join(folder, "6_final.v")
