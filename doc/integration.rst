@@ -33,9 +33,13 @@ the size and SHA-256 of every file.
    * - lane abstract (LEF)
      - ``prach_lane.lef``
      - ``build/lane/prach_lane.lef`` (``make lane-abstract``)
-   * - lane timing model (Liberty)
-     - ``prach_lane_slow.lib``, ``prach_lane_typ.lib``,
-       ``prach_lane_fast.lib``
+   * - lane timing model (Liberty), late and early
+     - ``prach_lane_CORNER_late.lib``, ``prach_lane_CORNER_early.lib``
+       (slow, typ, fast)
+     - ``build/lane/prach_lane_CORNER_late.lib`` and
+       ``build/lane/prach_lane_CORNER_early.lib`` (``make lane-abstract``)
+   * - lane timing model (Liberty) for the sign-off
+     - ``prach_lane_CORNER_signoff.lib`` (slow, typ, fast)
      - ``build/lane/prach_lane_CORNER.lib`` (``make lane-abstract``)
    * - final netlists
      - ``prach_lane.v``, ``prach_top.v``
@@ -64,12 +68,40 @@ reasons for the timing exceptions stand in the committed files. The slow and
 fast SPEF are the typical extraction with the wire capacitance scaled by +12%
 and -12%.
 
-Each Liberty model is written in a session with one corner loaded, from the
-lane's SDC without a driving cell on ``clk``. A model written with several
+The lane's timing model is written in a session with one corner loaded, from
+the lane's SDC without a driving cell on ``clk``. A model written with several
 corners loaded carries the slow clock to output at every corner, and a driving
-cell on the clock port is counted into every arc. ``scripts/compare_lane_model.py``
-compares every boundary arc of the model with the lane's own netlist and
-parasitics at each corner.
+cell on the clock port is counted into every arc.
+
+Each corner has a late and an early library, which are read together as a
+pair. Both contain the same setup and hold checks at the inputs. At each
+output the late library has the clock to output of the longest path through
+the lane and the early library that of the shortest, which in release 1.0
+lies 31 to 61 ps lower at slow and 19 to 36 ps lower at fast. The late library is read with
+``-max`` and the early one with ``-min``, with ``-corner`` where several
+corners are loaded, as the top's own flow reads them (``flow/load.tcl``):
+
+.. code-block:: tcl
+
+   define_corners slow fast
+   read_liberty -corner slow -max prach_lane_slow_late.lib
+   read_liberty -corner slow -min prach_lane_slow_early.lib
+   read_liberty -corner fast -max prach_lane_fast_late.lib
+   read_liberty -corner fast -min prach_lane_fast_early.lib
+
+The sign-off reads one Liberty file for each macro and corner (``lib`` of its
+``[[macro]]`` in ``signoff/prach_top.toml``) with a plain ``read_liberty``,
+and its configuration has no key for a late and early pair.
+Its input therefore stays the combined file, which gives each output both
+arcs, each under a ``when`` condition that always holds (``"1"`` and
+``"!0"``), because the late library alone would time hold at the top with the
+late arcs. This file is handed off as ``prach_lane_CORNER_signoff.lib`` for
+OpenSTA, which keeps the two arcs apart, and a reader that may take the
+conditions as state-dependent arcs must be given the pair.
+
+``scripts/compare_lane_model.py`` compares every boundary arc of the combined
+file and of the pair with the lane's own netlist and parasitics at each corner
+and mode.
 
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and

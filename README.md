@@ -77,10 +77,13 @@ corners in the modes `func`, `mbist` and `shift`.
 - The lanes' registers are clocked about 0.4 ns after the top's at slow (skew
   over both levels 1.165 ns). Hold repair and the lane budgets cover it; an
   earlier clock tap for the lanes was not tried.
-- The lane's Liberty model gives each output two clock-to-output arcs with
-  always-true `when` conditions, a workaround for OpenSTA that other readers
-  may treat differently; its `rst_n` recovery in `shift` is 0.1 to 0.2 ns
-  pessimistic.
+- The sign-off reads one Liberty file of the lane for each corner, so its
+  input is the combined model, which gives each output two clock-to-output
+  arcs under always-true `when` conditions. OpenSTA keeps them apart, and
+  other readers may not. The hand-off adds a late and an early library for
+  each corner, read with `-max` and `-min` as the project's flow reads them
+  (Integration notes, section Hand-off views).
+- The lane model's `rst_n` recovery in `shift` is 0.1 to 0.2 ns pessimistic.
 - The sign-off's gate-level run of the top simulates the lanes as RTL. The
   lane's netlist is simulated by the lane's own gate-level run,
   `scripts/scan_shift.py` and `scripts/netlist_mbist.sh`.
@@ -132,7 +135,7 @@ start states (`scripts/start_states.sh`).
 | `make signoff` | both levels from the RTL to GDS, `signoff` on each into `build/signoff/prach_lane` and `build/signoff/prach_top`, then the project's scripts; about 75 minutes on 15 cores. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | every view for chip integration in `build/handoff` (Integration notes, section Hand-off views) |
 | `make lane-place`, `make top-place` | a level through placement in `build/lane` or `build/top` |
-| `make lane-abstract` | the lane's LEF and its Liberty at each corner, with the sign-off derates |
+| `make lane-abstract` | the lane's LEF and, at each corner, its late and early Liberty and the combined Liberty that the sign-off reads, with the sign-off derates |
 | `make ci-flow` | the lane through placement, then `scripts/check_floorplan.py` |
 | `scripts/peaks_range.sh` | the bench at `PEAKS` 2 and 8 |
 
