@@ -41,6 +41,11 @@ the size and SHA-256 of every file.
    * - lane timing model (Liberty) for the sign-off
      - ``prach_lane_CORNER_signoff.lib`` (slow, typ, fast)
      - ``build/lane/prach_lane_CORNER.lib`` (``make lane-abstract``)
+   * - lane insertion delay
+     - ``prach_lane_slow.latency``, ``prach_lane_typ.latency``,
+       ``prach_lane_fast.latency``
+     - mean register clock arrival behind the lane's ``clk`` pin, in ns,
+       written with each corner's model
    * - final netlists
      - ``prach_lane.v``, ``prach_top.v``
      - ``6_final.v`` of each level

@@ -25,6 +25,7 @@ def copies(lane, top):
         views[f"prach_lane_{corner}_late.lib"] = os.path.join(lane, f"prach_lane_{corner}_late.lib")
         views[f"prach_lane_{corner}_early.lib"] = os.path.join(lane, f"prach_lane_{corner}_early.lib")
         views[f"prach_lane_{corner}_signoff.lib"] = os.path.join(lane, f"prach_lane_{corner}.lib")
+        views[f"prach_lane_{corner}.latency"] = os.path.join(lane, f"prach_lane_{corner}.latency")
     for design, folder in (("prach_lane", lane), ("prach_top", top)):
         views[f"{design}.gds"] = os.path.join(folder, "6_final.gds")
         views[f"{design}.v"] = os.path.join(folder, "6_final.v")
