@@ -235,30 +235,39 @@ amount (see `Macro inputs and the early clock branch`_). Clock gates are
 is open during shift.
 
 A lane's registers sit behind the lane's own tree, whose mean insertion delay
-is written with the lane's views (1.59 ns at slow and 0.69 ns at fast in
-release 1.0). That delay cannot be made much shorter, because the lane's
-SRAMs must lead its registers by 1.2 ns and the earliest point of the lane's
-tree is about 0.6 ns from its clock pin. At the top, each lane's ``clk`` pin
-is therefore driven from a branch of its own that leaves the clock port ahead
-of the register tree: a root buffer at the centre of the four lane clock
-pins, one buffer for the west and one for the east pair, and a buffer beside
-each pin. This branch reaches the pins about 1.17 ns after the port at slow,
-because the port lies on the north edge, about 1 mm from the spine.
+is written with the lane's views (``prach_lane_CORNER.latency``, measured with
+a clock buffer driving the pin). That delay cannot be made much shorter. The
+lane's SRAMs must lead its registers by 1.2 ns, and the SRAM clock pins are
+already the earliest sinks of the lane's tree, about 0.5 ns behind the lane's
+pin at slow, so the registers come about 1.75 ns behind it (release 1.0:
+1.77 ns, with the SRAMs 1.24 to 1.27 ns ahead).
 
-The top's own register tree reaches its registers about 2.2 ns after the
-port, which would leave the lanes' registers about 0.55 ns late. The top's
-tree is therefore delayed at its root by a chain of buffers, added one at a
-time until the top's mean register arrival is within half a buffer's delay
-of the lanes' registers at slow. Each lane's last buffer then takes the size
-that brings that lane nearest to the top's mean. Port budgets follow the
-tree's mean arrival, so the later tree moves no port budget. The top's SRAM
-branches tap the delayed tree and keep their lead.
+At the top, each lane's ``clk`` pin is therefore driven from a branch of its
+own that leaves the clock port ahead of the register tree: a root buffer at
+the centre of the four lane clock pins, one buffer for the west and one for
+the east pair, and a buffer beside each pin. The port lies on the north edge,
+about 1 mm from the spine, so this branch reaches the pins about 1.2 ns after
+the port at slow. The top's own register tree reaches its registers about
+2.2 ns after the port, which would leave the lanes' registers about 0.55 ns
+late. The top's tree is therefore delayed at its root by a chain of buffers,
+added one at a time until the top's mean register arrival is within half a
+buffer's delay of the lanes' registers at slow, and each lane's last buffer
+takes the size that brings that lane nearest to the top's mean. The placement
+estimate reads the long clock wires light, so the routed top's ECO measures
+the same balance on the extraction and adds or removes buffers at the head of
+the chain and sizes the lanes' last buffers again. The balance is set at slow
+only, and the fast corner follows from it.
 
-With both levels on one mean, paths in either direction across a lane
-boundary see the same clock, less the on-chip variation of the two branches
-below the port (5% of about 2.3 ns on each side at slow). Before this change
-the lanes' registers were 0.5 to 0.7 ns late, which left every top-to-lane
-path with a hold deficit that delay cells at the top made up.
+Port budgets follow the tree's mean arrival, so the later tree moves no
+budget of the block, but the chip's clock tree must allow for the longer
+insertion delay at the ``clk`` port. The top's SRAM branches tap the delayed
+tree as before. The two branches below the port share no cell, so the on-chip
+variation of both counts in full on every path across a lane boundary, 5% of
+about 2.8 ns on each side at slow. Before this change the lanes' registers were
+0.5 to 0.7 ns late, which gave every top-to-lane path a hold deficit that
+delay cells at the top made up. The delay cells that the ECO places at every
+top register taking a registered lane output serve the lane port budgets (0 ns
+for hold on each side), not the clock offset, and stay.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The core reset is synchronized once at the top

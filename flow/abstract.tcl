@@ -14,11 +14,6 @@ unset_case_analysis [get_ports $free_test_ports]
 set lib $build_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib.raw
 
-# the registers' mean clock arrival behind the clock pin, which the top's tree allows for
-set out [open $build_dir/${design}_$corner.latency w]
-puts $out [format "%.4f" [mean_clock_arrival clk]]
-close $out
-
 # write_timing_model drops the derates and counts the driving cell of each input into its checks,
 # so the boundary is timed here with the derates and without, and flow/abstract_derate.py moves the view
 set out [open $build_dir/${design}_$corner.derate w]
@@ -59,6 +54,31 @@ close $out
 # late and early libraries carry one each, for read_liberty -max and -min
 puts [exec python3 flow/abstract_derate.py $lib.raw $build_dir/${design}_$corner.derate $lib \
   $build_dir/${design}_${corner}_late.lib $build_dir/${design}_${corner}_early.lib]
+
+# The registers' mean clock arrival behind the clock pin, which the top's tree allows for. The top
+# drives the pin from a clock buffer, whose slew the view leaves out, so it is measured behind one,
+# less that buffer's own delay, which the top counts up to the pin.
+read_constraints func
+set_propagated_clock [all_clocks]
+proc clock_net_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend arrivals [sta::time_sta_ui [lindex [dict values [dict get $found clk]] 0]]
+  }
+  return $arrivals
+}
+set undriven [clock_net_arrivals]
+set_driving_cell -lib_cell $early_clock_buffer -pin X [get_ports clk]
+set drive_delays {}
+foreach driven [clock_net_arrivals] free $undriven {
+  lappend drive_delays [expr {$driven - $free}]
+}
+set out [open $build_dir/${design}_$corner.latency w]
+puts $out [format "%.4f" [expr {[mean_clock_arrival clk] - [tcl::mathfunc::min {*}$drive_delays]}]]
+close $out
 
 # the block's own routing layers are closed to the top, except for a notch that reaches the pins
 # on the north edge; TopMetal1 stays open beside the straps

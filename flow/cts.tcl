@@ -264,6 +264,9 @@ if {[dict size $lane_pins]} {
     incr tree_delays
     estimate_parasitics -placement
   }
+  if {$tree_delays == $tree_delay_limit} {
+    error "the top's tree still comes before the lanes' registers behind $tree_delays buffers"
+  }
 
   # each lane's last buffer takes the size that brings its registers nearest the top's
   set mean [mean_clock_arrival clk slow]
@@ -334,10 +337,17 @@ foreach branch $branches {
   puts $report [format "%s arrival %.3f lead %.3f slow, lead %.3f fast, wanted %.3f" $name $slow \
     [expr {$mean - $slow}] [expr {[mean_clock_arrival clk fast] - $fast}] [expr {$mean - $target}]]
 }
-foreach {inst buffer} $lane_leaves {
-  set slow [rise_latency [$inst getName]/clk slow]
-  puts $report [format "%s/clk arrival %.3f through %s, registers %+.3f slow against the top's" [$inst getName] $slow \
-    [[$buffer getMaster] getName] [expr {$slow + $lane_latency - $mean}]]
+if {[llength $lane_leaves]} {
+  set file [open $block_dir/[lindex $blocks 0]_fast.latency]
+  set lane_latency_fast [lindex [read $file] 0]
+  close $file
+  foreach {inst buffer} $lane_leaves {
+    set slow [rise_latency [$inst getName]/clk slow]
+    set fast [rise_latency [$inst getName]/clk fast]
+    puts $report [format "%s/clk arrival %.3f slow, %.3f fast through %s, registers %+.3f slow, %+.3f fast against the top's" \
+      [$inst getName] $slow $fast [[$buffer getMaster] getName] [expr {$slow + $lane_latency - $mean}] \
+      [expr {$fast + $lane_latency_fast - [mean_clock_arrival clk fast]}]]
+  }
 }
 puts $report "top tree delayed by $tree_delays buffers"
 close $report

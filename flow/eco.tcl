@@ -29,6 +29,119 @@ estimate_parasitics -global_routing
 read_extraction $build_dir/5_2_route
 report_eco before
 
+# The tree stage set the lanes' clock against the top's registers on the placement estimate, which
+# reads the long clock wires light. On the extraction the delay chain at the top tree's root gains or
+# loses buffers at its head, where they sit together, and each lane's last buffer takes its size again.
+proc clock_rise {name corner} {
+  set pin [lindex [get_pins $name] 0]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $found clk $corner]]
+}
+proc lane_offsets {corner} {
+  set file [open $::block_dir/[lindex $::blocks 0]_$corner.latency]
+  set latency [lindex [read $file] 0]
+  close $file
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk $corner]
+  set offsets {}
+  foreach inst [macro_insts] {
+    if {[[$inst getMaster] getName] in $::blocks} {
+      dict set offsets [$inst getName] [expr {[clock_rise [$inst getName]/clk $corner] + $latency - $mean}]
+    }
+  }
+  return $offsets
+}
+proc mean_offset {} {
+  set sum 0.0
+  dict for {name offset} [lane_offsets slow] {
+    set sum [expr {$sum + $offset}]
+  }
+  return [expr {$sum / [dict size [lane_offsets slow]]}]
+}
+proc report_lane_clock {step} {
+  foreach corner {slow fast} {
+    set text {}
+    dict for {name offset} [lane_offsets $corner] {
+      lappend text [format "%s %+.3f" $name $offset]
+    }
+    puts "eco $step: lanes' registers against the top's at $corner: [join $text {, }]"
+  }
+}
+proc chain_head {} {
+  set net [[[block] findBTerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match tree_delay* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set chain_removed {}
+if {[llength $blocks]} {
+  report_lane_clock before
+  set port_net [[[block] findBTerm clk] getNet]
+  set added 0
+  for {set round 0} {$round < $tree_delay_limit} {incr round} {
+    set offset [mean_offset]
+    set head [chain_head]
+    if {$offset < -$tree_delay_step / 2 && $head ne ""} {
+      set next [lindex [[[$head findITerm X] getNet] getITerms] 0]
+      foreach iterm [[[$head findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next $iterm
+        }
+      }
+      set inner [[$head findITerm X] getNet]
+      $next disconnect
+      lappend chain_removed [$head getName]
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $inner
+      $next connect $port_net
+    } elseif {$offset > $tree_delay_step / 2} {
+      if {$head eq ""} {
+        error "no delay chain at the top tree's root to lengthen"
+      }
+      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tree_delay_buffer] eco_tree_delay_$added]
+      set inner [odb::dbNet_create [block] eco_tree_delay_net_$added]
+      $inner setSigType CLOCK
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $inner
+      [$buffer findITerm X] connect $inner
+      [$buffer findITerm A] connect $port_net
+      lassign [$head getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    } else {
+      break
+    }
+  }
+  if {$round == $tree_delay_limit} {
+    error "the lanes' clock did not come within half a chain buffer of the top's registers"
+  }
+  foreach inst [[block] getInsts] {
+    if {![string match early_clock_buffer_* [$inst getName]]} continue
+    set lane ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $blocks} {
+        set lane [[$iterm getInst] getName]
+      }
+    }
+    if {$lane eq ""} continue
+    set best {}
+    foreach master $lane_leaf_buffers {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set miss [expr {abs([dict get [lane_offsets slow] $lane])}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $master]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  }
+  puts "eco: [llength $chain_removed] buffers removed from the top tree's delay chain, $added added"
+  report_lane_clock balanced
+}
+
 # Earlier hold repair ran with both corners in one session on estimated clocks, and left delay
 # cells on paths that the extraction shows with hold to spare. On each path short of setup the
 # one with the most hold slack goes, and hold repair below puts back what the extraction asks for.
@@ -237,6 +350,9 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+if {[llength $chain_removed]} {
+  lappend removed_nets [[[[block] findBTerm clk] getNet] getName]
 }
 foreach name $removed_nets {
   set net [[block] findNet $name]
