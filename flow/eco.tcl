@@ -29,119 +29,6 @@ estimate_parasitics -global_routing
 read_extraction $build_dir/5_2_route
 report_eco before
 
-# The tree stage set the lanes' clock against the top's registers on the placement estimate, which
-# reads the long clock wires light. On the extraction the delay chain at the top tree's root gains or
-# loses buffers at its head, where they sit together, and each lane's last buffer takes its size again.
-proc clock_rise {name corner} {
-  set pin [lindex [get_pins $name] 0]
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $found clk $corner]]
-}
-proc lane_offsets {corner} {
-  set file [open $::block_dir/[lindex $::blocks 0]_$corner.latency]
-  set latency [lindex [read $file] 0]
-  close $file
-  sta::worst_slack_cmd max
-  set mean [mean_clock_arrival clk $corner]
-  set offsets {}
-  foreach inst [macro_insts] {
-    if {[[$inst getMaster] getName] in $::blocks} {
-      dict set offsets [$inst getName] [expr {[clock_rise [$inst getName]/clk $corner] + $latency - $mean}]
-    }
-  }
-  return $offsets
-}
-proc mean_offset {} {
-  set sum 0.0
-  dict for {name offset} [lane_offsets slow] {
-    set sum [expr {$sum + $offset}]
-  }
-  return [expr {$sum / [dict size [lane_offsets slow]]}]
-}
-proc report_lane_clock {step} {
-  foreach corner {slow fast} {
-    set text {}
-    dict for {name offset} [lane_offsets $corner] {
-      lappend text [format "%s %+.3f" $name $offset]
-    }
-    puts "eco $step: lanes' registers against the top's at $corner: [join $text {, }]"
-  }
-}
-proc chain_head {} {
-  set net [[[block] findBTerm clk] getNet]
-  foreach iterm [$net getITerms] {
-    if {[string match tree_delay* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-set chain_removed {}
-if {[llength $blocks]} {
-  report_lane_clock before
-  set port_net [[[block] findBTerm clk] getNet]
-  set added 0
-  for {set round 0} {$round < $tree_delay_limit} {incr round} {
-    set offset [mean_offset]
-    set head [chain_head]
-    if {$offset < -$tree_delay_step / 2 && $head ne ""} {
-      set next [lindex [[[$head findITerm X] getNet] getITerms] 0]
-      foreach iterm [[[$head findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          set next $iterm
-        }
-      }
-      set inner [[$head findITerm X] getNet]
-      $next disconnect
-      lappend chain_removed [$head getName]
-      odb::dbInst_destroy $head
-      odb::dbNet_destroy $inner
-      $next connect $port_net
-    } elseif {$offset > $tree_delay_step / 2} {
-      if {$head eq ""} {
-        error "no delay chain at the top tree's root to lengthen"
-      }
-      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tree_delay_buffer] eco_tree_delay_$added]
-      set inner [odb::dbNet_create [block] eco_tree_delay_net_$added]
-      $inner setSigType CLOCK
-      [$head findITerm A] disconnect
-      [$head findITerm A] connect $inner
-      [$buffer findITerm X] connect $inner
-      [$buffer findITerm A] connect $port_net
-      lassign [$head getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr added
-    } else {
-      break
-    }
-  }
-  if {$round == $tree_delay_limit} {
-    error "the lanes' clock did not come within half a chain buffer of the top's registers"
-  }
-  foreach inst [[block] getInsts] {
-    if {![string match early_clock_buffer_* [$inst getName]]} continue
-    set lane ""
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in $blocks} {
-        set lane [[$iterm getInst] getName]
-      }
-    }
-    if {$lane eq ""} continue
-    set best {}
-    foreach master $lane_leaf_buffers {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      set miss [expr {abs([dict get [lane_offsets slow] $lane])}]
-      if {![llength $best] || $miss < [lindex $best 0]} {
-        set best [list $miss $master]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-  }
-  puts "eco: [llength $chain_removed] buffers removed from the top tree's delay chain, $added added"
-  report_lane_clock balanced
-}
-
 # Earlier hold repair ran with both corners in one session on estimated clocks, and left delay
 # cells on paths that the extraction shows with hold to spare. On each path short of setup the
 # one with the most hold slack goes, and hold repair below puts back what the extraction asks for.
@@ -193,6 +80,127 @@ unset_case_analysis $test_ports
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 $test_ports
 report_eco designed
+
+# The tree stage set the lanes' clock against the top's registers on the placement estimate, which
+# reads the long clock wires light. On the extraction the delay chain at the top tree's root gains or
+# loses buffers behind its head, where they sit together on short nets whose extraction stays valid,
+# and each lane's last buffer takes its size again. Database edits come after the first repair,
+# which refuses extraction edited before it (EST-0104).
+proc clock_rise {name corner} {
+  set pin [lindex [get_pins $name] 0]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $found clk $corner]]
+}
+proc lane_offsets {corner} {
+  set file [open $::block_dir/[lindex $::blocks 0]_$corner.latency]
+  set latency [lindex [read $file] 0]
+  close $file
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk $corner]
+  set offsets {}
+  foreach inst [macro_insts] {
+    if {[[$inst getMaster] getName] in $::blocks} {
+      dict set offsets [$inst getName] [expr {[clock_rise [$inst getName]/clk $corner] + $latency - $mean}]
+    }
+  }
+  return $offsets
+}
+proc mean_offset {} {
+  set offsets [lane_offsets slow]
+  set sum 0.0
+  dict for {name offset} $offsets {
+    set sum [expr {$sum + $offset}]
+  }
+  return [expr {$sum / [dict size $offsets]}]
+}
+proc report_lane_clock {step} {
+  foreach corner {slow fast} {
+    set text {}
+    dict for {name offset} [lane_offsets $corner] {
+      lappend text [format "%s %+.3f" $name $offset]
+    }
+    puts "eco $step: lanes' registers against the top's at $corner: [join $text {, }]"
+  }
+}
+proc chain_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc chain_head {} {
+  foreach iterm [[[[block] findBTerm clk] getNet] getITerms] {
+    if {[string match tree_delay_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no delay chain at the top tree's root"
+}
+set chain_removed {}
+set chain_added 0
+if {[llength $blocks]} {
+  report_lane_clock before
+  set direction [expr {[mean_offset] < 0 ? -1 : 1}]
+  for {set round 0} {$round < $tree_delay_limit} {incr round} {
+    set offset [mean_offset]
+    if {$offset * $direction < $tree_delay_step / 2} break
+    set head [chain_head]
+    set head_net [[$head findITerm X] getNet]
+    if {$direction < 0} {
+      set second [[lindex [chain_loads $head] 0] getInst]
+      if {[llength [chain_loads $head]] != 1 || ![string match *tree_delay_* [$second getName]]} break
+      set inner [[$second findITerm X] getNet]
+      foreach iterm [chain_loads $second] {
+        $iterm disconnect
+        $iterm connect $head_net
+      }
+      lappend chain_removed [$second getName]
+      odb::dbInst_destroy $second
+      odb::dbNet_destroy $inner
+    } else {
+      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tree_delay_buffer] eco_tree_delay_$chain_added]
+      set inner [odb::dbNet_create [block] eco_tree_delay_net_$chain_added]
+      $inner setSigType CLOCK
+      foreach iterm [chain_loads $head] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $head_net
+      [$buffer findITerm X] connect $inner
+      lassign [$head getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr chain_added
+    }
+  }
+  if {$round == $tree_delay_limit} {
+    error "the lanes' clock did not come within half a chain buffer of the top's registers"
+  }
+  foreach inst [[block] getInsts] {
+    if {![string match early_clock_buffer_* [$inst getName]]} continue
+    set lane ""
+    foreach iterm [chain_loads $inst] {
+      if {[[[$iterm getInst] getMaster] getName] in $blocks} {
+        set lane [[$iterm getInst] getName]
+      }
+    }
+    if {$lane eq ""} continue
+    set best {}
+    foreach master $lane_leaf_buffers {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set miss [expr {abs([dict get [lane_offsets slow] $lane])}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $master]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  }
+  puts "eco: [llength $chain_removed] buffers removed from the top tree's delay chain, $chain_added added"
+  report_lane_clock balanced
+}
 
 # Registers whose extracted load is over their limit, and every register that drives a lane
 # across the channel or an SRAM, take their stronger twin at once. Repair on the estimate read several of
@@ -279,6 +287,7 @@ puts "eco: $strong_outputs output buffers at their strongest size"
 # sit behind them with almost no wire and a late clock, which the lane's timing model hides.
 # Each pin register takes a delay cell at its input, so the top's side holds on its own.
 set boundary_delays 0
+set boundary_held 0
 foreach lane [[block] getInsts] {
   if {[[$lane getMaster] getName] ni $blocks} continue
   foreach iterm [$lane getITerms] {
@@ -290,22 +299,33 @@ foreach lane [[block] getInsts] {
       }
     }
     if {!$registered} continue
-    set front [list [$iterm getNet]]
+    set front [list [$iterm getNet] 0]
     while {[llength $front]} {
-      set net [lindex $front 0]
-      set front [lrange $front 1 end]
+      lassign $front net delayed
+      set front [lrange $front 2 end]
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set inst [$load getInst]
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_buf_* $master] || [string match sg13g2_antenna* $master]} {
           if {[string match sg13g2_buf_* $master]} {
-            lappend front [[$inst findITerm X] getNet]
+            lappend front [[$inst findITerm X] getNet] $delayed
           }
+          continue
+        }
+        if {$master in $hold_cells} {
+          set long [expr {[lsearch $hold_cells $master] <= [lsearch $hold_cells $boundary_delay_cell]}]
+          lappend front [[$inst findITerm X] getNet] [expr {$delayed || $long}]
           continue
         }
         if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_*df* $master]} {
           error "[$lane getName]/[[$iterm getMTerm] getName] reaches [$inst getName]/[[$load getMTerm] getName], not a pin register"
+        }
+
+        # a hold cell at least as long as the boundary's already stands on the way
+        if {$delayed} {
+          incr boundary_held
+          continue
         }
         set delay [odb::dbInst_create [block] [[ord::get_db] findMaster $boundary_delay_cell] eco_boundary$boundary_delays]
         set inner [odb::dbNet_create [block] eco_boundary_net$boundary_delays]
@@ -321,7 +341,7 @@ foreach lane [[block] getInsts] {
     }
   }
 }
-puts "eco: $boundary_delays delay cells at the lanes' output registers"
+puts "eco: $boundary_delays delay cells at the lanes' output registers, $boundary_held behind a hold cell already"
 
 unset_case_analysis $test_ports
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -352,7 +372,7 @@ foreach inst $changed {
   }
 }
 if {[llength $chain_removed]} {
-  lappend removed_nets [[[[block] findBTerm clk] getNet] getName]
+  lappend removed_nets [[[[chain_head] findITerm X] getNet] getName]
 }
 foreach name $removed_nets {
   set net [[block] findNet $name]
