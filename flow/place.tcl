@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/macros.tcl
 source flow/chains.tcl
+source flow/ties.tcl
 read_libraries slow
 read_db $build_dir/2_pdn.odb
 read_constraints func
@@ -94,6 +95,8 @@ foreach inst [macro_insts] {
 detailed_placement
 
 stitch_chains $build_dir/3_place.chains
+share_ties
+detailed_placement
 
 estimate_parasitics -placement
 with_test_ports_free {

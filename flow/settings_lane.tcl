@@ -64,6 +64,11 @@ set setup_repair_moves {unbuffer sizeup swap buffer}
 set place_density 0.65
 set read_flop_gap 1.0
 
+# ties shared after global placement: the kit's fanout limit, and a span (width plus height)
+# that fits eight constant pins along any SRAM edge, the widest being one per 11.24 um bit
+set tie_max_fanout 8
+set tie_group_span 80.0
+
 # the routed estimate reads some long nets light against the extraction
 set repair_slew_margin 20
 set repair_cap_margin 20

@@ -84,6 +84,11 @@ set place_density 0.50
 set read_flop_gap 1.0
 set sram_clock_lead 1.2
 
+# ties shared after global placement: the kit's fanout limit, and a span (width plus height)
+# that fits eight constant pins along any SRAM edge, the widest being one per 11.24 um bit
+set tie_max_fanout 8
+set tie_group_span 80.0
+
 # clock tree: the kit's fanout limit of 8 holds for the tree too
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
