@@ -50,8 +50,30 @@ foreach inst [$block getInsts] {
   puts $out "inst [list [$inst getName]] [$master getName] [$master isBlock] [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margins [$inst getPlacementStatus] $domain [$master getWidth] [$master getHeight]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    puts $out "pin [list [$inst getName]] [[$iterm getMTerm] getName] [list [$net getName]] [$iterm getIoType]"
+    set mterm [$iterm getMTerm]
+    if {$net eq "NULL"} {
+      if {[$iterm isInputSignal]} {
+        puts $out "open [list [$inst getName]] [$mterm getName]"
+      }
+      continue
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        puts $out "railed [list [$inst getName]] [$mterm getName] [list [$net getName]]"
+      }
+      continue
+    }
+    puts $out "pin [list [$inst getName]] [$mterm getName] [list [$net getName]] [$iterm getIoType]"
+  }
+  if {[string match sg13g2_tie* [$master getName]]} {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        set box [$iterm getBBox]
+        puts $out "tied [list [[$output getNet] getName]] [list [[$iterm getInst] getName]] [[$iterm getMTerm] getName] [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]"
+      }
+    }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -129,6 +151,9 @@ class Design:
         self.shapes = {}
         self.rows = []
         self.straps = []
+        self.open_inputs = []
+        self.railed = []
+        self.tied = {}
         for line in text.splitlines():
             fields = list(tcl.splitlist(line))
             kind = fields[0]
@@ -161,6 +186,13 @@ class Design:
                 self.ports[name] = {"net": net, "direction": direction, "signal": kind_of_net not in ("POWER", "GROUND")}
                 self.nets.setdefault(net, {"driver": None, "loads": [], "ports": []})
                 self.nets[net]["ports"].append(name)
+            elif kind == "open":
+                self.open_inputs.append(f"{fields[1]}/{fields[2]}")
+            elif kind == "railed":
+                self.railed.append(f"{fields[1]}/{fields[2]} on {fields[3]}")
+            elif kind == "tied":
+                net, inst, pin, x, y = fields[1:6]
+                self.tied.setdefault(net, []).append((inst, pin, int(x) / 2000, int(y) / 2000))
             elif kind == "shape":
                 self.shapes.setdefault(fields[1], []).append((fields[2], [int(value) / 1000 for value in fields[3:7]]))
 
@@ -591,6 +623,45 @@ def check_sram_outputs(checks, design):
                   + (f"; {'; '.join(problems[:10])}" if problems else ", each straight into one flop"))
 
 
+def check_ties(checks, design, fanout_limit, span_limit):
+    """Constant pins hang on ties within the fanout and span of the settings, none on a rail or open."""
+    problems = [f"{pin} is open" for pin in design.open_inputs]
+    problems += [f"{pin}, a signal pin" for pin in design.railed]
+    ties = {net: design.nets[net]["driver"][0] for net in design.nets
+            if design.nets[net]["driver"] and design.insts[design.nets[net]["driver"][0]]["master"].startswith("sg13g2_tie")}
+    largest = 0
+    widest = 0.0
+    for net, tie in sorted(ties.items()):
+        loads = design.nets[net]["loads"]
+        points = design.tied.get(net, [])
+        if not loads and not design.nets[net]["ports"]:
+            problems.append(f"{tie} drives nothing")
+            continue
+        if len(points) != len(loads):
+            problems.append(f"{tie}: {len(points)} located loads for {len(loads)} pins")
+            continue
+        largest = max(largest, len(loads))
+        if len(loads) > fanout_limit:
+            problems.append(f"{tie} drives {len(loads)} pins")
+        for inst, pin in loads:
+            master = design.insts[inst]["master"]
+            if is_buffer(master) or is_delay(master) or master.startswith("sg13g2_inv_"):
+                problems.append(f"{tie} drives {inst}/{pin} ({master})")
+        if points:
+            xs = [point[2] for point in points]
+            ys = [point[3] for point in points]
+            span = max(xs) - min(xs) + max(ys) - min(ys)
+            widest = max(widest, span)
+            if span > span_limit + TOLERANCE:
+                problems.append(f"{tie} spans {span:.2f} um")
+    if not ties:
+        problems.append("no tie cells")
+    pins = sum(len(design.nets[net]["loads"]) for net in ties)
+    checks.result("tie cells", not problems,
+                  f"{len(ties)} ties on {pins} pins, at most {largest} pins (limit {fanout_limit}) over {widest:.2f} um"
+                  f" (limit {span_limit:.2f} um)" + (f"; {'; '.join(problems[:10])}" if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["lane", "top"])
@@ -631,6 +702,7 @@ def main():
     trace_chains(checks, design, value, words, build_dir)
     check_sram_inputs(checks, design, ["scan_en", "test_mode"])
     check_sram_outputs(checks, design)
+    check_ties(checks, design, int(value("tie_max_fanout")), float(value("tie_group_span")))
     print(f"floorplan {arguments.level}: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 
