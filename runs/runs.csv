@@ -46,3 +46,9 @@ release_1_0_b,prach_lane,signoff,0.581,0.000,0.054,0,0,276132
 release_1_0_b,prach_top,signoff,0.554,0.000,0.071,0,0,271260
 release_1_0_c,prach_lane,signoff,0.581,0.000,0.054,0,0,276132
 release_1_0_c,prach_top,signoff,0.554,0.000,0.071,0,0,271260
+tie_cells,prach_lane,place,0.148,0.000,0.285,,not run,256074
+tie_cells,prach_top,place,0.460,0.000,0.146,,not run,233312
+tie_cells,prach_lane,global route,0.062,0.000,0.051,0,not run,270930
+tie_cells,prach_top,global route,-0.209,-0.209,-0.194,0,not run,265786
+tie_cells,prach_lane,final,0.540,0.000,0.039,0,0,272927
+tie_cells,prach_top,final,0.292,0.000,0.055,0,0,269413
