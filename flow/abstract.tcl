@@ -61,6 +61,10 @@ puts [exec python3 flow/abstract_derate.py $lib.raw $build_dir/${design}_$corner
 if {$corner eq "slow"} {
   set lef $build_dir/$design.lef
   write_abstract_lef $lef.raw
+
+  # gate and diffusion areas behind each signal pin, layer by layer from the pin layer up
+  puts [exec openroad -python -exit -no_init -no_splash flow/lef_antenna.py $build_dir/6_final.odb $lef.raw 2>@1]
+
   set die [[ord::get_db_block] getDieArea]
   set width [expr {[$die dx] / 1000.0}]
   set height [expr {[$die dy] / 1000.0}]
