@@ -9,8 +9,34 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set test_ports [get_ports $free_test_ports]
 
-# a lane's abstract carries no antenna data, so a diode stands beside every lane input and beside
-# every gate that a lane output drives
+# diodes stay at lane pins whose LEF areas grow above the pin layer, since check_antennas takes the largest of any layer
+set joined_above {}
+set pins_with_areas 0
+foreach block $blocks {
+  set in [open $block_dir/$block.lef]
+  set text [read $in]
+  close $in
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      set antenna_layers {}
+    } elseif {$pin ne "" && [regexp {^ +ANTENNA(?:GATE|DIFF)AREA \S+ LAYER (\S+) ;} $line -> layer]} {
+      lappend antenna_layers $layer
+    } elseif {$pin ne "" && [regexp {^ +LAYER (\S+) ;} $line -> layer]} {
+      if {[llength $antenna_layers]} {
+        incr pins_with_areas
+      }
+      if {[llength [lsearch -all -inline -not -exact $antenna_layers $layer]]} {
+        lappend joined_above $block/$pin
+      }
+      set pin ""
+    }
+  }
+}
+if {[llength $blocks] && !$pins_with_areas} {
+  error "no antenna areas in the LEF of $blocks"
+}
+
 set diode_master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
 set diodes 0
 proc add_diode {net x y} {
@@ -23,6 +49,7 @@ proc add_diode {net x y} {
 foreach lane [macro_insts] {
   if {[[$lane getMaster] getName] ni $blocks} continue
   foreach iterm [$lane getITerms] {
+    if {"[[$lane getMaster] getName]/[[$iterm getMTerm] getName]" ni $joined_above} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
     if {[$iterm isInputSignal]} {
@@ -41,7 +68,7 @@ foreach lane [macro_insts] {
 if {$diodes} {
   global_connect
   detailed_placement
-  puts "placed $diodes diodes at the lanes' pins"
+  puts "placed $diodes diodes at the lane pins joined above their layer: [join $joined_above]"
 }
 
 # layers and their reserve
@@ -75,6 +102,7 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congest
 
 # antennas by the global routes, before the detailed router fixes the wires
 repair_antennas [lindex $antenna_diode 0] -iterations 5 -ratio_margin $antenna_margin
+check_antennas -report_file $build_dir/5_1_grt.antenna
 check_placement -verbose
 
 estimate_parasitics -global_routing
