@@ -71,6 +71,15 @@ cell on the clock port is counted into every arc. ``scripts/compare_lane_model.p
 compares every boundary arc of the model with the lane's own netlist and
 parasitics at each corner.
 
+The lane's LEF gives every signal pin the gate area (``ANTENNAGATEAREA``)
+and the diffusion area (``ANTENNADIFFAREA``) that it reaches inside the lane,
+summed from the cell and SRAM LEFs over the cell pins that the wires of the
+routed lane (``build/lane/6_final.odb``) join to it. Each figure is given on
+the pin layer, Metal4, counting only lane wiring on Metal4 and below, and
+again on Metal5 where the pin reaches more through Metal5. The LEF gives no
+partial metal or cut areas, so a chip-level check does not count the lane's
+own wiring into the top's ratios.
+
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and
 parasitics, checks the lane budgets in all four placements (see `Lane

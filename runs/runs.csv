@@ -46,3 +46,6 @@ release_1_0_b,prach_lane,signoff,0.581,0.000,0.054,0,0,276132
 release_1_0_b,prach_top,signoff,0.554,0.000,0.071,0,0,271260
 release_1_0_c,prach_lane,signoff,0.581,0.000,0.054,0,0,276132
 release_1_0_c,prach_top,signoff,0.554,0.000,0.071,0,0,271260
+lane_abstract_antenna,prach_top,global route,-0.177,-0.296,-0.195,0,not run,265033
+lane_abstract_antenna,prach_top,eco,0.437,0.000,0.051,,0,269090
+lane_abstract_antenna,prach_top,signoff (partial),0.588,0.000,0.031,0,0,269090

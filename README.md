@@ -132,7 +132,7 @@ start states (`scripts/start_states.sh`).
 | `make signoff` | both levels from the RTL to GDS, `signoff` on each into `build/signoff/prach_lane` and `build/signoff/prach_top`, then the project's scripts; about 75 minutes on 15 cores. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | every view for chip integration in `build/handoff` (Integration notes, section Hand-off views) |
 | `make lane-place`, `make top-place` | a level through placement in `build/lane` or `build/top` |
-| `make lane-abstract` | the lane's LEF and its Liberty at each corner, with the sign-off derates |
+| `make lane-abstract` | the lane's LEF, with the antenna areas behind each pin, and its Liberty at each corner, with the sign-off derates |
 | `make ci-flow` | the lane through placement, then `scripts/check_floorplan.py` |
 | `scripts/peaks_range.sh` | the bench at `PEAKS` 2 and 8 |
 
