@@ -42,8 +42,9 @@ diffusion, or the gate, from Metal4 on, although the lane joins it only on
 Metal5. Those pins keep their diodes in ``flow/grt.tcl`` (20 beside lane
 inputs and 8 beside top gates that ``scan_out[1]`` and ``seg_overrun`` drive).
 Every other lane pin is left to ``repair_antennas``. The stage stops when the
-lane's LEF carries no antenna areas at all. On release 1.0's LEF it stopped
-with ``no antenna areas in the LEF of prach_lane``.
+lane's LEF carries no antenna areas at all. Run alone on release 1.0's LEF,
+that part of the stage stopped with ``no antenna areas in the LEF of
+prach_lane``.
 
 Figures by hand
 ---------------
