@@ -52,3 +52,6 @@ tie_cells,prach_lane,global route,0.062,0.000,0.051,0,not run,270930
 tie_cells,prach_top,global route,-0.209,-0.209,-0.194,0,not run,265786
 tie_cells,prach_lane,final,0.540,0.000,0.039,0,0,272927
 tie_cells,prach_top,final,0.292,0.000,0.055,0,0,269413
+lane_abstract_antenna,prach_top,global route,-0.177,-0.296,-0.195,0,not run,265033
+lane_abstract_antenna,prach_top,eco,0.437,0.000,0.051,,0,269090
+lane_abstract_antenna,prach_top,signoff (partial),0.588,0.000,0.031,0,0,269090

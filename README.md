@@ -135,7 +135,7 @@ start states (`scripts/start_states.sh`).
 | `make signoff` | both levels from the RTL to GDS, `signoff` on each into `build/signoff/prach_lane` and `build/signoff/prach_top`, then the project's scripts; about 75 minutes on 15 cores. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | every view for chip integration in `build/handoff` (Integration notes, section Hand-off views) |
 | `make lane-place`, `make top-place` | a level through placement in `build/lane` or `build/top` |
-| `make lane-abstract` | the lane's LEF and, at each corner, its late and early Liberty and the combined Liberty that the sign-off reads, with the sign-off derates |
+| `make lane-abstract` | the lane's LEF, with the antenna areas behind each pin, and at each corner its late and early Liberty, the combined Liberty that the sign-off reads, with the sign-off derates, and its insertion delay |
 | `make ci-flow` | the lane through placement, then `scripts/check_floorplan.py` |
 | `make cell-classes` | after `make signoff`, cells, area and power of both levels by class, with the CSV files that `scripts/compare_releases.py` reads (`runs/area_baseline.rst` for release 1.0) |
 | `scripts/peaks_range.sh` | the bench at `PEAKS` 2 and 8 |
