@@ -48,26 +48,59 @@ foreach {layer adjustment} $route_adjustment {
 with_test_ports_free {
   buffer_ports
 }
-global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
-# timing-driven placement keeps the buffers that its repair put on long read-data nets, which would
-# leave a buffer between a macro and its read-data flop: they go before the flops are moved
-set read_buffers {}
-foreach inst [macro_insts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {$load ne $iterm && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
-        lappend read_buffers [[$load getInst] getName]
-      }
+# buffers before placement, at the ports only
+proc buffer_insts {} {
+  set insts {}
+  foreach inst [[block] getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend insts $inst
     }
   }
+  return $insts
 }
-puts "read-data buffers from timing-driven placement: [llength $read_buffers]"
-if {[llength $read_buffers]} {
+set port_buffers [buffer_insts]
+
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# Timing-driven placement keeps the buffers of the repair that it runs on the half-spread placement.
+# On a net of no more loads than the kit's fanout limit they were for slew over wires that the
+# finished placement shortens, and on read-data nets they stood between a macro and its flop. They
+# go before the read-data flops are moved, and the repair on the legal placement buffers again only
+# the nets that need it. Buffers in the trees of nets over the fanout limit stay.
+proc tree_root {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return $net
+}
+set tree_loads [dict create]
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set loads [llength [$net getBTerms]]
+  if {[$net getFirstOutput] eq "NULL"} {
+    set loads 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  dict incr tree_loads [tree_root $net] $loads
+}
+set placement_buffers {}
+foreach inst [buffer_insts] {
+  if {$inst in $port_buffers} continue
+  if {[dict get $tree_loads [tree_root [[$inst findITerm A] getNet]]] <= $clock_max_fanout} {
+    lappend placement_buffers [$inst getName]
+  }
+}
+puts "placement buffers on nets within the fanout limit: [llength $placement_buffers]"
+if {[llength $placement_buffers]} {
   estimate_parasitics -placement
-  remove_buffers {*}$read_buffers
+  remove_buffers {*}$placement_buffers
 }
 
 # each SRAM read-data flop goes beside its DOUT pin, just outside the halo: placed with the logic that
