@@ -49,25 +49,14 @@ with_test_ports_free {
   buffer_ports
 }
 
-# buffers before placement, at the ports only
-proc buffer_insts {} {
-  set insts {}
-  foreach inst [[block] getInsts] {
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend insts $inst
-    }
-  }
-  return $insts
-}
-set port_buffers [buffer_insts]
-
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # Timing-driven placement keeps the buffers of the repair that it runs on the half-spread placement.
-# On a net of no more loads than the kit's fanout limit they were for slew over wires that the
-# finished placement shortens, and on read-data nets they stood between a macro and its flop. They
-# go before the read-data flops are moved, and the repair on the legal placement buffers again only
-# the nets that need it. Buffers in the trees of nets over the fanout limit stay.
+# Those on nets within the kit's fanout limit served slew on wires that the finished placement
+# shortens, and on a read-data net one stood between the macro and its flop. They go before the
+# read-data flops are moved, and repair on the legal placement buffers again the nets that need it.
+# Every buffer at a port stays, since the placer's repair replaces some port buffers with its own,
+# and so do the trees of nets over the fanout limit.
 proc tree_root {net} {
   set driver [$net getFirstOutput]
   while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -91,9 +80,12 @@ foreach net [[block] getNets] {
   dict incr tree_loads [tree_root $net] $loads
 }
 set placement_buffers {}
-foreach inst [buffer_insts] {
-  if {$inst in $port_buffers} continue
-  if {[dict get $tree_loads [tree_root [[$inst findITerm A] getNet]]] <= $clock_max_fanout} {
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+  if {[dict get $tree_loads [tree_root $input]] <= $clock_max_fanout} {
     lappend placement_buffers [$inst getName]
   }
 }
