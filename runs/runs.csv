@@ -46,3 +46,11 @@ release_1_0_b,prach_lane,signoff,0.581,0.000,0.054,0,0,276132
 release_1_0_b,prach_top,signoff,0.554,0.000,0.071,0,0,271260
 release_1_0_c,prach_lane,signoff,0.581,0.000,0.054,0,0,276132
 release_1_0_c,prach_top,signoff,0.554,0.000,0.071,0,0,271260
+placement_buffers,prach_lane,place,0.024,0.000,0.285,0,not run,257863
+placement_buffers,prach_lane,global route,0.063,0.000,0.049,0,not run,273058
+placement_buffers,prach_lane,final,0.588,0.000,0.038,0,0,276266
+placement_buffers,prach_lane,signoff,0.669,0.000,0.066,0,not run,276266
+placement_buffers,prach_top,place,0.296,0.000,0.146,0,not run,234252
+placement_buffers,prach_top,global route,0.090,0.000,-0.054,0,not run,266938
+placement_buffers,prach_top,final,0.328,0.000,0.052,0,0,271536
+placement_buffers,prach_top,signoff,0.551,0.000,0.072,0,not run,271536
