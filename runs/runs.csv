@@ -55,3 +55,11 @@ tie_cells,prach_top,final,0.292,0.000,0.055,0,0,269413
 lane_abstract_antenna,prach_top,global route,-0.177,-0.296,-0.195,0,not run,265033
 lane_abstract_antenna,prach_top,eco,0.437,0.000,0.051,,0,269090
 lane_abstract_antenna,prach_top,signoff (partial),0.588,0.000,0.031,0,0,269090
+placement_buffers,prach_lane,place,0.024,0.000,0.285,0,not run,257863
+placement_buffers,prach_lane,global route,0.063,0.000,0.049,0,not run,273058
+placement_buffers,prach_lane,final,0.588,0.000,0.038,0,0,276266
+placement_buffers,prach_lane,signoff,0.669,0.000,0.066,0,not run,276266
+placement_buffers,prach_top,place,0.296,0.000,0.146,0,not run,234252
+placement_buffers,prach_top,global route,0.090,0.000,-0.054,0,not run,266938
+placement_buffers,prach_top,final,0.328,0.000,0.052,0,0,271536
+placement_buffers,prach_top,signoff,0.551,0.000,0.072,0,not run,271536
