@@ -3,9 +3,12 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R10 come from that
-review, S1 to S4 from a second review of the plan after it was fixed, and T1
-to T4 from a review of the landed design.
-Every finding is fixed in the design. Runs are those of Verification, section
+review, S1 to S4 from a second review of the plan after it was fixed, T1
+to T4 from a review of the landed design, H1 to H5 from a review of release
+1.0, and C1 to C10 from a review of the change to the lanes' clock (Specification,
+section Clocks, resets and modes), made with the requirements and the change
+alone. Figures of release 1.1 are those of its run record.
+Every finding is fixed in the design, except C6, which is accepted with its reason. Runs are those of Verification, section
 Runs, and flow checks that do not exist yet are marked planned.
 
 .. list-table::
@@ -209,3 +212,119 @@ Runs, and flow checks that do not exist yet are marked planned.
      - ``scripts/collar_distance.tcl`` on the final lane in ``make
        signoff`` (run record "Release 1.0"), and the lane's sign-off timing
        in ``mbist``
+   * - H1
+     - high
+     - The lane's LEF abstract carried no antenna data, so the top put a
+       diode beside every lane input and beside every gate that a lane output
+       drives (647 diodes), and chip integration could not check antennas at
+       the lane pins.
+     - ``flow/lef_antenna.py`` writes each pin's gate and diffusion area from
+       the routed lane, on Metal4 and, where the pin reaches more through
+       Metal5, on Metal5. Only the seven pins reached through Metal5 keep
+       their diodes, since OpenROAD takes the largest area of any layer.
+     - hand check in run record "Lane abstract antenna areas", the sign-off's
+       ``antenna`` at the top, which now judges the lane pins
+   * - H2
+     - low
+     - The lane's Liberty gave each output two clock-to-output arcs with
+       always-true ``when`` conditions, which other readers may take as
+       state-dependent arcs.
+     - A late and an early library at each corner, read with ``-max`` and
+       ``-min`` by the flow and handed off. The sign-off takes one file per
+       macro and corner, so the combined file stays as its input only
+       (Integration notes, section Hand-off views).
+     - ``scripts/compare_lane_model.py`` on both the pair and the combined
+       file at every corner and mode
+   * - H3
+     - low
+     - The placement budgets named their run's commit "with uncommitted
+       changes", because ``--record`` rewrote ``runs/signoff.csv`` first.
+     - ``scripts/flat_timing.py`` leaves that file out of its check for
+       uncommitted changes.
+     - ``doc/placement_budgets.rst`` of the release 1.1 run
+   * - H4
+     - low
+     - The specification's size section gave the estimate of 83,479 cells at
+       ``PEAKS`` = 2, not the size as placed.
+     - Specification, section Area, gives the cells as placed in release 1.1.
+     - ``placed_cells`` of both levels in the release 1.1 run
+   * - H5
+     - low
+     - The README gave 28 and 30 checks where a clean run with the lock
+       present gives 29 and 31.
+     - The README gives the counts of the release 1.1 run.
+     - the release 1.1 run
+   * - C1
+     - high
+     - With the lanes and the top on one mean, the two clock branches below
+       the port share no cell, so no pessimism is removed and 5% of about
+       2.8 ns on each side counts on every path across a lane boundary, in
+       both directions, at slow and fast.
+     - Hold repair at the top and the ECO's boundary cells, judged across both
+       levels.
+     - flat timing in every mode at slow and fast, hold and removal included
+   * - C2
+     - medium
+     - The balance is set at slow only, and the lane tree, the top tree and
+       the wire-heavy lane branch scale differently to fast.
+     - The tree stage and the ECO report both corners, and flat timing gives
+       the offset of every lane at fast.
+     - flat timing's table of the lanes' mean clock arrival
+   * - C3
+     - medium
+     - Each level meets a hold budget of 0 ns from its own mean, while flat
+       timing also sees the lane branch's variation and the balance error.
+     - The budgets are checked on the routed netlists of both levels.
+     - flat timing's lane budgets in all four placements
+   * - C4
+     - high
+     - The balance was set on the placement estimate, which had put the lanes
+       0.16 to 0.21 ns off the extraction in release 1.0, four times the
+       tolerance.
+     - The lane insertion delay is measured behind a clock buffer, and the
+       routed top's ECO balances again on the extraction, by the delay chain
+       and the lanes' last buffers.
+     - the ECO's report, and flat timing's offset of each lane
+   * - C5
+     - low
+     - The specification gave the ECO's delay cells at the pin registers of
+       lane outputs as a cost of the clock offset, while they serve the
+       lane-to-top hold budget.
+     - Corrected in the specification. The ECO puts a boundary cell only
+       where no hold cell as long stands on the way already.
+     - flat timing's lane budgets
+   * - C6
+     - medium
+     - The top's SRAM branches reach a lead of about 1.0 and 1.1 ns at slow,
+       not the 1.2 ns that the specification gives.
+     - Accepted. The lead is longer than release 1.0's (0.94 to 0.96 ns) and
+       the macro pins meet hold without delay cells.
+     - the top's sign-off slack and ``check_layout.py`` lead figures
+   * - C7
+     - low
+     - The specification's reasoning on the lane's insertion delay did not
+       add up (a 1.2 ns lead and a 0.6 ns earliest point against 1.59 ns).
+     - Restated from the measured figures: SRAMs about 0.5 ns behind the pin
+       and the registers about 1.75 ns.
+     - ``check_layout.py`` insertion and lead figures
+   * - C8
+     - medium
+     - The chip sees a longer insertion delay at ``clk`` (the top's tree
+       waits for the lanes).
+     - Integration notes, section Clocks, give the top's insertion delay from
+       the sign-off at slow and fast.
+     - the sign-off's ``clock_latency_ns``
+   * - C9
+     - medium
+     - Scan shift and MBIST paths across a lane boundary, and the core reset
+       into the lanes, lose the margin that the late lanes had given.
+     - None beyond hold repair.
+     - flat timing in ``shift`` and ``mbist``, recovery and removal, and
+       ``scripts/scan_shift.py``
+   * - C10
+     - low
+     - The delay chain's loop stopped silently at its limit, and the new
+       buffers were placed before legalization.
+     - The tree stage and the ECO fail at the limit, and the ECO measures the
+       balance on the routed, legal layout.
+     - the tree stage and the ECO in every run
