@@ -69,6 +69,10 @@ set read_flop_gap 1.0
 set tie_max_fanout 8
 set tie_group_span 80.0
 
+# Cells move after the ties are shared, in the legalizations of the tree, the repairs and the ECO,
+# so groups are formed this far inside the span that the floorplan check holds.
+set tie_move_margin 10.0
+
 # the routed estimate reads some long nets light against the extraction
 set repair_slew_margin 20
 set repair_cap_margin 20

@@ -89,6 +89,10 @@ set sram_clock_lead 1.2
 set tie_max_fanout 8
 set tie_group_span 80.0
 
+# Cells move after the ties are shared, in the legalizations of the tree, the repairs and the ECO,
+# so groups are formed this far inside the span that the floorplan check holds.
+set tie_move_margin 10.0
+
 # clock tree: the kit's fanout limit of 8 holds for the tree too
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16

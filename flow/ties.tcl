@@ -2,7 +2,7 @@
 # and the other ties go
 proc share_ties {} {
   set block [ord::get_db_block]
-  set span [expr {round($::tie_group_span * 1000)}]
+  set span [expr {round(($::tie_group_span - $::tie_move_margin) * 1000)}]
   foreach tie [list $::tie_low $::tie_high] {
     lassign $tie master_name port
 
