@@ -403,8 +403,8 @@ lanes.
      - lane_place
    * - lane height
      - 812.70 um
-     - 665.28 um
-     - lane_outline, Release 1.0
+     - 661.50 um
+     - lane_outline, Release 1.0, Release 1.1
    * - lane utilization
      - 52%
      - 49.0% placed, 51.2% after the clock-tree trial
@@ -419,16 +419,17 @@ lanes.
      - top_floorplan
    * - spine height
      - 285 um
-     - 559.44 um
-     - top_floorplan, Release 1.0
+     - 567.00 um
+     - top_floorplan, Release 1.1
    * - channel width
      - 40 um
      - 39.84 um (x), 37.80 um (y)
      - top_floorplan
 
-The lane came out 665 um tall instead of 810, because synthesis gave fewer
-cells than planned, and fewer again at ``PEAKS`` = 2. The die keeps the
-required 1.4:1 aspect ratio, so the spine grows to 559 um and the top's own
+The lane came out 662 um tall instead of 810, because synthesis gave fewer
+cells than planned, and fewer again at ``PEAKS`` = 2, and release 1.1
+recovered another row. The die keeps the
+required 1.4:1 aspect ratio, so the spine grows to 567 um and the top's own
 cells fill only about a quarter of it. A 285 um spine would give 1.62:1. The run records named in
 the table hold the derivations.
 
@@ -828,7 +829,8 @@ only change to ``rtl/`` since the first freeze at 9feecfb is that constant.
 Both levels are built from it to GDS by ``make signoff``. A later change to
 ``rtl/`` must give in its commit message the report, review finding or
 failing test that calls for it. The outlines that the 52% lane utilization
-gives are 1,360.32 x 665.28 um for the lane and 2,800.80 x 2,003.40 um for
-the die (run record "Release 1.0"). The first outline at ``PEAKS`` = 2,
+gives are 1,360.32 x 661.50 um for the lane and 2,800.80 x 2,003.40 um for
+the die (run record "Release 1.1"). Release 1.0 had a lane one row taller,
+665.28 um, before its area was recovered. The first outline at ``PEAKS`` = 2,
 653.94 um, came to 52.9% once the lane's transition limit and ECO had added
 their buffers.
