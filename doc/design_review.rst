@@ -295,10 +295,11 @@ Runs, and flow checks that do not exist yet are marked planned.
      - flat timing's lane budgets
    * - C6
      - medium
-     - The top's SRAM branches reach a lead of about 1.0 and 1.1 ns at slow,
-       not the 1.2 ns that the specification gives.
-     - Accepted. The lead is longer than release 1.0's (0.94 to 0.96 ns) and
-       the macro pins meet hold without delay cells.
+     - The top's SRAM branches reach a lead of about 1.0 and 1.1 ns at slow
+       on the tree stage's estimate, not the 1.2 ns that the specification
+       gives.
+     - Accepted. On the routed top the lead is 1.16 to 1.18 ns, as in release
+       1.0, and the macro pins meet hold without delay cells.
      - the top's sign-off slack and ``check_layout.py`` lead figures
    * - C7
      - low

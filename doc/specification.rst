@@ -715,8 +715,9 @@ The requirements count about 83,000 cells as placed, 17,000 in each lane and
 8. Its value is taken from placed counts (run record "PEAKS sizing as
 placed"): at 4 the final layouts held 18,430 cells in each lane and 17,862 in
 the top, 91,582 in all, and the growth from synthesis to layout measured there
-puts ``PEAKS`` = 2 nearest the requirement, at an estimated 83,479.
-``PEAKS`` is therefore 2. The table above is the plan's estimate, from which
+puts ``PEAKS`` = 2 nearest the requirement. ``PEAKS`` is therefore 2. As
+placed in release 1.1 each lane holds 17,602 cells and the top 12,498,
+82,906 in all (run record "Release 1.1"). The table above is the plan's estimate, from which
 the first floorplan was drawn.
 
 The first floorplan takes about 1,360 x 810 um. On the grid this becomes
