@@ -278,7 +278,7 @@ a timed path, and on a path through a lane port that starts or ends on another
 clock than ``clk``. It writes every row to ``budgets.csv`` and ``budgets.txt``
 in its output folder. The tables below are written by
 ``scripts/flat_timing.py --rst``, copied from the release run (run record
-"Release 1.0").
+"Release 1.1").
 
 .. include:: placement_budgets.rst
 
