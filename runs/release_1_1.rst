@@ -12,7 +12,8 @@ after global placement and moved by later legalization). Ties are now grouped
 10 um inside that span (e6d94fb). The second, at 7c3ea9f, is the release run. A
 development run on the release 1.0 outline before either (ties, antenna data
 and the lanes' clock, without the placement-buffer change) had shown the same
-picture and is not recorded further.
+picture. It is recorded only for the lane area that the outline below was
+derived from, and it ran outside make's release flow on an earlier commit.
 
 The first ``signoff run --release`` on the top of the release run was
 started before the run's own ``--record`` had written the top's row of
@@ -204,9 +205,10 @@ The lane's cell area fell from 276,132 um2 to 272,927 um2 on the development
 run. At 52% that area needs a free core of 524,860 um2, which with the four
 macros (351,973 um2) over the core width of 1,350.72 um is 649.2 um, or 172
 rows, and a die of 174 rows (657.72 um) would then place the lane at about
-51.9%. The lane's final area moved by 0.45% between runs of release 1.0 on
-the same inputs, which can take 51.9% over the limit of 52% that
-``scripts/check_layout.py`` holds, so the lane gives up one row, not two:
+51.9%. The lane's area after its tree moved by 0.45% between the clock-tree
+trial and the release 1.0 run (277,391 and 276,132 um2, run record "Lane
+outline from the first synthesis"), which can take 51.9% over the limit of
+52% that ``scripts/check_layout.py`` holds, so the lane gives up one row, not two:
 1,360.32 x 661.50 um (175 rows, ``die_area_um2`` 899,852), at 51.4% in
 the release run. The die keeps its width, twice the lane and a channel, and
 at 1.4:1 its height, so the spine grows by 7.56 um to 567.00 um and the die
