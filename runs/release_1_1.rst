@@ -57,7 +57,7 @@ cell-classes``.
    * - ``signoff run --release`` on ``prach_lane``
      - ``SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults``
    * - ``signoff run --release`` on ``prach_top``
-     - ``not finished when the release was written``
+     - ``SIGNOFF PASS prach_top: 31 passed; not applicable: frozen, rebuilt, faults``
    * - ``make handoff``
      - ``HANDOFF PASS: 29 views in build/handoff, listed in build/handoff/manifest.txt``
 

@@ -22,7 +22,7 @@ goals met. Every project script passed on it: flat timing with the lane
 budgets in all four placements, the lane model comparison, scan shift, X
 after reset, the layout targets, the floorplan, pin order and tie cells, the
 collar distances and the netlist MBIST. `signoff run --release` passed on
-the lane of that run (the top's is in the run record), and `make handoff` built every view from its
+both levels of that run (30 and 31 checks), and `make handoff` built every view from its
 databases. `signoff/pending` is empty, and `tb/` equals the locked copy.
 
 Release 1.1 recovers area at its causes: shared tie cells, antenna data in
@@ -47,7 +47,7 @@ corners in the modes `func`, `mbist` and `shift`.
 | target | limit | measured |
 |---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock in the release run, where `--record` leaves `record` nothing to compare; 30 with `--release` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock in the release run, 31 with `--release` (run record "Release 1.1") |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock in the release run, where `--record` leaves `record` nothing to compare; 31 with `--release` |
 | setup and hold slack, every mode and corner | 0 ns | lane +0.594 and +0.058 ns, top +0.522 and +0.066 ns |
 | slew, capacitance, fanout | kit limits, lane transition 1 ns | within at both levels |
 | DRC, LVS, antenna, routing | clean | clean at both levels, the lane pins judged by their antenna areas |
