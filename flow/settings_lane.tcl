@@ -81,6 +81,10 @@ set sram_clock_lead 1.2
 # clock tree: the kit's fanout limit of 8 holds for the tree too
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
+# A leaf drives at most 8 register clock pins within 50 um. Left to itself, the tree builder takes
+# its characterization buffer (buf_8) for every leaf; buf_4 drives a leaf at 0.15 ns of slew at slow,
+# under the 0.17 ns of the tree above, for half the internal energy and 43% of the input capacitance.
+set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_cluster_diameter 50
 set clock_buffer_distance 100
