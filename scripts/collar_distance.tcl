@@ -20,7 +20,7 @@ foreach wrapper {u_bank0 u_bank1 u_work u_acc} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # macro pins behind the register's net and any buffers on it
+    # macro pins behind the register's net and any buffers or hold delay cells on it
     set front [list [[$inst findITerm Q] getNet]]
     set seen {}
     set pins_x {}
@@ -37,7 +37,7 @@ foreach wrapper {u_bank0 u_bank1 u_work u_acc} {
           set pin [$iterm getBBox]
           lappend pins_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
           lappend pins_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        } elseif {[string match *buf* [[$other getMaster] getName]]} {
+        } elseif {[regexp {buf|dlygate} [[$other getMaster] getName]]} {
           lappend front [[$other findITerm X] getNet]
         }
       }
