@@ -21,9 +21,10 @@ foreach inst [macro_insts] {
   }
 }
 
-# register tree
+# register tree, without the builder's dummy loads: on the lane they cost 92 cells and more hold
+# repair at global route (run record "Clock tree leaf buffers")
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_buffer $clock_leaf_buffer \
+  -sink_clustering_buffer $clock_leaf_buffer -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance
