@@ -298,8 +298,9 @@ Runs, and flow checks that do not exist yet are marked planned.
      - The top's SRAM branches reach a lead of about 1.0 and 1.1 ns at slow
        on the tree stage's estimate, not the 1.2 ns that the specification
        gives.
-     - Accepted. On the routed top the lead is 1.16 to 1.18 ns, as in release
-       1.0, and the macro pins meet hold without delay cells.
+     - Accepted. On the routed top the lead is 1.21 to 1.23 ns in the
+       release 1.1 run (1.16 to 1.18 ns in release 1.0 and in release
+       candidate 7c3ea9f), and the macro pins meet hold without delay cells.
      - the top's sign-off slack and ``check_layout.py`` lead figures
    * - C7
      - low

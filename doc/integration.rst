@@ -305,8 +305,8 @@ a chain of buffers, the top's register tree at the centre of the spine, so
 that the lanes' registers and the top's arrive together (Specification,
 section Clocks, resets and modes). The chip's clock tree sees ``clk`` as one
 sink and must allow for the top's insertion delay, the mean register arrival
-that the sign-off reports as ``clock_latency_ns``: 2.45 ns at slow, 1.53 ns
-at typical and 1.03 ns at fast in release 1.1 (release 1.0: 2.45, 1.58 and
+that the sign-off reports as ``clock_latency_ns``: 2.53 ns at slow, 1.57 ns
+at typical and 1.06 ns at fast in release 1.1 (release 1.0: 2.45, 1.58 and
 1.09 ns).
 
 The two clocks have no phase or frequency relation. Only the register port's

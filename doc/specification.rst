@@ -234,13 +234,21 @@ amount (see `Macro inputs and the early clock branch`_). Clock gates are
 ``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``, so every gate
 is open during shift.
 
+The tree's last buffers (its leaves) each drive at most eight register clock
+pins within 50 um, and are ``sg13g2_buf_4`` at both levels. Left to itself,
+the tree builder gives every leaf its characterization buffer,
+``sg13g2_buf_8``, with twice the internal energy and 2.3 times the input
+capacitance, for a load that ``sg13g2_buf_4`` drives at about 0.15 ns of
+transition at slow, under that of the tree above. A lane's leaves are about
+half of its tree's 500 cells (runs record "Clock tree leaf buffers").
+
 A lane's registers sit behind the lane's own tree, whose mean insertion delay
 is written with the lane's views (``prach_lane_CORNER.latency``, measured with
 a clock buffer driving the pin). That delay cannot be made much shorter. The
 lane's SRAMs must lead its registers by 1.2 ns, and the SRAM clock pins are
 already the earliest sinks of the lane's tree, about 0.5 ns behind the lane's
-pin at slow, so the registers come about 1.75 ns behind it (release 1.0:
-1.77 ns, with the SRAMs 1.24 to 1.27 ns ahead).
+pin at slow, so the registers come about 1.8 ns behind it (release 1.1:
+1.805 ns, with the SRAMs 1.28 to 1.30 ns ahead; release 1.0: 1.77 ns).
 
 At the top, each lane's ``clk`` pin is therefore driven from a branch of its
 own that leaves the clock port ahead of the register tree: a root buffer at
@@ -716,8 +724,8 @@ The requirements count about 83,000 cells as placed, 17,000 in each lane and
 placed"): at 4 the final layouts held 18,430 cells in each lane and 17,862 in
 the top, 91,582 in all, and the growth from synthesis to layout measured there
 puts ``PEAKS`` = 2 nearest the requirement. ``PEAKS`` is therefore 2. As
-placed in release 1.1 each lane holds 17,602 cells and the top 12,498,
-82,906 in all (run record "Release 1.1"). The table above is the plan's estimate, from which
+placed in release 1.1 each lane holds 17,526 cells and the top 12,499,
+82,603 in all (run record "Release 1.1"). The table above is the plan's estimate, from which
 the first floorplan was drawn.
 
 The first floorplan takes about 1,360 x 810 um. On the grid this becomes

@@ -2,32 +2,52 @@ Release 1.1
 ===========
 
 Release 1.1 recovers cell area at its causes, gives the lane's abstract its
-antenna data and puts the lanes' registers on the top's clock. Two runs of
-``make signoff SIGNOFF_ARGS=--record``, each from a fresh clone with an empty
-``build/``, decided it. The first, at 41baf6b, signed off both levels and
-passed every project script but one: ``scripts/check_floorplan.py`` found a
-top tie whose pins had moved to 81.71 um apart by the final layout, against
-the 80 um it holds (a reset synchronizer's constant input, grouped at 80 um
-after global placement and moved by later legalization). Ties are now grouped
-10 um inside that span (e6d94fb). The second, at 7c3ea9f, is the release run. A
-development run on the release 1.0 outline before either (ties, antenna data
-and the lanes' clock, without the placement-buffer change) had shown the same
-picture. It is recorded only for the lane area that the outline below was
-derived from, and it ran outside make's release flow on an earlier commit.
+antenna data, puts the lanes' registers on the top's clock and lowers the
+clock network's power. Four runs of ``make signoff SIGNOFF_ARGS=--record``,
+each from a fresh clone with an empty ``build/``, decided it:
 
-The first ``signoff run --release`` on the top of the release run was
-started before the run's own ``--record`` had written the top's row of
-``runs/signoff.csv``, and failed only on ``record`` (cell area 261,810 um2
-against the 271,260 um2 of release 1.0). It was run again once the row was
-written.
+- 41baf6b signed off both levels and passed every project script but one:
+  ``scripts/check_floorplan.py`` found a top tie whose pins had moved to
+  81.71 um apart by the final layout, against the 80 um it holds (a reset
+  synchronizer's constant input, grouped at 80 um after global placement and
+  moved by later legalization). Ties are now grouped 10 um inside that span
+  (e6d94fb).
+- 7c3ea9f (82 minutes) signed off both levels, passed every project script
+  and ``signoff run --release`` on both levels, and placed 82,906 cells, but
+  its power rose: the lane from 14.028 to 14.162 mW and the top with its four
+  lanes from 73.945 to 74.264 mW. It was named release 1.1 until the run
+  below replaced it, and its figures stand in the table "Release candidate
+  7c3ea9f against release 1.1" at the end. Its first ``signoff run
+  --release`` on the top started before the run's own ``--record`` had
+  written the top's row of ``runs/signoff.csv`` and failed only on
+  ``record``; run again once the row was written, it passed.
+- 90dbfc1 (41 minutes) gave the tree's leaves ``sg13g2_buf_4`` in place of
+  ``sg13g2_buf_8``. It signed off both levels with the lane at 13.422 mW
+  and the top at 69.961 mW, but placed 83,126 cells, and
+  ``scripts/collar_distance.tcl`` stopped at a hold delay cell between a
+  collar register and its macro pin (run record "Clock tree leaf buffers").
+- ec81c9f, the release run, also builds the trees without the tree
+  builder's dummy loads (same run record) and carries the collar script that
+  follows delay cells (f3abae4).
 
-Release run at 7c3ea9f
+Their rows in ``runs/runs.csv`` are ``release_1_1_a`` (41baf6b),
+``release_1_1_b`` (7c3ea9f), ``clock_leaf_buffers`` (90dbfc1) and
+``release_1_1`` (ec81c9f).
+
+A development run on the release 1.0 outline before all of these (ties,
+antenna data and the lanes' clock, without the placement-buffer change) had
+shown the same picture as 41baf6b. It is recorded only for the lane area that
+the outline below was derived from, and it ran outside make's release flow on
+an earlier commit.
+
+Release run at ec81c9f
 ----------------------
 
-The run took 82 minutes (``real 82m5.729s``) on 15 cores. It rebuilt both
+The run took 68 minutes (``real 68m4.972s``) on 15 cores. It rebuilt both
 levels from the RTL to GDS, ran the sign-off on the lane while the top was
 built, then on the top, then every project script and ``make
-cell-classes``.
+cell-classes``. ``signoff run --release`` on both levels and ``make handoff``
+ran afterwards on the run's folders.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +71,7 @@ cell-classes``.
    * - ``scripts/check_floorplan.py``
      - ``floorplan lane: 15 passed, 0 failed, floorplan top: 15 passed, 0 failed``
    * - ``scripts/collar_distance.tcl``
-     - ``medians 47.5, 36.7, 50.0, 134.0 um (banks 0 and 1, work and accumulator memory)``
+     - ``medians 46.2, 36.7, 51.9, 134.0 um (banks 0 and 1, work and accumulator memory)``
    * - ``scripts/netlist_mbist.sh``
      - ``NETLIST MBIST PASS``
    * - ``signoff run --release`` on ``prach_lane``
@@ -135,6 +155,19 @@ placement, and the repair on the legal placement buffers again only the nets
 that need it. Buffers at ports and in the trees of nets over the fanout limit
 stay, since they serve the fanout limit that the sign-off checks.
 
+Clock tree leaves and dummy loads
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree builder gave every leaf of the register trees its characterization
+buffer, ``sg13g2_buf_8``, whatever its load of at most eight clock pins, and
+hung dummy loads on the tree to even out its levels (92 in a lane, 97 at the
+top). The leaves are now ``sg13g2_buf_4``, with half the internal energy and
+43% of the input capacitance, and the trees are built without dummy loads,
+which evened out nothing that the registers' arrival shows and cost cells,
+hold repair and power (run record "Clock tree leaf buffers", with the trials
+at the tree stage and global route). The lane's clock network fell from
+3.782 mW in release 1.0 to 2.928 mW.
+
 Lanes' clock
 ------------
 
@@ -143,20 +176,20 @@ top's ECO measures the balance again on the extraction. In the release run:
 
 .. code-block:: text
 
-   register mean arrival 2.805 ns slow, 1.417 ns fast
-   u_order.u_macro/A_CLK arrival 1.799 lead 1.006 slow, lead 0.421 fast, wanted 1.200
-   u_tracker.u_macro/A_CLK arrival 1.681 lead 1.124 slow, lead 0.525 fast, wanted 1.200
-   u_lane0/clk arrival 1.163 slow, 0.703 fast through sg13g2_buf_16, registers +0.013 slow, -0.008 fast against the top's
-   u_lane1/clk arrival 1.163 slow, 0.704 fast through sg13g2_buf_16, registers +0.014 slow, -0.007 fast against the top's
-   u_lane2/clk arrival 1.166 slow, 0.706 fast through sg13g2_buf_16, registers +0.016 slow, -0.005 fast against the top's
-   u_lane3/clk arrival 1.167 slow, 0.707 fast through sg13g2_buf_16, registers +0.017 slow, -0.004 fast against the top's
+   register mean arrival 2.857 ns slow, 1.439 ns fast
+   u_order.u_macro/A_CLK arrival 1.793 lead 1.064 slow, lead 0.446 fast, wanted 1.200
+   u_tracker.u_macro/A_CLK arrival 1.682 lead 1.175 slow, lead 0.544 fast, wanted 1.200
+   u_lane0/clk arrival 1.180 slow, 0.706 fast through sg13g2_buf_8, registers -0.006 slow, -0.019 fast against the top's
+   u_lane1/clk arrival 1.180 slow, 0.706 fast through sg13g2_buf_8, registers -0.006 slow, -0.018 fast against the top's
+   u_lane2/clk arrival 1.183 slow, 0.709 fast through sg13g2_buf_8, registers -0.003 slow, -0.016 fast against the top's
+   u_lane3/clk arrival 1.184 slow, 0.709 fast through sg13g2_buf_8, registers -0.002 slow, -0.015 fast against the top's
    top tree delayed by 7 buffers
-   eco before: lanes' registers against the top's at slow: u_lane0 -0.084, u_lane1 -0.083, u_lane2 -0.081, u_lane3 -0.085
-   eco before: lanes' registers against the top's at fast: u_lane0 -0.027, u_lane1 -0.027, u_lane2 -0.029, u_lane3 -0.032
+   eco before: lanes' registers against the top's at slow: u_lane0 -0.104, u_lane1 -0.101, u_lane2 -0.097, u_lane3 -0.096
+   eco before: lanes' registers against the top's at fast: u_lane0 -0.033, u_lane1 -0.032, u_lane2 -0.025, u_lane3 -0.024
    eco: 1 buffers removed from the top tree's delay chain, 0 added
-   eco balanced: lanes' registers against the top's at slow: u_lane0 +0.013, u_lane1 +0.013, u_lane2 +0.015, u_lane3 +0.011
-   eco balanced: lanes' registers against the top's at fast: u_lane0 +0.015, u_lane1 +0.015, u_lane2 +0.013, u_lane3 +0.010
-   eco: 46 delay cells at the lanes' output registers, 114 behind a hold cell already
+   eco balanced: lanes' registers against the top's at slow: u_lane0 -0.008, u_lane1 -0.006, u_lane2 -0.001, u_lane3 -0.000
+   eco balanced: lanes' registers against the top's at fast: u_lane0 +0.009, u_lane1 +0.010, u_lane2 +0.017, u_lane3 +0.018
+   eco: 33 delay cells at the lanes' output registers, 127 behind a hold cell already
 
 Flat timing, with every lane's netlist and parasitics, gives the lanes'
 registers against the top's:
@@ -171,32 +204,35 @@ registers against the top's:
      - release 1.1, fast
    * - ``u_lane0``
      - +0.728
-     - -0.004
+     - -0.019
      - +0.341
-     - +0.013
+     - +0.003
    * - ``u_lane1``
      - +0.552
-     - -0.004
+     - -0.018
      - +0.267
-     - +0.012
+     - +0.007
    * - ``u_lane2``
      - +0.495
-     - +0.003
+     - -0.010
      - +0.222
      - +0.012
    * - ``u_lane3``
      - +0.528
-     - -0.003
+     - -0.011
      - +0.250
-     - +0.008
+     - +0.012
 
 ``scripts/check_layout.py`` measures the skew over the registers of both
-levels at 0.488 ns at slow (release 1.0: 1.165 ns) and 0.204 ns at fast
+levels at 0.457 ns at slow (release 1.0: 1.165 ns) and 0.179 ns at fast
 (0.499 ns). Delay cells at the top fell from 631 (471 from hold repair, 160
-at the lane outputs) to 242, and in the lane from 147 to 117. The
-top's SRAM clock pins lead its registers by 1.158 to 1.184 ns at slow (release
-1.0: 1.16 to 1.17 ns). The top's insertion delay at ``clk`` is 2.453 ns at
-slow (release 1.0: 2.447 ns).
+at the lane outputs) to 320 (287 and 33); in the lane they stay at 147.
+Release candidate 7c3ea9f, with ``sg13g2_buf_8`` leaves, had 242 at the top
+and 117 in the lane: the smaller leaves take back part of the delay cells
+that the lanes' clock had removed (run record "Clock tree leaf buffers"). The
+top's SRAM clock pins lead its registers by 1.207 to 1.232 ns at slow
+(release 1.0: 1.16 to 1.17 ns). The top's insertion delay at ``clk`` is
+2.530 ns at slow (release 1.0: 2.447 ns).
 
 Outline
 -------
@@ -209,8 +245,8 @@ rows, and a die of 174 rows (657.72 um) would then place the lane at about
 trial and the release 1.0 run (277,391 and 276,132 um2, run record "Lane
 outline from the first synthesis"), which can take 51.9% over the limit of
 52% that ``scripts/check_layout.py`` holds, so the lane gives up one row, not two:
-1,360.32 x 661.50 um (175 rows, ``die_area_um2`` 899,852), at 51.4% in
-the release run. The die keeps its width, twice the lane and a channel, and
+1,360.32 x 661.50 um (175 rows, ``die_area_um2`` 899,852), at 50.8% in
+the release run (51.4% in release candidate 7c3ea9f). The die keeps its width, twice the lane and a channel, and
 at 1.4:1 its height, so the spine grows by 7.56 um to 567.00 um and the die
 stays 2,800.80 x 2,003.40 um. Both ``die_area_um2`` goals hold.
 
@@ -218,74 +254,95 @@ Power
 -----
 
 Power is the sign-off's, on the sustained workload in ``func`` at typical.
+The top's figures count each lane with its own run's power.
 
 .. list-table::
    :header-rows: 1
 
    * - mW
      - lane 1.0
+     - lane 7c3ea9f
      - lane 1.1
      - top 1.0
+     - top 7c3ea9f
      - top 1.1
    * - total
      - 14.028
      - 14.162
+     - 13.178
      - 73.945
      - 74.264
+     - 68.653
    * - clock network
      - 3.782
      - 3.882
+     - 2.928
      - 6.736
      - 6.911
+     - 5.348
    * - registers
      - 5.754
      - 5.759
+     - 5.733
      - 9.282
      - 9.363
+     - 9.301
    * - combinational
      - 2.551
      - 2.581
+     - 2.576
      - 1.815
      - 1.341
+     - 1.292
    * - macros (at the top with the four lanes)
+     - 1.941
      - 1.941
      - 1.941
      - 56.111
      - 56.650
+     - 52.712
    * - leakage
      - 0.004
      - 0.004
      - 0.004
      - 0.004
+     - 0.004
+     - 0.004
 
-The top's own cells draw less than before (17.61 mW against 17.83 mW,
-the four lanes taken off), with fewer delay cells and diodes, although its
-clock network gained the lanes' branch and the delay chain. The lane's power
-rose by 1.0%, almost all in its clock network, whose tree has
-520 cells against 499. To find the cause, the lane was built once
-more with every change of the run at 41baf6b but on the release 1.0 outline of
-665.28 um, outside make: its tree had 499 cells again and its power was
-14.045 mW (clock 3.773 mW), 0.12% over release 1.0, within the spread of
-placement. The row recovered from the outline therefore costs about 0.1 mW in
-each lane's clock tree, and the target that power must not rise is missed at
-the lane level and, through the four lanes, at the top. Keeping the taller
-outline or a tree setting that restores the clustering of the taller lane
-would be the next attempts; neither was run for this release.
+The lane draws 6.1% less than in release 1.0 and the top with its four lanes
+7.2% less; the top's own cells draw 15.94 mW (release 1.0: 17.83 mW). Almost
+all of the change is in the clock networks.
+
+Release candidate 7c3ea9f had missed the target: its lane rose by 1.0%,
+almost all in its clock network, whose tree had 520 cells against 499. A
+lane built with every change of the run at 41baf6b but on the release 1.0
+outline of 665.28 um, outside make, had a tree of 499 cells and drew
+14.045 mW (clock 3.773 mW), so the recovered row cost about 0.1 mW in each
+lane's tree. The leaf buffers, not the outline, were then found to be where
+the clock power lay (run record "Clock tree leaf buffers"), and the outline
+stays at 661.50 um.
 
 Stricter antenna deck
 ---------------------
 
 The stricter copy of the kit's antenna deck from the sign-off's help, which
 counts no driver joined only by a higher metal and no diffusion under
-0.16 um2 as protection, ran outside make on the release GDS of the top
-(8 minutes). It reports one net, the BIST address bit 3 of the
-ordering memory (``u_order.macro_addr[3]`` into ``A_BIST_ADDR[3]``, the gate
-inside the macro), at a cumulative ratio of 241.3 from Metal3 up, against
-200. That is over the 220 that the help allows with this deck. Release 1.0
-had four nets at 200.3 to 214.6. The sign-off's own antenna check passes the
-net, since it counts the driver. A diode beside that pin, by the top's
-antenna repair with a larger margin or by an ECO, is the fix; it was not
-made in this release.
+0.16 um2 as protection, ran outside make on the top's GDS of the release run
+(7 minutes, ``real 7m6.950s``). It reports two gates, each drawn as two
+fingers, inside ``u_lane2`` at about (1981.2, 1365.4) and (2011.9, 1369.0)
+um, at cumulative ratios of 209.0 and 205.5 up to Metal4 (Metal4 alone 156.7
+and 162.9), against 200 and under the 220 that the help allows with this
+deck. No net is over 220. The other three lanes, the same layout in other
+orientations, report nothing, so the two gates are reached through the top's
+wiring to ``u_lane2``'s pins; they were not traced further.
+
+Release candidate 7c3ea9f had one net over 220 with this deck, the BIST
+address bit 3 of the ordering memory (``u_order.macro_addr[3]`` into
+``A_BIST_ADDR[3]``, the gate inside the macro), at 241.3 from Metal3 up.
+That net was routed afresh in the release run and is not reported. Release
+1.0 had four nets at 200.3 to 214.6. Nothing in the flow aims at this deck:
+the sign-off's own antenna check passes all of them, since it counts the
+driver, and the result depends on the routing of each run.
 
 Release 1.0 against release 1.1
 -------------------------------
@@ -319,24 +376,24 @@ and this run's.
      - +0
    * - lane buffers
      - 2,349
-     - 2,231
-     - -118
+     - 2,223
+     - -126
    * - lane buffers named ``place*``
      - 1,743
      - 1,443
      - -300
    * - lane clock buffers and gates
      - 499
-     - 520
-     - +21
+     - 427
+     - -72
    * - lane delay cells
      - 147
-     - 117
-     - -30
+     - 147
+     - +0
    * - lane delay cells named ``hold*``
      - 147
-     - 117
-     - -30
+     - 147
+     - +0
    * - lane delay cells named ``eco_boundary*``
      - 0
      - 0
@@ -347,112 +404,112 @@ and this run's.
      - -454
    * - lane antenna diodes
      - 12
-     - 21
-     - +9
+     - 16
+     - +4
    * - lane cells
      - 18,174
-     - 17,602
-     - -572
+     - 17,526
+     - -648
    * - top logic cells
      - 9,318
      - 9,318
      - +0
    * - top buffers
      - 1,930
-     - 1,848
-     - -82
+     - 1,868
+     - -62
    * - top buffers named ``place*``
      - 1,072
-     - 931
-     - -141
+     - 948
+     - -124
    * - top clock buffers and gates
      - 833
-     - 846
-     - +13
+     - 742
+     - -91
    * - top delay cells
      - 631
-     - 242
-     - -389
+     - 320
+     - -311
    * - top delay cells named ``hold*``
      - 471
-     - 196
-     - -275
+     - 287
+     - -184
    * - top delay cells named ``eco_boundary*``
      - 160
-     - 46
-     - -114
+     - 33
+     - -127
    * - top tie cells
      - 318
-     - 52
-     - -266
+     - 53
+     - -265
    * - top antenna diodes
      - 647
-     - 192
-     - -455
+     - 198
+     - -449
    * - top cells
      - 13,677
-     - 12,498
-     - -1,179
+     - 12,499
+     - -1,178
    * - cells of four lanes and the top
      - 86,373
-     - 82,906
-     - -3,467
+     - 82,603
+     - -3,770
    * - lane logic cells, area (um2)
      - 239,348
-     - 239,817
-     - +468
+     - 239,836
+     - +488
    * - lane buffers, area (um2)
      - 18,171
-     - 18,267
-     - +96
+     - 18,151
+     - -20
    * - lane clock buffers and gates, area (um2)
      - 12,329
-     - 12,695
-     - +367
+     - 9,166
+     - -3,162
    * - lane delay cells, area (um2)
      - 2,400
-     - 1,911
-     - -490
+     - 2,400
+     - +0
    * - lane tie cells, area (um2)
      - 3,818
      - 523
      - -3,295
    * - lane antenna diodes, area (um2)
      - 65
-     - 114
-     - +49
+     - 87
+     - +22
    * - lane cell area (um2)
      - 276,132
-     - 273,327
-     - -2,805
+     - 270,164
+     - -5,968
    * - top logic cells, area (um2)
      - 217,654
-     - 217,851
-     - +198
+     - 217,860
+     - +207
    * - top buffers, area (um2)
      - 16,170
-     - 16,074
-     - -96
+     - 16,257
+     - +87
    * - top clock buffers and gates, area (um2)
      - 21,593
-     - 22,589
-     - +996
+     - 18,679
+     - -2,914
    * - top delay cells, area (um2)
      - 10,014
-     - 3,868
-     - -6,145
+     - 5,166
+     - -4,848
    * - top tie cells, area (um2)
      - 2,308
-     - 377
-     - -1,931
+     - 385
+     - -1,923
    * - top antenna diodes, area (um2)
      - 3,522
-     - 1,045
-     - -2,477
+     - 1,078
+     - -2,444
    * - top cell area (um2)
      - 271,260
-     - 261,805
-     - -9,455
+     - 259,425
+     - -11,835
    * - lane outline (um)
      - 1,360.32 x 665.28
      - 1,360.32 x 661.50
@@ -467,20 +524,20 @@ and this run's.
      - same
    * - lane power, total (mW)
      - 14.028
-     - 14.162
-     - +0.135
+     - 13.178
+     - -0.850
    * - lane power, clock (mW)
      - 3.782
-     - 3.882
-     - +0.100
+     - 2.928
+     - -0.854
    * - lane power, sequential (mW)
      - 5.754
-     - 5.759
-     - +0.005
+     - 5.733
+     - -0.021
    * - lane power, combinational (mW)
      - 2.551
-     - 2.581
-     - +0.030
+     - 2.576
+     - +0.026
    * - lane power, macro (mW)
      - 1.941
      - 1.941
@@ -488,151 +545,491 @@ and this run's.
    * - lane power, leakage (mW)
      - 0.004
      - 0.004
-     - +0.000
+     - -0.000
    * - top power corner, mode and run
      - typ_1p20V_25C, func, test=workload
      - typ_1p20V_25C, func, test=workload
      - same
    * - top power, total (mW)
      - 73.945
-     - 74.264
-     - +0.319
+     - 68.653
+     - -5.292
    * - top power, clock (mW)
      - 6.736
-     - 6.911
-     - +0.174
+     - 5.348
+     - -1.388
    * - top power, sequential (mW)
      - 9.282
-     - 9.363
-     - +0.080
+     - 9.301
+     - +0.018
    * - top power, combinational (mW)
      - 1.815
-     - 1.341
-     - -0.475
+     - 1.292
+     - -0.523
    * - top power, macros and the four lanes (mW)
      - 56.111
-     - 56.650
-     - +0.539
+     - 52.712
+     - -3.400
    * - top power, leakage (mW)
      - 0.004
      - 0.004
      - -0.000
    * - top mean register clock arrival at slow (ns)
      - 2.447
-     - 2.453
-     - +0.005
+     - 2.531
+     - +0.083
    * - lane mean register clock arrival from its pin at slow (ns)
      - 1.769
-     - 1.790
-     - +0.021
+     - 1.806
+     - +0.037
    * - u_lane0 registers less the top's, flat at slow (ns)
      - 0.728
-     - -0.004
-     - -0.732
+     - -0.019
+     - -0.747
    * - u_lane1 registers less the top's, flat at slow (ns)
      - 0.552
-     - -0.004
-     - -0.556
+     - -0.018
+     - -0.570
    * - u_lane2 registers less the top's, flat at slow (ns)
      - 0.495
-     - 0.003
-     - -0.492
+     - -0.010
+     - -0.505
    * - u_lane3 registers less the top's, flat at slow (ns)
      - 0.528
-     - -0.003
-     - -0.531
+     - -0.011
+     - -0.539
    * - u_lane0 registers less the top's, flat at fast (ns)
      - 0.341
-     - 0.013
-     - -0.328
+     - 0.003
+     - -0.338
    * - u_lane1 registers less the top's, flat at fast (ns)
      - 0.267
-     - 0.012
-     - -0.255
+     - 0.007
+     - -0.260
    * - u_lane2 registers less the top's, flat at fast (ns)
      - 0.222
      - 0.012
      - -0.210
    * - u_lane3 registers less the top's, flat at fast (ns)
      - 0.250
-     - 0.008
-     - -0.242
+     - 0.012
+     - -0.238
    * - lane clock skew at slow (ns)
      - 0.368
-     - 0.436
-     - +0.068
+     - 0.448
+     - +0.080
    * - top clock skew at slow (ns)
      - 0.384
-     - 0.351
-     - -0.033
+     - 0.298
+     - -0.086
    * - clock skew over both levels at slow (ns)
      - 1.165
-     - 0.488
-     - -0.677
+     - 0.457
+     - -0.708
    * - lane clock skew at fast (ns)
      - 0.142
-     - 0.186
-     - +0.044
+     - 0.170
+     - +0.028
    * - top clock skew at fast (ns)
      - 0.139
-     - 0.128
-     - -0.011
+     - 0.107
+     - -0.032
    * - clock skew over both levels at fast (ns)
      - 0.499
-     - 0.204
-     - -0.295
+     - 0.179
+     - -0.320
    * - lane setup slack (ns)
      - 0.581
-     - 0.594
-     - +0.013
+     - 0.570
+     - -0.011
    * - lane hold slack (ns)
      - 0.054
-     - 0.058
-     - +0.004
+     - 0.078
+     - +0.024
    * - top setup slack (ns)
      - 0.554
-     - 0.522
-     - -0.032
+     - 0.516
+     - -0.039
    * - top hold slack (ns)
      - 0.071
-     - 0.066
-     - -0.005
+     - 0.060
+     - -0.012
    * - flat timing parasitics
      - extracted
      - extracted
      - same
    * - flat setup slack (ns)
      - 0.465
-     - 0.333
-     - -0.132
+     - 0.269
+     - -0.196
    * - flat hold slack (ns)
      - 0.030
-     - 0.045
-     - +0.015
+     - 0.030
+     - +0.000
    * - flat recovery slack (ns)
      - 0.779
-     - 1.757
-     - +0.978
+     - 1.554
+     - +0.775
    * - flat removal slack (ns)
      - 0.162
-     - 0.112
-     - -0.050
+     - 0.149
+     - -0.013
    * - lane static IR drop (%)
      - 0.174
-     - 0.166
-     - -0.007
+     - 0.146
+     - -0.028
    * - top static IR drop (%)
      - 0.190
-     - 0.180
+     - 0.156
+     - -0.034
+
+Release candidate 7c3ea9f against release 1.1
+---------------------------------------------
+
+Written by ``scripts/compare_releases.py`` from the folders of the run at
+7c3ea9f and this run's.
+
+.. list-table:: Release candidate 7c3ea9f against release 1.1
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - figure
+     - 7c3ea9f
+     - 1.1
+     - change
+   * - lane sign-off verdict
+     - PASS
+     - PASS
+     - same
+   * - top sign-off verdict
+     - PASS
+     - PASS
+     - same
+   * - flat timing verdict
+     - FLAT TIMING PASS
+     - FLAT TIMING PASS
+     - same
+   * - lane logic cells
+     - 14,641
+     - 14,641
+     - +0
+   * - lane buffers
+     - 2,231
+     - 2,223
+     - -8
+   * - lane buffers named ``place*``
+     - 1,443
+     - 1,443
+     - +0
+   * - lane clock buffers and gates
+     - 520
+     - 427
+     - -93
+   * - lane delay cells
+     - 117
+     - 147
+     - +30
+   * - lane delay cells named ``hold*``
+     - 117
+     - 147
+     - +30
+   * - lane delay cells named ``eco_boundary*``
+     - 0
+     - 0
+     - +0
+   * - lane tie cells
+     - 72
+     - 72
+     - +0
+   * - lane antenna diodes
+     - 21
+     - 16
+     - -5
+   * - lane cells
+     - 17,602
+     - 17,526
+     - -76
+   * - top logic cells
+     - 9,318
+     - 9,318
+     - +0
+   * - top buffers
+     - 1,848
+     - 1,868
+     - +20
+   * - top buffers named ``place*``
+     - 931
+     - 948
+     - +17
+   * - top clock buffers and gates
+     - 846
+     - 742
+     - -104
+   * - top delay cells
+     - 242
+     - 320
+     - +78
+   * - top delay cells named ``hold*``
+     - 196
+     - 287
+     - +91
+   * - top delay cells named ``eco_boundary*``
+     - 46
+     - 33
+     - -13
+   * - top tie cells
+     - 52
+     - 53
+     - +1
+   * - top antenna diodes
+     - 192
+     - 198
+     - +6
+   * - top cells
+     - 12,498
+     - 12,499
+     - +1
+   * - cells of four lanes and the top
+     - 82,906
+     - 82,603
+     - -303
+   * - lane logic cells, area (um2)
+     - 239,817
+     - 239,836
+     - +20
+   * - lane buffers, area (um2)
+     - 18,267
+     - 18,151
+     - -116
+   * - lane clock buffers and gates, area (um2)
+     - 12,695
+     - 9,166
+     - -3,529
+   * - lane delay cells, area (um2)
+     - 1,911
+     - 2,400
+     - +490
+   * - lane tie cells, area (um2)
+     - 523
+     - 523
+     - +0
+   * - lane antenna diodes, area (um2)
+     - 114
+     - 87
+     - -27
+   * - lane cell area (um2)
+     - 273,327
+     - 270,164
+     - -3,162
+   * - top logic cells, area (um2)
+     - 217,851
+     - 217,860
+     - +9
+   * - top buffers, area (um2)
+     - 16,074
+     - 16,257
+     - +183
+   * - top clock buffers and gates, area (um2)
+     - 22,589
+     - 18,679
+     - -3,910
+   * - top delay cells, area (um2)
+     - 3,868
+     - 5,166
+     - +1,297
+   * - top tie cells, area (um2)
+     - 377
+     - 385
+     - +7
+   * - top antenna diodes, area (um2)
+     - 1,045
+     - 1,078
+     - +33
+   * - top cell area (um2)
+     - 261,805
+     - 259,425
+     - -2,380
+   * - lane outline (um)
+     - 1,360.32 x 661.50
+     - 1,360.32 x 661.50
+     - +0.00 x +0.00
+   * - top outline (um)
+     - 2,800.80 x 2,003.40
+     - 2,800.80 x 2,003.40
+     - +0.00 x +0.00
+   * - lane power corner, mode and run
+     - typ_1p20V_25C, func, test=workload
+     - typ_1p20V_25C, func, test=workload
+     - same
+   * - lane power, total (mW)
+     - 14.162
+     - 13.178
+     - -0.985
+   * - lane power, clock (mW)
+     - 3.882
+     - 2.928
+     - -0.954
+   * - lane power, sequential (mW)
+     - 5.759
+     - 5.733
+     - -0.026
+   * - lane power, combinational (mW)
+     - 2.581
+     - 2.576
+     - -0.005
+   * - lane power, macro (mW)
+     - 1.941
+     - 1.941
+     - -0.000
+   * - lane power, leakage (mW)
+     - 0.004
+     - 0.004
+     - -0.000
+   * - top power corner, mode and run
+     - typ_1p20V_25C, func, test=workload
+     - typ_1p20V_25C, func, test=workload
+     - same
+   * - top power, total (mW)
+     - 74.264
+     - 68.653
+     - -5.611
+   * - top power, clock (mW)
+     - 6.911
+     - 5.348
+     - -1.562
+   * - top power, sequential (mW)
+     - 9.363
+     - 9.301
+     - -0.062
+   * - top power, combinational (mW)
+     - 1.341
+     - 1.292
+     - -0.048
+   * - top power, macros and the four lanes (mW)
+     - 56.650
+     - 52.712
+     - -3.938
+   * - top power, leakage (mW)
+     - 0.004
+     - 0.004
+     - -0.000
+   * - top mean register clock arrival at slow (ns)
+     - 2.453
+     - 2.531
+     - +0.078
+   * - lane mean register clock arrival from its pin at slow (ns)
+     - 1.790
+     - 1.806
+     - +0.016
+   * - u_lane0 registers less the top's, flat at slow (ns)
+     - -0.004
+     - -0.019
+     - -0.015
+   * - u_lane1 registers less the top's, flat at slow (ns)
+     - -0.004
+     - -0.018
+     - -0.014
+   * - u_lane2 registers less the top's, flat at slow (ns)
+     - 0.003
      - -0.010
+     - -0.013
+   * - u_lane3 registers less the top's, flat at slow (ns)
+     - -0.003
+     - -0.011
+     - -0.008
+   * - u_lane0 registers less the top's, flat at fast (ns)
+     - 0.013
+     - 0.003
+     - -0.010
+   * - u_lane1 registers less the top's, flat at fast (ns)
+     - 0.012
+     - 0.007
+     - -0.005
+   * - u_lane2 registers less the top's, flat at fast (ns)
+     - 0.012
+     - 0.012
+     - +0.000
+   * - u_lane3 registers less the top's, flat at fast (ns)
+     - 0.008
+     - 0.012
+     - +0.004
+   * - lane clock skew at slow (ns)
+     - 0.436
+     - 0.448
+     - +0.012
+   * - top clock skew at slow (ns)
+     - 0.351
+     - 0.298
+     - -0.053
+   * - clock skew over both levels at slow (ns)
+     - 0.488
+     - 0.457
+     - -0.031
+   * - lane clock skew at fast (ns)
+     - 0.186
+     - 0.170
+     - -0.016
+   * - top clock skew at fast (ns)
+     - 0.128
+     - 0.107
+     - -0.021
+   * - clock skew over both levels at fast (ns)
+     - 0.204
+     - 0.179
+     - -0.025
+   * - lane setup slack (ns)
+     - 0.594
+     - 0.570
+     - -0.024
+   * - lane hold slack (ns)
+     - 0.058
+     - 0.078
+     - +0.020
+   * - top setup slack (ns)
+     - 0.522
+     - 0.516
+     - -0.006
+   * - top hold slack (ns)
+     - 0.066
+     - 0.060
+     - -0.006
+   * - flat timing parasitics
+     - extracted
+     - extracted
+     - same
+   * - flat setup slack (ns)
+     - 0.333
+     - 0.269
+     - -0.064
+   * - flat hold slack (ns)
+     - 0.045
+     - 0.030
+     - -0.015
+   * - flat recovery slack (ns)
+     - 1.757
+     - 1.554
+     - -0.203
+   * - flat removal slack (ns)
+     - 0.112
+     - 0.149
+     - +0.037
+   * - lane static IR drop (%)
+     - 0.166
+     - 0.146
+     - -0.020
+   * - top static IR drop (%)
+     - 0.180
+     - 0.156
+     - -0.024
 
 Not run or not checked
 ----------------------
 
-- The stricter antenna deck is not part of ``make signoff``, and its one
-  net over 220 is not mended.
-- The lane's tree settings were not changed to recover the clock power that
-  the lower outline cost.
+- The stricter antenna deck is not part of ``make signoff``; it ran once, by
+  hand, on the release run's top GDS.
+- ``sg13g2_buf_2`` leaves were judged at the lane's tree stage only, and the
+  hold paths that the smaller leaves added at global route were counted, not
+  traced one by one (run record "Clock tree leaf buffers").
 - No chip-level tool other than OpenROAD has read the new LEF's antenna
   areas.
 - The balance of the lanes' clock is set at slow. The fast corner follows

@@ -65,5 +65,9 @@ placement_buffers,prach_top,final,0.328,0.000,0.052,0,0,271536
 placement_buffers,prach_top,signoff,0.551,0.000,0.072,0,not run,271536
 release_1_1_a,prach_lane,signoff,0.640,0.000,0.063,0,0,273332
 release_1_1_a,prach_top,signoff,0.446,0.000,0.039,0,0,262950
-release_1_1,prach_lane,signoff,0.594,0.000,0.058,0,0,273327
-release_1_1,prach_top,signoff,0.522,0.000,0.066,0,0,261805
+release_1_1_b,prach_lane,signoff,0.594,0.000,0.058,0,0,273327
+release_1_1_b,prach_top,signoff,0.522,0.000,0.066,0,0,261805
+clock_leaf_buffers,prach_lane,signoff,0.575,0.000,0.072,0,0,271605
+clock_leaf_buffers,prach_top,signoff,0.244,0.000,0.059,0,0,260281
+release_1_1,prach_lane,signoff,0.570,0.000,0.078,0,0,270164
+release_1_1,prach_top,signoff,0.516,0.000,0.060,0,0,259425
