@@ -97,6 +97,12 @@ corners in the modes `func`, `mbist` and `shift`.
   OpenROAD's antenna check takes the largest area of any layer, so the top
   keeps a diode beside those pins (run record "Lane abstract antenna areas").
 - The lane model's `rst_n` recovery in `shift` is 0.1 to 0.2 ns pessimistic.
+- In one of two runs of `.ci/run` on a clean clone at df95cc8, the
+  sign-off's `mutants` check on the top stopped with a `FileNotFoundError`
+  on a proof log of its own (`mutants/proofs/spread23.log`), which was on
+  disk when looked at afterwards, and CI failed on it; the other run passed
+  in 9 min 40 s. The cause lies inside the sign-off command and was not
+  found; a rerun of CI is the remedy.
 - The sign-off's gate-level run of the top simulates the lanes as RTL. The
   lane's netlist is simulated by the lane's own gate-level run,
   `scripts/scan_shift.py` and `scripts/netlist_mbist.sh`.
