@@ -29,7 +29,7 @@ done
 
 out=build/checks/netlist_mbist
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 models=(
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
@@ -66,7 +66,7 @@ netlist() {
 lane_netlist=$(netlist "$lane" lane) || fail "writing the netlist of $lane, see $out/lane.log"
 top_netlist=$(netlist "$top" top) || fail "writing the netlist of $top, see $out/top.log"
 
-# cells from the kit's Liberty, and the bench model of the clock gate, which the Liberty gives no function
+# cells from the typical Liberty, and the bench model of the clock gate, which the Liberty gives no function
 yosys -q -p "read_liberty -ignore_miss_func $cells; write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 \
   || fail "cell models, see $out/cells.log"
 

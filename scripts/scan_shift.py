@@ -16,7 +16,8 @@ SHIFT_PERIOD_NS = 40.0
 SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+\S+", re.M)
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
-CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lib")
+CELL_LIB = os.path.join(PLATFORM, "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM_MODELS = [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in (
     "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
     "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
@@ -24,7 +25,7 @@ SRAM_MODELS = [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in (
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 )]
-# the kit's Liberty gives the clock gate no function, so the bench model stands in for it
+# the Liberty gives the clock gate no function, so the bench model stands in for it
 CLOCK_GATE_MODEL = "tb/cells/sg13g2_slgcp_1.v"
 
 BENCH = """`timescale 1ns/1ps
@@ -248,7 +249,7 @@ def main():
         lane = netlist_of(arguments.lane, "lane", arguments.out)
         top = netlist_of(arguments.top, "top", arguments.out)
 
-        # cell models from the kit's Liberty: their flops assign Q without blocking, so a clock tree loses no bit
+        # cell models from the Liberty: their flops assign Q without blocking, so a clock tree loses no bit
         cells = os.path.join(arguments.out, "cells.v")
         run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {CELL_LIB}; write_verilog -noattr {cells}"],
             os.path.join(arguments.out, "cells.log"), 300)
