@@ -16,6 +16,8 @@ CORNERS = ["slow", "fast"]
 SPEF_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 KINDS = ["setup", "hold", "recovery", "removal"]
 SESSION_SECONDS = 3600
+# the flow's own cell Liberty at every corner, and at fast the kit's as well, whose early paths are faster
+LIBRARIES = {"slow": ["flow"], "fast": ["flow", "kit"]}
 
 ESTIMATE = """source flow/platform.tcl
 read_db $::env(FLAT_ODB)
@@ -66,10 +68,10 @@ def signed_off(folder):
     return netlist, spefs
 
 
-def session(mode, corner, inputs, arguments):
+def session(mode, corner, library, inputs, arguments):
     lane_netlist, lane_spefs, top_netlist, top_spefs = inputs
-    log = os.path.join(arguments.out, f"{mode}_{corner}.log")
-    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner,
+    log = os.path.join(arguments.out, f"{mode}_{corner}{'_kit' if library == 'kit' else ''}.log")
+    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_LIBERTY=library,
                        FLAT_PARASITICS="estimated" if arguments.estimate else "extracted",
                        FLAT_REPORTS=arguments.out, FLAT_SDC=arguments.sdc,
                        FLAT_LANE_NETLIST=lane_netlist, FLAT_TOP_NETLIST=top_netlist,
@@ -298,15 +300,17 @@ def main():
 
         print(f"flat timing of prach_top with four prach_lane instances, {label}")
         with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            jobs = {(mode, corner): pool.submit(session, mode, corner, (*lane, *top), arguments)
-                    for mode in modes for corner in corners}
-            for (mode, corner), job in jobs.items():
+            jobs = {(mode, corner, library): pool.submit(session, mode, corner, library, (*lane, *top), arguments)
+                    for mode in modes for corner in corners for library in LIBRARIES[corner]}
+            for (mode, corner, library), job in jobs.items():
                 status, output, log = job.result()
-                figures, found = judge(mode, corner, status, output, log)
-                results[(mode, corner)] = figures
+                label = corner if library == "flow" else f"{corner}_{library}"
+                figures, found = judge(mode, label, status, output, log)
+                results[(mode, label)] = figures
                 problems += found
                 found_rows, found = budgets(mode, corner, output, log)
-                rows += found_rows
+                if library == "flow":
+                    rows += found_rows
                 problems += found
         order = {name: index for index, name in enumerate(MODES + CORNERS + KINDS + REGISTERED + ["rst_n", "scan_in", "scan_out"])}
         rows.sort(key=lambda row: (row["instance"], *(order[row[key]] for key in ("mode", "corner", "check", "direction"))))
@@ -315,11 +319,11 @@ def main():
         print(f"FLAT TIMING FAIL: {failure}")
         return 1
 
-    print(f"{'mode':6} {'corner':6} " + " ".join(f"{kind + ' wns/tns':>20}" for kind in KINDS))
+    print(f"{'mode':6} {'corner':8} " + " ".join(f"{kind + ' wns/tns':>20}" for kind in KINDS))
     for (mode, corner), figures in results.items():
         cells = [f"{figures[kind][0]:>9.3f} {figures[kind][1]:>10.3f}" if kind in figures else f"{'missing':>20}"
                  for kind in KINDS]
-        print(f"{mode:6} {corner:6} " + " ".join(cells))
+        print(f"{mode:6} {corner:8} " + " ".join(cells))
     for kind in KINDS:
         values = [figures[kind][0] for figures in results.values() if kind in figures]
         if values:

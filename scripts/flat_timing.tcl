@@ -9,8 +9,20 @@ if {$corner ni {slow fast} || $parasitics ni {extracted estimated}} {
 }
 puts "flat mode $mode corner $corner parasitics $parasitics"
 
+# The kit's own Liberty gives most input pins a lower minimum capacitance than the platform copy, so its
+# early paths are faster. Hold at fast is timed with each of the two files.
+set session ${mode}_$corner
+set cell_liberty $cell_lib($corner)
+if {$::env(FLAT_LIBERTY) eq "kit"} {
+  set cell_liberty $kit_dir/sg13g2_stdcell/lib/[file tail $cell_lib($corner)]
+  append session _kit
+} elseif {$::env(FLAT_LIBERTY) ne "flow"} {
+  error "cell library $::env(FLAT_LIBERTY) unknown"
+}
+puts "cell liberty $cell_liberty"
+
 # both levels, the lane once for its four instances
-read_liberty $cell_lib($corner)
+read_liberty $cell_liberty
 foreach master $sram_masters {
   read_liberty [sram_lib $master $corner]
 }
@@ -73,7 +85,7 @@ if {![regsub -line "^[string map {. \\.} $helper]\$" $constraints "$helper\nsour
   error "$::env(FLAT_SDC) does not source the sign-off's port-budget helper"
 }
 set flat_lane_names [lmap lane $lanes {get_full_name $lane}]
-set flat_sdc $reports/${mode}_$corner.sdc
+set flat_sdc $reports/$session.sdc
 set out [open $flat_sdc w]
 puts -nonewline $out $constraints
 close $out
@@ -340,7 +352,7 @@ foreach lane $lanes {
   }
 }
 
-set name $reports/${mode}_$corner
+set name $reports/$session
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $name.setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $name.hold
 report_check_types -recovery -removal -violators > $name.async
