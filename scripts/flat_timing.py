@@ -16,8 +16,10 @@ CORNERS = ["slow", "fast"]
 SPEF_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 KINDS = ["setup", "hold", "recovery", "removal"]
 SESSION_SECONDS = 3600
-# the flow's own cell Liberty at every corner, and at fast the kit's as well, whose early paths are faster
-LIBRARIES = {"slow": ["flow"], "fast": ["flow", "kit"]}
+# The kit's own cell Liberty has lower minimum pin capacitances than the platform copy that the sign-off
+# reads, so its early paths are faster. Hold and removal are also timed with it, the rest with the flow's alone.
+LIBRARIES = ["flow", "kit"]
+EARLY_KINDS = ["hold", "removal"]
 
 ESTIMATE = """source flow/platform.tcl
 read_db $::env(FLAT_ODB)
@@ -87,7 +89,7 @@ def session(mode, corner, library, inputs, arguments):
         return status, handle.read(), log
 
 
-def judge(mode, corner, status, text, log):
+def judge(mode, corner, status, text, log, kinds=KINDS):
     """The session's figures and its problems; anything missing is a problem."""
     problems = []
     figures = {}
@@ -95,7 +97,7 @@ def judge(mode, corner, status, text, log):
         problems.append(f"sta ended with {status}")
     errors = [line for line in text.splitlines() if line.startswith(("Error", "[ERROR"))]
     problems += errors[:3]
-    for kind in KINDS:
+    for kind in kinds:
         match = re.search(rf"^{kind} wns (\S+) tns (\S+) violations (\d+) at (\S+)$", text, re.M)
         if match is None:
             problems.append(f"no {kind} result")
@@ -124,22 +126,26 @@ COLUMNS = ["instance", "mode", "corner", "check", "direction", "slack_ns", "top_
            "budget", "clock_offset_ns", "endpoint", "top_side_at", "lane_side_at"]
 
 
-def budgets(mode, corner, text, log):
+def budgets(mode, corner, text, log, library="flow"):
     """The lane boundary rows of one session and their problems."""
     rows = []
     problems = []
+    checks = KINDS if library == "flow" else EARLY_KINDS
+    label = corner if library == "flow" else f"{corner}_{library}"
     means = dict(re.findall(r"^budget mean (\S+) (\S+)$", text, re.M))
     for line in re.findall(r"^budget (u_lane\d+ (?:unmapped|\S+ \S+ (?:untimed|foreign)) .*)$", text, re.M):
-        problems.append(f"{mode} {corner}: {line} (see {log})")
+        if line.split()[1] in ("unmapped", *checks):
+            problems.append(f"{mode} {label}: {line} (see {log})")
     expected = [(lane, check, direction) for lane in LANES for check in BUDGET_CHECKS[corner] for direction in REGISTERED]
     expected += [(lane, check, "rst_n") for lane in LANES for check in RESET_CHECKS[corner]]
     if mode == "shift":
         expected += [(lane, check, port) for lane in LANES for check in BUDGET_CHECKS[corner]
                      for port in ("scan_in", "scan_out")]
+    expected = [(lane, check, direction) for lane, check, direction in expected if check in checks]
     for lane, check, direction in expected:
         row = dict(instance=lane, mode=mode, corner=corner, check=check, direction=direction)
         rows.append(row)
-        prefix = f"{mode} {corner} {lane} {check} {direction}"
+        prefix = f"{mode} {label} {lane} {check} {direction}"
         match = re.search(rf"^budget {lane} {check} {direction} slack (\S+)(?: top (\S+) lane (\S+) half (\S+) .*)? end (\S+)"
                           r"(?: top_at (\S+) lane_at (\S+))?$", text, re.M)
         if match is None:
@@ -301,14 +307,15 @@ def main():
         print(f"flat timing of prach_top with four prach_lane instances, {label}")
         with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             jobs = {(mode, corner, library): pool.submit(session, mode, corner, library, (*lane, *top), arguments)
-                    for mode in modes for corner in corners for library in LIBRARIES[corner]}
+                    for mode in modes for corner in corners for library in LIBRARIES}
             for (mode, corner, library), job in jobs.items():
                 status, output, log = job.result()
-                label = corner if library == "flow" else f"{corner}_{library}"
-                figures, found = judge(mode, label, status, output, log)
-                results[(mode, label)] = figures
+                name = corner if library == "flow" else f"{corner}_{library}"
+                kinds = KINDS if library == "flow" else EARLY_KINDS
+                figures, found = judge(mode, name, status, output, log, kinds)
+                results[(mode, name)] = figures
                 problems += found
-                found_rows, found = budgets(mode, corner, output, log)
+                found_rows, found = budgets(mode, corner, output, log, library)
                 if library == "flow":
                     rows += found_rows
                 problems += found
@@ -321,8 +328,8 @@ def main():
 
     print(f"{'mode':6} {'corner':8} " + " ".join(f"{kind + ' wns/tns':>20}" for kind in KINDS))
     for (mode, corner), figures in results.items():
-        cells = [f"{figures[kind][0]:>9.3f} {figures[kind][1]:>10.3f}" if kind in figures else f"{'missing':>20}"
-                 for kind in KINDS]
+        cells = [f"{figures[kind][0]:>9.3f} {figures[kind][1]:>10.3f}" if kind in figures
+                 else f"{'missing' if corner in CORNERS or kind in EARLY_KINDS else '':>20}" for kind in KINDS]
         print(f"{mode:6} {corner:8} " + " ".join(cells))
     for kind in KINDS:
         values = [figures[kind][0] for figures in results.values() if kind in figures]

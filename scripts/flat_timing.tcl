@@ -10,7 +10,7 @@ if {$corner ni {slow fast} || $parasitics ni {extracted estimated}} {
 puts "flat mode $mode corner $corner parasitics $parasitics"
 
 # The kit's own Liberty gives most input pins a lower minimum capacitance than the platform copy, so its
-# early paths are faster. Hold at fast is timed with each of the two files.
+# early paths are faster. flat_timing.py judges hold and removal with each of the two files.
 set session ${mode}_$corner
 set cell_liberty $cell_lib($corner)
 if {$::env(FLAT_LIBERTY) eq "kit"} {
