@@ -5,9 +5,11 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script $platform_dir/setRC.tcl
 
-set cell_lib(slow) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set cell_lib(typ) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The cells are timed with the platform's Liberty, the copy that the sign-off reads. The kit's
+# libs.ref holds a later revision with wider pin capacitance ranges (run record "Two copies of the standard-cell Liberty").
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 set corner_suffix(slow) slow_1p08V_125C
 set corner_suffix(fast) fast_1p32V_m55C
