@@ -123,6 +123,8 @@ stitch_chains $build_dir/3_place.chains
 share_ties
 detailed_placement
 
+source flow/fanout_trees.tcl
+
 estimate_parasitics -placement
 with_test_ports_free {
   repair_design
@@ -146,3 +148,8 @@ write_stage 3_place
 # congestion and picture, for the record only
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/3_place.congestion
 save_image -width 560 $build_dir/3_place.png
+
+# the trees' insertion delay at both corners, last, since the fast library replaces the slow one
+report_fanout_trees slow
+read_liberty $cell_lib(fast)
+report_fanout_trees fast

@@ -64,6 +64,12 @@ set setup_repair_moves {unbuffer sizeup swap buffer}
 set place_density 0.65
 set read_flop_gap 1.0
 
+# reset and scan enable as planned buffer trees, from these drivers
+set fanout_tree_drivers {rst_n scan_en}
+set fanout_tree_max_fanout 8
+set fanout_tree_leaf_buffer sg13g2_buf_4
+set fanout_tree_buffer sg13g2_buf_8
+
 # ties shared after global placement: the kit's fanout limit, and a span (width plus height)
 # that fits eight constant pins along any SRAM edge, the widest being one per 11.24 um bit
 set tie_max_fanout 8

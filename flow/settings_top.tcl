@@ -82,6 +82,12 @@ set port_buffer sg13g2_buf_1
 set setup_repair_moves {unbuffer sizeup swap buffer}
 set place_density 0.50
 set read_flop_gap 1.0
+
+# reset and scan enable as planned buffer trees, from these drivers
+set fanout_tree_drivers {u_core_reset.stage2_reg/Q scan_en}
+set fanout_tree_max_fanout 8
+set fanout_tree_leaf_buffer sg13g2_buf_4
+set fanout_tree_buffer sg13g2_buf_8
 set sram_clock_lead 1.2
 
 # ties shared after global placement: the kit's fanout limit, and a span (width plus height)
