@@ -5,7 +5,7 @@ JOBS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: x-check held-check start-states test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff cell-classes
+.PHONY: x-check held-check start-states test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff cell-classes power-units
 
 # the CI entry point
 test: model-test cases-check function ci-flow early held-check x-check start-states
@@ -57,6 +57,7 @@ signoff:
 	$(OPENROAD) -exit -no_init scripts/collar_distance.tcl || status=1; \
 	bash scripts/netlist_mbist.sh || status=1; \
 	$(MAKE) cell-classes || status=1; \
+	$(MAKE) power-units || status=1; \
 	exit $$status
 
 # views for chip integration from the final databases of both levels; an empty HANDOFF_STAGES
@@ -73,6 +74,12 @@ cell-classes:
 	@mkdir -p build/checks/cell_classes
 	$(PYTHON) scripts/cell_classes.py lane --signoff build/signoff/prach_lane --csv build/checks/cell_classes/lane.csv
 	$(PYTHON) scripts/cell_classes.py top --signoff build/signoff/prach_top --csv build/checks/cell_classes/top.csv
+
+# power of both levels by unit and group, after make signoff
+power-units:
+	@mkdir -p build/checks/power_units
+	$(PYTHON) scripts/power_by_unit.py lane --signoff build/signoff/prach_lane --csv build/checks/power_units/lane.csv --rst build/checks/power_units/lane.rst
+	$(PYTHON) scripts/power_by_unit.py top --signoff build/signoff/prach_top --lane build/signoff/prach_lane --csv build/checks/power_units/top.csv --rst build/checks/power_units/top.rst
 
 # register-port held registers carry no reset
 held-check: build/top/1_synth.v
