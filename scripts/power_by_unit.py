@@ -495,7 +495,7 @@ COLUMNS = ["unit"] + [f"{label} mW" for label, _ in GROUPS] + ["total mW", "flop
 
 def write_text(stream, design, folder, rows, totals):
     stream.write(f"{design} power by unit, {folder}\n\n")
-    widths = [26] + [16] * (len(COLUMNS) - 1)
+    widths = [26] + [18] * (len(COLUMNS) - 1)
     stream.write("".join(f"{name:<{width}}" if index == 0 else f"{name:>{width}}"
                          for index, (name, width) in enumerate(zip(COLUMNS, widths))) + "\n")
     for unit in order(rows, design):
@@ -504,7 +504,7 @@ def write_text(stream, design, folder, rows, totals):
                              for index, (value, width) in enumerate(zip(values, widths))) + "\n")
     total = [f"{totals[label]:.3f}" for label, _ in GROUPS] + [f"{sum(totals.values()):.3f}"]
     flops = sum(entry["flops"] for entry in rows.values())
-    stream.write(f"{'total':<26}" + "".join(f"{value:>16}" for value in total) + f"{flops:>16}\n")
+    stream.write(f"{'total':<26}" + "".join(f"{value:>18}" for value in total) + f"{flops:>18}\n")
 
 
 def write_csv(stream, level, rows, totals, design):
