@@ -16,7 +16,8 @@ module prach_bist_collar #(
   output logic                 macro_write,
   output logic [ADDR_BITS-1:0] macro_addr,
   output logic [DATA_BITS-1:0] macro_data,
-  output logic                 fail
+  output logic                 fail,
+  output logic                 busy
 );
 
   // macro-side operation registers
@@ -55,6 +56,8 @@ module prach_bist_collar #(
       data_flop  <= data_macro;
     end
   end
+
+  assign busy = macro_bist_en | read_macro | read_flop;
 
   // sticky fail flag
   always_ff @(posedge clk or negedge rst_n) begin

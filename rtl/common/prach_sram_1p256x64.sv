@@ -64,7 +64,8 @@ module prach_sram_1p256x64 (
     .macro_write   (macro_write),
     .macro_addr    (macro_addr),
     .macro_data    (macro_data),
-    .fail          (bist_fail)
+    .fail          (bist_fail),
+    .busy          ()
   );
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (

@@ -1,6 +1,7 @@
 module prach_sram_2p256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
@@ -47,12 +48,26 @@ module prach_sram_2p256x32 (
   logic [31:0] macro_data;
   logic [31:0] macro_dout_b;
 
+  // collar clocked only around a test of this group or a clear of its flag
+  logic collar_busy;
+  logic collar_enable;
+  logic collar_clk;
+
+  assign collar_enable = bist_en | bist_clear | collar_busy;
+
+  prach_clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (collar_enable),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
   // written through port A, read through port B, as in function
   prach_bist_collar #(
     .ADDR_BITS (8),
     .DATA_BITS (32)
   ) u_collar (
-    .clk           (clk),
+    .clk           (collar_clk),
     .rst_n         (rst_n),
     .bist_en       (bist_en),
     .bist_read     (bist_read),
@@ -66,7 +81,8 @@ module prach_sram_2p256x32 (
     .macro_write   (macro_write),
     .macro_addr    (macro_addr),
     .macro_data    (macro_data),
-    .fail          (bist_fail)
+    .fail          (bist_fail),
+    .busy          (collar_busy)
   );
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (

@@ -48,20 +48,36 @@ module prach_engine (
       sequence_valid <= 1'b0;
       sequence_pass  <= '0;
       sequence_count <= '0;
-      base_address   <= '0;
     end else if (clear) begin
       sequence_valid <= 1'b0;
     end else if (begin_segment) begin
       sequence_valid <= 1'b1;
       sequence_pass  <= '0;
       sequence_count <= '0;
-      base_address   <= start_addr;
     end else if (sequence_valid) begin
       sequence_count <= sequence_count + 8'd1;
       if (sequence_count == 8'd255) begin
         sequence_pass  <= sequence_pass + 4'd1;
         sequence_valid <= sequence_pass != 4'd8;
       end
+    end
+  end
+
+  // segment base, loaded once per segment
+  logic base_clk;
+
+  prach_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (begin_segment),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_address <= '0;
+    end else begin
+      base_address <= start_addr;
     end
   end
 
@@ -170,6 +186,7 @@ module prach_engine (
   prach_engine_zadoff_chu u_zadoff_chu (
     .clk     (gated_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .clear   (clear),
     .start   (begin_segment),
     .root    (root),
@@ -244,6 +261,7 @@ module prach_engine (
   prach_engine_butterfly u_butterfly (
     .clk             (gated_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .from_history    (history_pipe[3]),
     .hist_data       (hist_data),
     .work_data       (work_rd_data),

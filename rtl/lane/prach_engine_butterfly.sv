@@ -1,6 +1,7 @@
 module prach_engine_butterfly (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        from_history,
   input  logic [31:0] hist_data,
   input  logic [31:0] work_data,
@@ -27,26 +28,57 @@ module prach_engine_butterfly (
     end
   end
 
-  // first three inputs wait for the fourth
+  // first three inputs wait for the fourth, each clocked only in its own phase
+  logic held0_clk;
+  logic held2_clk;
+  logic held1_clk;
+
+  prach_clock_gate u_held0_gate (
+    .clk         (clk),
+    .enable      (gather_phase == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (held0_clk)
+  );
+
+  prach_clock_gate u_held2_gate (
+    .clk         (clk),
+    .enable      (gather_phase == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (held2_clk)
+  );
+
+  prach_clock_gate u_held1_gate (
+    .clk         (clk),
+    .enable      (gather_phase == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (held1_clk)
+  );
+
   logic [31:0] held0;
   logic [31:0] held2;
   logic [31:0] held1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge held0_clk or negedge rst_n) begin
     if (!rst_n) begin
       held0 <= '0;
+    end else begin
+      held0 <= sample;
+    end
+  end
+
+  always_ff @(posedge held2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held2 <= '0;
+    end else begin
+      held2 <= sample;
+    end
+  end
+
+  always_ff @(posedge held1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held1 <= '0;
     end else begin
-      if (gather_phase == 2'd0) begin
-        held0 <= sample;
-      end
-      if (gather_phase == 2'd1) begin
-        held2 <= sample;
-      end
-      if (gather_phase == 2'd2) begin
-        held1 <= sample;
-      end
+      held1 <= sample;
     end
   end
 
@@ -78,8 +110,18 @@ module prach_engine_butterfly (
   logic signed [16:0] t3_re;
   logic signed [16:0] t3_im;
 
+  // first level clocked once per butterfly, with its fourth input
+  logic level_clk;
+
+  prach_clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (gather_phase == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
   // the Zadoff-Chu pass streams the four inputs through unchanged
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge level_clk or negedge rst_n) begin
     if (!rst_n) begin
       t0_re <= '0;
       t0_im <= '0;
@@ -89,26 +131,24 @@ module prach_engine_butterfly (
       t2_im <= '0;
       t3_re <= '0;
       t3_im <= '0;
-    end else if (gather_phase == 2'd3) begin
-      if (gather_bypass) begin
-        t0_re <= a0_re;
-        t0_im <= a0_im;
-        t1_re <= a2_re;
-        t1_im <= a2_im;
-        t2_re <= a1_re;
-        t2_im <= a1_im;
-        t3_re <= a3_re;
-        t3_im <= a3_im;
-      end else begin
-        t0_re <= a0_re + a2_re;
-        t0_im <= a0_im + a2_im;
-        t1_re <= a0_re - a2_re;
-        t1_im <= a0_im - a2_im;
-        t2_re <= a1_re + a3_re;
-        t2_im <= a1_im + a3_im;
-        t3_re <= a1_re - a3_re;
-        t3_im <= a1_im - a3_im;
-      end
+    end else if (gather_bypass) begin
+      t0_re <= a0_re;
+      t0_im <= a0_im;
+      t1_re <= a2_re;
+      t1_im <= a2_im;
+      t2_re <= a1_re;
+      t2_im <= a1_im;
+      t3_re <= a3_re;
+      t3_im <= a3_im;
+    end else begin
+      t0_re <= a0_re + a2_re;
+      t0_im <= a0_im + a2_im;
+      t1_re <= a0_re - a2_re;
+      t1_im <= a0_im - a2_im;
+      t2_re <= a1_re + a3_re;
+      t2_im <= a1_im + a3_im;
+      t3_re <= a1_re - a3_re;
+      t3_im <= a1_im - a3_im;
     end
   end
 

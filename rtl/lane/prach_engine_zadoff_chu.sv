@@ -1,6 +1,7 @@
 module prach_engine_zadoff_chu (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic       start,
   input  logic [7:0] root,
@@ -29,8 +30,21 @@ module prach_engine_zadoff_chu (
   logic [7:0] delta;
   logic [6:0] lead;
 
+  // generator clocked only while it starts, leads or steps
+  logic generator_enable;
+  logic generator_clk;
+
+  assign generator_enable = clear | start | (lead != 7'd0) | step | restart;
+
+  prach_clock_gate u_generator_gate (
+    .clk         (clk),
+    .enable      (generator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (generator_clk)
+  );
+
   // the pass starts at subcarrier 69, so the first 69 steps are taken early
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_root <= '0;
       phi       <= '0;

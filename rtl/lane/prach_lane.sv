@@ -59,7 +59,6 @@ module prach_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
-      in_data_q <= '0;
       seg_valid_q <= 1'b0;
       seg_start_q <= '0;
       seg_offset_q <= '0;
@@ -77,7 +76,6 @@ module prach_lane #(
       bist_clear_q <= 1'b0;
     end else begin
       in_valid_q <= in_valid;
-      in_data_q <= in_data;
       seg_valid_q <= seg_valid;
       seg_start_q <= seg_start;
       seg_offset_q <= seg_offset;
@@ -93,6 +91,24 @@ module prach_lane #(
       bist_addr_q <= bist_addr;
       bist_data_q <= bist_data;
       bist_clear_q <= bist_clear;
+    end
+  end
+
+  // sample register, loaded only with a sample because the ingest takes in_data_q only with in_valid_q
+  logic sample_clk;
+
+  prach_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data_q <= '0;
+    end else begin
+      in_data_q <= in_data;
     end
   end
 
@@ -122,11 +138,6 @@ module prach_lane #(
     if (!rst_n) begin
       active <= 1'b0;
       engine_start <= 1'b0;
-      segment_start <= '0;
-      segment_offset <= '0;
-      segment_first <= 1'b0;
-      segment_pick <= 1'b0;
-      segment_root <= '0;
     end else if (seg_clear_q) begin
       active <= 1'b0;
       engine_start <= 1'b0;
@@ -134,14 +145,35 @@ module prach_lane #(
       engine_start <= accept;
       if (accept) begin
         active <= 1'b1;
-        segment_start <= seg_start_q;
-        segment_offset <= seg_offset_q;
-        segment_first <= seg_first_q;
-        segment_pick <= seg_pick_q;
-        segment_root <= cfg_root_q;
       end else if (finish) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  // segment command, loaded once per segment
+  logic command_clk;
+
+  prach_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_start <= '0;
+      segment_offset <= '0;
+      segment_first <= 1'b0;
+      segment_pick <= 1'b0;
+      segment_root <= '0;
+    end else begin
+      segment_start <= seg_start_q;
+      segment_offset <= seg_offset_q;
+      segment_first <= seg_first_q;
+      segment_pick <= seg_pick_q;
+      segment_root <= cfg_root_q;
     end
   end
 
@@ -280,6 +312,7 @@ module prach_lane #(
   prach_sram_2p256x32 u_work (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .wr_en      (work_wr_en),
     .wr_addr    (work_wr_addr),
@@ -334,6 +367,7 @@ module prach_lane #(
   prach_sram_2p256x32 u_acc (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .wr_en      (acc_wr_en),
     .wr_addr    (acc_wr_addr),
