@@ -30,7 +30,20 @@ module prach_accumulate (
   logic [31:0] stage_power [1:4];
   logic [7:0]  count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // control clocked while powers are in flight or a clear is due
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = clear | pow_valid | busy;
+
+  prach_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_last <= '0;

@@ -60,12 +60,7 @@ module prach_lane #(
     if (!rst_n) begin
       in_valid_q <= 1'b0;
       seg_valid_q <= 1'b0;
-      seg_start_q <= '0;
-      seg_offset_q <= '0;
-      seg_first_q <= 1'b0;
-      seg_pick_q <= 1'b0;
       seg_clear_q <= 1'b0;
-      cfg_root_q <= '0;
       pk_ready_q <= 1'b0;
       bist_en_512_q <= 1'b0;
       bist_en_256_q <= 1'b0;
@@ -77,12 +72,7 @@ module prach_lane #(
     end else begin
       in_valid_q <= in_valid;
       seg_valid_q <= seg_valid;
-      seg_start_q <= seg_start;
-      seg_offset_q <= seg_offset;
-      seg_first_q <= seg_first;
-      seg_pick_q <= seg_pick;
       seg_clear_q <= seg_clear;
-      cfg_root_q <= cfg_root;
       pk_ready_q <= pk_ready;
       bist_en_512_q <= bist_en_512;
       bist_en_256_q <= bist_en_256;
@@ -109,6 +99,32 @@ module prach_lane #(
       in_data_q <= '0;
     end else begin
       in_data_q <= in_data;
+    end
+  end
+
+  // command fields, loaded only with seg_valid because the lane takes them only at an accepted command
+  logic fields_clk;
+
+  prach_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (seg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_start_q <= '0;
+      seg_offset_q <= '0;
+      seg_first_q <= 1'b0;
+      seg_pick_q <= 1'b0;
+      cfg_root_q <= '0;
+    end else begin
+      seg_start_q <= seg_start;
+      seg_offset_q <= seg_offset;
+      seg_first_q <= seg_first;
+      seg_pick_q <= seg_pick;
+      cfg_root_q <= cfg_root;
     end
   end
 

@@ -254,11 +254,42 @@ module prach_picker #(
       present <= '0;
       shown <= 1'b0;
       pk_valid <= 1'b0;
-      pk_data <= '0;
     end else begin
       present <= next_present;
       shown <= pk_valid;
       pk_valid <= (next_present != '0);
+    end
+  end
+
+  // The port word can only change in a cycle with a clear, a close or a take,
+  // or in the cycle after one of those or an insert changed the list.
+  logic port_due;
+  logic port_changed;
+  logic port_enable;
+  logic port_clk;
+
+  assign port_due = clear | closed | take;
+  assign port_enable = port_due | port_changed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_changed <= 1'b0;
+    end else begin
+      port_changed <= port_due | candidate_valid;
+    end
+  end
+
+  prach_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pk_data <= '0;
+    end else begin
       pk_data <= ((next_present != '0) && head_valid) ? {head_addr, head_power} : 32'd0;
     end
   end
