@@ -234,6 +234,121 @@ amount (see `Macro inputs and the early clock branch`_). Clock gates are
 ``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``, so every gate
 is open during shift.
 
+A register group in the lane that loads in a small part of the cycles is
+clocked through a gate of its own. The enable is the condition under which a
+register of the group can take a new value, so a gated group holds exactly
+the values that it would hold on the free-running clock, apart from the three
+cases described below the table. In scan capture the
+gates act as in function. The asynchronous reset reaches every gated flop
+without a clock. Gates inside the engine sit behind the engine's gate, which
+is open from a segment's start until its last power. The fraction below is
+the share of the lane testbench's workload cycles (194,049) in which a register
+of the group changes. The flops are counted in the synthesized netlist, where
+each collar keeps one flop for its 32 data-background bits.
+
+.. list-table:: Lane clock gates
+   :header-rows: 1
+   :widths: 18 26 8 30 18
+
+   * - gate
+     - registers
+     - flops
+     - enable
+     - loads
+   * - ``u_engine.u_clock_gate``
+     - engine, apart from the groups below
+     - 437
+     - ``start | busy | clear``
+     - 57.3% open
+   * - ``u_held0_gate``, ``u_held2_gate``, ``u_held1_gate``
+     - butterfly inputs ``held0``, ``held2``, ``held1``
+     - 3 x 32
+     - ``gather_phase`` 0, 1, 2
+     - 12.8 to 14.3%
+   * - ``u_level_gate``
+     - butterfly first level ``t0`` to ``t3``
+     - 136
+     - ``gather_phase`` 3
+     - 14.3%
+   * - ``u_generator_gate``
+     - Zadoff-Chu generator
+     - 39
+     - ``clear | start | lead != 0 | step | restart``
+     - 5.2%
+   * - ``u_base_gate``
+     - ``base_address``
+     - 10
+     - ``begin_segment``
+     - 0.02%
+   * - ``u_command_gate``
+     - segment command (``segment_start`` to ``segment_root``)
+     - 28
+     - ``accept``
+     - 0.02%
+   * - ``u_fields_gate``
+     - command port registers (``seg_start_q`` to ``cfg_root_q``)
+     - 28
+     - ``seg_valid``
+     - 0.05%
+   * - ``u_sample_gate``
+     - ``in_data_q``
+     - 32
+     - ``in_valid``
+     - 3.3%
+   * - ``u_ingest.u_buffer_gate``
+     - write buffer and pointer
+     - 96
+     - ``in_valid | drain | clear``
+     - 6.6%
+   * - ``u_accumulate.u_control_gate``
+     - accumulator control
+     - 18
+     - ``clear | pow_valid | busy``
+     - 6.5%
+   * - ``u_accumulate.u_datapath_gate``
+     - accumulator datapath
+     - 240
+     - ``pow_valid | (|stage_valid)``
+     - 6.4%
+   * - ``u_picker.u_track_gate``
+     - quarter state and candidate
+     - 304
+     - ``value_valid | decide_pair``
+     - 3.2%
+   * - ``u_picker.u_list_gate``
+     - candidate list
+     - 82
+     - ``candidate_valid | take | clear``
+     - 1.1% open
+   * - ``u_picker.u_port_gate``
+     - ``pk_data``
+     - 32
+     - ``clear | closed | take | port_changed``
+     - 0.04%
+   * - ``u_work.u_collar_gate``, ``u_acc.u_collar_gate``
+     - BIST collars of the two-port memories
+     - 2 x 17
+     - ``bist_en | bist_clear | busy``
+     - 0% in ``func``
+
+``in_data_q`` and the command port registers load only with ``in_valid`` and
+``seg_valid``, because the lane reads them only with a sample or an accepted
+command. Between those cycles they keep an older value where the free-running
+registers would follow the pins, which no port can observe. ``port_changed``
+is set in the cycle after a clear, a close, a take or an insert, since the
+candidate word at the ``pk_`` port can change only then.
+
+A two-port collar is clocked while its group's ``bist_en`` or ``bist_clear``
+is high and until its last read has been compared (the collar's ``busy``). Its
+fail flag therefore keeps its value between tests, and every register on the
+BIST path is clocked while the group is tested. Outside a test the collar's
+address and data registers keep their last value, which the macro ignores
+while ``BIST_EN`` is low. The history banks' collars stay on the free-running
+clock, because their wrapper is also placed at the top, where it has no
+``scan_en`` input for a gate. The multiplier and the second butterfly level
+are not gated, because their stages are valid in all but 0.2% of the cycles in
+which the engine's gate is open.
+
 The tree's last buffers (its leaves) each drive at most eight register clock
 pins within 50 um, and are ``sg13g2_buf_4`` at both levels. Left to itself,
 the tree builder gives every leaf its characterization buffer,
@@ -834,7 +949,34 @@ Design freeze
 
 The RTL is frozen as it stands at commit 6e30301, which set ``PEAKS`` to 2
 for the size that the requirements give as placed (Design review, T1). The
-only change to ``rtl/`` since the first freeze at 9feecfb is that constant.
+only change to ``rtl/`` between the first freeze at 9feecfb and release 1.1 is
+that constant.
+
+After release 1.1 the lane's clock gating was extended to cut its power, with
+no change at any port (see `Clocks, resets and modes`_). Each change and the
+share of workload cycles in which the group loads:
+
+- ``prach_engine_butterfly``: ``held0``, ``held2`` and ``held1`` each load in
+  one gather phase (14.3%, 12.8% and 12.8%), and the first adder level in the
+  fourth (14.3%), against the engine gate's 57.3%. Four gates replace their
+  load enables.
+- ``prach_engine_zadoff_chu``: the generator steps only in its lead and in the
+  preamble bins of pass 4 (5.2%).
+- ``prach_engine``: ``base_address`` loads once per segment (0.02%).
+- ``prach_lane``: ``in_data_q`` loads with ``in_valid`` (3.3%, where the top's
+  testbench changes the pin in every cycle), the command port registers with
+  ``seg_valid`` (0.05%) and the segment command with ``accept`` (0.02%).
+- ``prach_accumulate``: the control registers change only while powers pass
+  (6.5%).
+- ``prach_picker``: ``pk_data`` changes in 0.04% of the cycles. One flop
+  (``port_changed``) is added for its enable.
+- ``prach_bist_collar`` and ``prach_sram_2p256x32``: the collar gives its
+  ``busy``, and the two-port wrapper gates its collar on it, with a
+  ``scan_en`` input of its own (0% in ``func``).
+
+Synthesis gives 15,526 cells and 1,972 flops for the lane, against 16,095 and
+1,971 for release 1.1, because the gated registers lose their load enables.
+The layout's power has not been measured with these changes.
 Both levels are built from it to GDS by ``make signoff``. A later change to
 ``rtl/`` must give in its commit message the report, review finding or
 failing test that calls for it. The outlines that the 52% lane utilization
