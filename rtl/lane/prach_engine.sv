@@ -27,11 +27,14 @@ module prach_engine (
   assign begin_segment = start & ~busy & ~clear;
 
   // clock gate, open from start until the last power
+  logic clock_enable;
   logic gated_clk;
+
+  assign clock_enable = start | busy | clear;
 
   prach_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | busy | clear),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -184,15 +187,16 @@ module prach_engine (
   assign in_preamble = combine_count <= 8'd69 || combine_count >= 8'd187;
 
   prach_engine_zadoff_chu u_zadoff_chu (
-    .clk     (gated_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .clear   (clear),
-    .start   (begin_segment),
-    .root    (root),
-    .step    (spectrum_pass && in_preamble),
-    .restart (spectrum_pass && combine_count == 8'd186),
-    .phase   (spectrum_phase)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .engine_enable (clock_enable),
+    .clear         (clear),
+    .start         (begin_segment),
+    .root          (root),
+    .step          (spectrum_pass && in_preamble),
+    .restart       (spectrum_pass && combine_count == 8'd186),
+    .phase         (spectrum_phase)
   );
 
   // stages 9 to 11
@@ -260,8 +264,10 @@ module prach_engine (
 
   prach_engine_butterfly u_butterfly (
     .clk             (gated_clk),
+    .free_clk        (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .engine_enable   (clock_enable),
     .from_history    (history_pipe[3]),
     .hist_data       (hist_data),
     .work_data       (work_rd_data),

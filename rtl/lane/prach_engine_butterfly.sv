@@ -1,7 +1,9 @@
 module prach_engine_butterfly (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        engine_enable,
   input  logic        from_history,
   input  logic [31:0] hist_data,
   input  logic [31:0] work_data,
@@ -28,28 +30,30 @@ module prach_engine_butterfly (
     end
   end
 
-  // first three inputs wait for the fourth, each clocked only in its own phase
+  // First three inputs wait for the fourth, each clocked only in its own phase.
+  // These gates take the free-running clock and the engine's enable, because a
+  // gate behind the engine's gate would deepen the whole tree.
   logic held0_clk;
   logic held2_clk;
   logic held1_clk;
 
   prach_clock_gate u_held0_gate (
-    .clk         (clk),
-    .enable      (gather_phase == 2'd0),
+    .clk         (free_clk),
+    .enable      (engine_enable & (gather_phase == 2'd0)),
     .test_enable (scan_en),
     .gated_clk   (held0_clk)
   );
 
   prach_clock_gate u_held2_gate (
-    .clk         (clk),
-    .enable      (gather_phase == 2'd1),
+    .clk         (free_clk),
+    .enable      (engine_enable & (gather_phase == 2'd1)),
     .test_enable (scan_en),
     .gated_clk   (held2_clk)
   );
 
   prach_clock_gate u_held1_gate (
-    .clk         (clk),
-    .enable      (gather_phase == 2'd2),
+    .clk         (free_clk),
+    .enable      (engine_enable & (gather_phase == 2'd2)),
     .test_enable (scan_en),
     .gated_clk   (held1_clk)
   );
@@ -114,8 +118,8 @@ module prach_engine_butterfly (
   logic level_clk;
 
   prach_clock_gate u_level_gate (
-    .clk         (clk),
-    .enable      (gather_phase == 2'd3),
+    .clk         (free_clk),
+    .enable      (engine_enable & (gather_phase == 2'd3)),
     .test_enable (scan_en),
     .gated_clk   (level_clk)
   );

@@ -2,6 +2,7 @@ module prach_engine_zadoff_chu (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
+  input  logic       engine_enable,
   input  logic       clear,
   input  logic       start,
   input  logic [7:0] root,
@@ -30,11 +31,11 @@ module prach_engine_zadoff_chu (
   logic [7:0] delta;
   logic [6:0] lead;
 
-  // generator clocked only while it starts, leads or steps
+  // generator clocked only while it starts, leads or steps, from the free-running clock
   logic generator_enable;
   logic generator_clk;
 
-  assign generator_enable = clear | start | (lead != 7'd0) | step | restart;
+  assign generator_enable = engine_enable & (clear | start | (lead != 7'd0) | step | restart);
 
   prach_clock_gate u_generator_gate (
     .clk         (clk),
