@@ -240,8 +240,11 @@ register of the group can take a new value, so a gated group holds exactly
 the values that it would hold on the free-running clock, apart from the three
 cases described below the table. In scan capture the
 gates act as in function. The asynchronous reset reaches every gated flop
-without a clock. Gates inside the engine sit behind the engine's gate, which
-is open from a segment's start until its last power. The fraction below is
+without a clock. The engine's gate is open from a segment's start until its
+last power (``start | busy | clear``). The gates of groups inside the engine
+take the free-running clock and include that enable in their own, because a
+gate behind another gate makes the deepest branch of the tree, and the tree
+builder then delays every other branch to match it. The fraction below is
 the share of the lane testbench's workload cycles (194,049) in which a register
 of the group changes. The flops are counted in the synthesized netlist, where
 each collar keeps one flop for its 32 data-background bits.
@@ -263,17 +266,17 @@ each collar keeps one flop for its 32 data-background bits.
    * - ``u_held0_gate``, ``u_held2_gate``, ``u_held1_gate``
      - butterfly inputs ``held0``, ``held2``, ``held1``
      - 3 x 32
-     - ``gather_phase`` 0, 1, 2
+     - engine enable and ``gather_phase`` 0, 1, 2
      - 12.8 to 14.3%
    * - ``u_level_gate``
      - butterfly first level ``t0`` to ``t3``
      - 136
-     - ``gather_phase`` 3
+     - engine enable and ``gather_phase`` 3
      - 14.3%
    * - ``u_generator_gate``
      - Zadoff-Chu generator
      - 39
-     - ``clear | start | lead != 0 | step | restart``
+     - engine enable and ``clear | start | lead != 0 | step | restart``
      - 5.2%
    * - ``u_base_gate``
      - ``base_address``
@@ -974,7 +977,7 @@ share of workload cycles in which the group loads:
   ``busy``, and the two-port wrapper gates its collar on it, with a
   ``scan_en`` input of its own (0% in ``func``).
 
-Synthesis gives 15,526 cells and 1,972 flops for the lane, against 16,095 and
+Synthesis gives 15,533 cells and 1,972 flops for the lane, against 16,095 and
 1,971 for release 1.1, because the gated registers lose their load enables.
 The layout's power has not been measured with these changes.
 Both levels are built from it to GDS by ``make signoff``. A later change to
