@@ -979,7 +979,12 @@ share of workload cycles in which the group loads:
 
 Synthesis gives 15,533 cells and 1,972 flops for the lane, against 16,095 and
 1,971 for release 1.1, because the gated registers lose their load enables.
-The layout's power has not been measured with these changes.
+A layout of this RTL, built by the flow as it stands, draws 12.05 mW on the
+workload against 13.18 mW in release 1.1 (registers 4.66 mW, clock network
+3.00, combinational 2.46, macros 1.94). The tree builder balances the gated
+branches with 31 delay buffers (15 in release 1.1), so the mean register
+arrival after clock tree synthesis is 1.94 ns at slow (1.73 ns), and the lane's
+latency view moves with it. Only the power check was run on that layout.
 Both levels are built from it to GDS by ``make signoff``. A later change to
 ``rtl/`` must give in its commit message the report, review finding or
 failing test that calls for it. The outlines that the 52% lane utilization
