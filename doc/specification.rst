@@ -955,6 +955,15 @@ for the size that the requirements give as placed (Design review, T1). The
 only change to ``rtl/`` between the first freeze at 9feecfb and release 1.1 is
 that constant.
 
+Both levels are built from it to GDS by ``make signoff``. A later change to
+``rtl/`` must give in its commit message the report, review finding or
+failing test that calls for it. The outlines that the 52% lane utilization
+gives are 1,360.32 x 661.50 um for the lane and 2,800.80 x 2,003.40 um for
+the die (run record "Release 1.1"). Release 1.0 had a lane one row taller,
+665.28 um, before its area was recovered. The first outline at ``PEAKS`` = 2,
+653.94 um, came to 52.9% once the lane's transition limit and ECO had added
+their buffers.
+
 After release 1.1 the lane's clock gating was extended to cut its power, with
 no change at any port (see `Clocks, resets and modes`_). Each change and the
 share of workload cycles in which the group loads:
@@ -985,11 +994,3 @@ workload against 13.18 mW in release 1.1 (registers 4.66 mW, clock network
 branches with 31 delay buffers (15 in release 1.1), so the mean register
 arrival after clock tree synthesis is 1.94 ns at slow (1.73 ns), and the lane's
 latency view moves with it. Only the power check was run on that layout.
-Both levels are built from it to GDS by ``make signoff``. A later change to
-``rtl/`` must give in its commit message the report, review finding or
-failing test that calls for it. The outlines that the 52% lane utilization
-gives are 1,360.32 x 661.50 um for the lane and 2,800.80 x 2,003.40 um for
-the die (run record "Release 1.1"). Release 1.0 had a lane one row taller,
-665.28 um, before its area was recovered. The first outline at ``PEAKS`` = 2,
-653.94 um, came to 52.9% once the lane's transition limit and ECO had added
-their buffers.
