@@ -953,9 +953,7 @@ Design freeze
 The RTL is frozen as it stands at commit 6e30301, which set ``PEAKS`` to 2
 for the size that the requirements give as placed (Design review, T1). The
 only change to ``rtl/`` between the first freeze at 9feecfb and release 1.1 is
-that constant.
-
-Both levels are built from it to GDS by ``make signoff``. A later change to
+that constant. Both levels are built from it to GDS by ``make signoff``. A later change to
 ``rtl/`` must give in its commit message the report, review finding or
 failing test that calls for it. The outlines that the 52% lane utilization
 gives are 1,360.32 x 661.50 um for the lane and 2,800.80 x 2,003.40 um for
