@@ -27,11 +27,14 @@ module prach_engine (
   assign begin_segment = start & ~busy & ~clear;
 
   // clock gate, open from start until the last power
+  logic clock_enable;
   logic gated_clk;
+
+  assign clock_enable = start | busy | clear;
 
   prach_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | busy | clear),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -48,20 +51,36 @@ module prach_engine (
       sequence_valid <= 1'b0;
       sequence_pass  <= '0;
       sequence_count <= '0;
-      base_address   <= '0;
     end else if (clear) begin
       sequence_valid <= 1'b0;
     end else if (begin_segment) begin
       sequence_valid <= 1'b1;
       sequence_pass  <= '0;
       sequence_count <= '0;
-      base_address   <= start_addr;
     end else if (sequence_valid) begin
       sequence_count <= sequence_count + 8'd1;
       if (sequence_count == 8'd255) begin
         sequence_pass  <= sequence_pass + 4'd1;
         sequence_valid <= sequence_pass != 4'd8;
       end
+    end
+  end
+
+  // segment base, loaded once per segment
+  logic base_clk;
+
+  prach_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (begin_segment),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_address <= '0;
+    end else begin
+      base_address <= start_addr;
     end
   end
 
@@ -168,14 +187,16 @@ module prach_engine (
   assign in_preamble = combine_count <= 8'd69 || combine_count >= 8'd187;
 
   prach_engine_zadoff_chu u_zadoff_chu (
-    .clk     (gated_clk),
-    .rst_n   (rst_n),
-    .clear   (clear),
-    .start   (begin_segment),
-    .root    (root),
-    .step    (spectrum_pass && in_preamble),
-    .restart (spectrum_pass && combine_count == 8'd186),
-    .phase   (spectrum_phase)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .engine_enable (clock_enable),
+    .clear         (clear),
+    .start         (begin_segment),
+    .root          (root),
+    .step          (spectrum_pass && in_preamble),
+    .restart       (spectrum_pass && combine_count == 8'd186),
+    .phase         (spectrum_phase)
   );
 
   // stages 9 to 11
@@ -243,7 +264,10 @@ module prach_engine (
 
   prach_engine_butterfly u_butterfly (
     .clk             (gated_clk),
+    .free_clk        (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .engine_enable   (clock_enable),
     .from_history    (history_pipe[3]),
     .hist_data       (hist_data),
     .work_data       (work_rd_data),

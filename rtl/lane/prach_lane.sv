@@ -59,14 +59,8 @@ module prach_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
-      in_data_q <= '0;
       seg_valid_q <= 1'b0;
-      seg_start_q <= '0;
-      seg_offset_q <= '0;
-      seg_first_q <= 1'b0;
-      seg_pick_q <= 1'b0;
       seg_clear_q <= 1'b0;
-      cfg_root_q <= '0;
       pk_ready_q <= 1'b0;
       bist_en_512_q <= 1'b0;
       bist_en_256_q <= 1'b0;
@@ -77,14 +71,8 @@ module prach_lane #(
       bist_clear_q <= 1'b0;
     end else begin
       in_valid_q <= in_valid;
-      in_data_q <= in_data;
       seg_valid_q <= seg_valid;
-      seg_start_q <= seg_start;
-      seg_offset_q <= seg_offset;
-      seg_first_q <= seg_first;
-      seg_pick_q <= seg_pick;
       seg_clear_q <= seg_clear;
-      cfg_root_q <= cfg_root;
       pk_ready_q <= pk_ready;
       bist_en_512_q <= bist_en_512;
       bist_en_256_q <= bist_en_256;
@@ -93,6 +81,50 @@ module prach_lane #(
       bist_addr_q <= bist_addr;
       bist_data_q <= bist_data;
       bist_clear_q <= bist_clear;
+    end
+  end
+
+  // sample register, loaded only with a sample because the ingest takes in_data_q only with in_valid_q
+  logic sample_clk;
+
+  prach_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data_q <= '0;
+    end else begin
+      in_data_q <= in_data;
+    end
+  end
+
+  // command fields, loaded only with seg_valid because the lane takes them only at an accepted command
+  logic fields_clk;
+
+  prach_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (seg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_start_q <= '0;
+      seg_offset_q <= '0;
+      seg_first_q <= 1'b0;
+      seg_pick_q <= 1'b0;
+      cfg_root_q <= '0;
+    end else begin
+      seg_start_q <= seg_start;
+      seg_offset_q <= seg_offset;
+      seg_first_q <= seg_first;
+      seg_pick_q <= seg_pick;
+      cfg_root_q <= cfg_root;
     end
   end
 
@@ -122,11 +154,6 @@ module prach_lane #(
     if (!rst_n) begin
       active <= 1'b0;
       engine_start <= 1'b0;
-      segment_start <= '0;
-      segment_offset <= '0;
-      segment_first <= 1'b0;
-      segment_pick <= 1'b0;
-      segment_root <= '0;
     end else if (seg_clear_q) begin
       active <= 1'b0;
       engine_start <= 1'b0;
@@ -134,14 +161,35 @@ module prach_lane #(
       engine_start <= accept;
       if (accept) begin
         active <= 1'b1;
-        segment_start <= seg_start_q;
-        segment_offset <= seg_offset_q;
-        segment_first <= seg_first_q;
-        segment_pick <= seg_pick_q;
-        segment_root <= cfg_root_q;
       end else if (finish) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  // segment command, loaded once per segment
+  logic command_clk;
+
+  prach_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_start <= '0;
+      segment_offset <= '0;
+      segment_first <= 1'b0;
+      segment_pick <= 1'b0;
+      segment_root <= '0;
+    end else begin
+      segment_start <= seg_start_q;
+      segment_offset <= seg_offset_q;
+      segment_first <= seg_first_q;
+      segment_pick <= seg_pick_q;
+      segment_root <= cfg_root_q;
     end
   end
 
@@ -280,6 +328,7 @@ module prach_lane #(
   prach_sram_2p256x32 u_work (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .wr_en      (work_wr_en),
     .wr_addr    (work_wr_addr),
@@ -334,6 +383,7 @@ module prach_lane #(
   prach_sram_2p256x32 u_acc (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .wr_en      (acc_wr_en),
     .wr_addr    (acc_wr_addr),
