@@ -263,7 +263,7 @@ module prach_mbist (
       cycles <= '0;
     end else if (start) begin
       cycles <= 16'd1;
-    end else if (busy && cycles != 16'hFFFF) begin
+    end else if (cycles != 16'hFFFF) begin
       cycles <= cycles + 16'd1;
     end
   end

@@ -72,7 +72,7 @@ module prach_report
       drop_count <= '0;
     end else if (drop_count_clear) begin
       drop_count <= {15'b0, dropped};
-    end else if (dropped && drop_count != 16'hFFFF) begin
+    end else if (drop_count != 16'hFFFF) begin
       drop_count <= drop_count + 16'd1;
     end
   end

@@ -275,7 +275,7 @@ module prach_scheduler
       seg_cycles <= '0;
     end else if (seg_cycles_clear) begin
       seg_cycles <= finished ? measured : 16'd0;
-    end else if (finished && measured > seg_cycles) begin
+    end else if (measured > seg_cycles) begin
       seg_cycles <= measured;
     end
   end

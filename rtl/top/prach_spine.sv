@@ -99,7 +99,7 @@ module prach_spine (
       sample_count <= '0;
     end else if (dpath_clear) begin
       sample_count <= '0;
-    end else if (accepted) begin
+    end else begin
       sample_count <= sample_count + 24'd1;
     end
   end
@@ -122,7 +122,7 @@ module prach_spine (
       sample_drops <= '0;
     end else if (sample_drops_clear) begin
       sample_drops <= {23'b0, dropped};
-    end else if (dropped && sample_drops != 24'hFF_FFFF) begin
+    end else if (sample_drops != 24'hFF_FFFF) begin
       sample_drops <= sample_drops + 24'd1;
     end
   end

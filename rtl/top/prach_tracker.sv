@@ -56,7 +56,7 @@ module prach_tracker (
     end else if (dpath_clear) begin
       clearing   <= 1'b1;
       clear_addr <= '0;
-    end else if (clearing) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
       if (clear_addr == 8'hFF) begin
         clearing <= 1'b0;

@@ -84,7 +84,7 @@ module prach_window (
     end else if (dpath_clear) begin
       occ_count       <= '0;
       occasion_number <= '0;
-    end else if (occasion_start) begin
+    end else begin
       occ_count       <= occ_count + 8'd1;
       occasion_number <= occ_count;
     end
