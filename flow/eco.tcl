@@ -397,7 +397,9 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/5_3_eco.drc -verbose 1
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   if {![check_antennas]} break
-  repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
+  with_trees_released {
+    repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
+  }
   detailed_route -output_drc $build_dir/5_3_eco.drc -verbose 1
 }
 check_placement -verbose

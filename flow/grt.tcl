@@ -101,7 +101,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congestion
 
 # antennas by the global routes, before the detailed router fixes the wires
-repair_antennas [lindex $antenna_diode 0] -iterations 5 -ratio_margin $antenna_margin
+with_trees_released {
+  repair_antennas [lindex $antenna_diode 0] -iterations 5 -ratio_margin $antenna_margin
+}
 check_antennas -report_file $build_dir/5_1_grt.antenna
 check_placement -verbose
 

@@ -50,3 +50,19 @@ proc read_constraints {mode} {
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
 }
+
+# The reset and scan-enable trees are dont_touch from placement on, but an antenna diode may have to
+# join one of their nets, so the nets are released around each antenna repair.
+proc with_trees_released {script} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  uplevel 1 $script
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}

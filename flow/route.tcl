@@ -10,7 +10,9 @@ detailed_route {*}$route_args
 # each round of diodes reroutes the nets that it touched
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   if {![check_antennas]} break
-  repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
+  with_trees_released {
+    repair_antennas [lindex $antenna_diode 0] -ratio_margin $antenna_margin
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build_dir/5_2_route.antenna
