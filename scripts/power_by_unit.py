@@ -2,7 +2,10 @@
 """Power of one level's sign-off run by RTL unit, in the sign-off's own groups."""
 
 import argparse
+import ast
 import csv
+import glob
+import hashlib
 import json
 import os
 import re
@@ -11,6 +14,8 @@ import sys
 from cell_classes import CLOCK_GATES, CLOCK_NAMES, first_match
 
 LEVELS = {"lane": "prach_lane", "top": "prach_top"}
+LEVEL_RTL = {"lane": "rtl/lane/prach_lane.sv", "top": "rtl/top/prach_top.sv"}
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GROUPS = [
     ("registers", "sequential_power_mw"),
     ("clock", "clock_power_mw"),
@@ -39,7 +44,13 @@ A unit is an RTL instance one level below the level's top, and in the lane also
 one level below u_engine and each memory wrapper's u_collar. Clock gate wrappers
 count with their parent, and the level's own flops form the first row. Every
 leaf instance of power/instances.tsv is given to one row. A named instance
-(u_engine.u_multiplier.a_q[0]_reg) belongs to its unit by name. Clock tree cells
+(u_engine.u_multiplier.a_q[0]_reg) belongs to its unit by name. A register that
+synthesis named after a net of the level's top module (in_data[37]_reg) belongs
+to the instance whose output port drives that bit of the net, as the top
+module's named connections and the instantiated modules' port directions in
+--source give it, and a plain assign passes the driver on. The parsed RTL files
+must be those of the run's report.json, and the script fails on RTL that it
+cannot parse or on a net bit that outputs of two instances drive. Clock tree cells
 are given to the unit whose registers and macros they drive, or to the nearest
 unit that holds them all, else to the shared clock row. Cells that synthesis
 renamed (_12345_, place*, hold*) are given the same way by the registers, macros,
@@ -84,6 +95,300 @@ def read_report(folder):
     if missing:
         raise Failure(f"{path}: no {', '.join(missing)}")
     return {key: float(figures[key]) for key in keys}
+
+
+KEYWORDS = {
+    "always", "always_comb", "always_ff", "always_latch", "assign", "begin", "case", "default", "else", "end",
+    "endcase", "endfunction", "endmodule", "endtask", "for", "function", "if", "import", "initial", "input",
+    "localparam", "logic", "output", "parameter", "priority", "reg", "return", "task", "typedef", "unique", "wire",
+}
+IDENTIFIER = r"[A-Za-z_]\w*"
+REFERENCE = re.compile(rf"({IDENTIFIER})((?:\s*\[[^\[\]]+\])*)$")
+
+
+def without_comments(text):
+    return re.sub(r"/\*.*?\*/|//[^\n]*", " ", text, flags=re.S)
+
+
+def closing(text, start):
+    """Index just past the bracket that closes the one at text[start]."""
+    pairs = {"(": ")", "[": "]", "{": "}"}
+    stack = []
+    for index in range(start, len(text)):
+        if text[index] in pairs:
+            stack.append(pairs[text[index]])
+        elif stack and text[index] == stack[-1]:
+            stack.pop()
+            if not stack:
+                return index + 1
+        elif text[index] in ")]}":
+            break
+    raise Failure(f"unbalanced {text[start]} in {text[start:start + 60]!r}")
+
+
+def split_top(text, separator=","):
+    """Split at separators outside brackets."""
+    parts = []
+    depth = 0
+    start = 0
+    for index, char in enumerate(text):
+        if char in "([{":
+            depth += 1
+        elif char in ")]}":
+            depth -= 1
+        elif char == separator and depth == 0:
+            parts.append(text[start:index])
+            start = index + 1
+    parts.append(text[start:])
+    return [part.strip() for part in parts]
+
+
+def evaluate(expression, constants, where):
+    """An integer constant expression of literals, parameters and + - * / %."""
+    expression = re.sub(rf"{IDENTIFIER}::", "", expression.strip())
+
+    def value(node):
+        if isinstance(node, ast.Constant) and isinstance(node.value, int):
+            return node.value
+        if isinstance(node, ast.Name) and node.id in constants:
+            return constants[node.id]
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.USub):
+            return -value(node.operand)
+        if isinstance(node, ast.BinOp):
+            left, right = value(node.left), value(node.right)
+            operations = {ast.Add: lambda: left + right, ast.Sub: lambda: left - right,
+                          ast.Mult: lambda: left * right, ast.Div: lambda: left // right,
+                          ast.FloorDiv: lambda: left // right, ast.Mod: lambda: left % right}
+            if type(node.op) in operations:
+                return operations[type(node.op)]()
+        raise ValueError
+
+    try:
+        return value(ast.parse(expression, mode="eval").body)
+    except (SyntaxError, ValueError, ZeroDivisionError):
+        raise Failure(f"{where}: unparsed constant {expression!r}") from None
+
+
+def packed_dims(text, constants, where):
+    dims = []
+    for select in re.findall(r"\[([^\[\]]+)\]", text):
+        if ":" not in select:
+            raise Failure(f"{where}: unparsed range [{select}]")
+        high, low = select.split(":", 1)
+        high, low = evaluate(high, constants, where), evaluate(low, constants, where)
+        if high < low:
+            raise Failure(f"{where}: ascending range [{select}] is not supported")
+        dims.append((high, low))
+    return dims
+
+
+def package_constants(source):
+    constants = {}
+    for path in sorted(glob.glob(os.path.join(source, "rtl", "**", "*_pkg.sv"), recursive=True)):
+        with open(path) as handle:
+            text = without_comments(handle.read())
+        for name, expression in re.findall(rf"localparam\s+(?:int\s+)?({IDENTIFIER})\s*=\s*([^;]+);", text):
+            constants[name] = evaluate(expression, constants, path)
+    return constants
+
+
+def instance_statement(statement):
+    """Module, instance name and connection list of an instantiation, else None."""
+    found = re.match(rf"({IDENTIFIER})\s*", statement)
+    if not found or found.group(1) in KEYWORDS:
+        return None
+    position = found.end()
+    if statement[position:position + 1] == "#":
+        start = statement.find("(", position)
+        if start < 0:
+            return None
+        position = closing(statement, start)
+    name = re.compile(rf"\s*({IDENTIFIER})\s*\(").match(statement, position)
+    if not name:
+        return None
+    start = name.end() - 1
+    if closing(statement, start) != len(statement):
+        return None
+    return found.group(1), name.group(1), statement[start + 1:-1]
+
+
+def read_module(path, constants, ports_only=False):
+    """Parameters, ports with direction and packed dims, nets, instances and plain assigns of one module."""
+    with open(need(path)) as handle:
+        text = without_comments(handle.read())
+    found = re.search(rf"\bmodule\s+({IDENTIFIER})\s*", text)
+    if not found:
+        raise Failure(f"{path}: no module")
+    module = {"name": found.group(1), "ports": {}, "nets": {}, "instances": [], "aliases": []}
+    constants = dict(constants)
+    position = found.end()
+
+    # parameters with their defaults
+    if text[position] == "#":
+        start = text.index("(", position)
+        end = closing(text, start)
+        for item in split_top(text[start + 1:end - 1]):
+            parameter = re.match(rf"(?:parameter\s+)?(?:int\s+|integer\s+)?({IDENTIFIER})\s*=\s*(.+)$", item, re.S)
+            if not parameter:
+                raise Failure(f"{path}: unparsed parameter {item!r}")
+            constants[parameter.group(1)] = evaluate(parameter.group(2), constants, path)
+        position = end
+    header_import = re.compile(rf"\s*import\s+{IDENTIFIER}::(?:\*|{IDENTIFIER})\s*;")
+    while header_import.match(text, position):
+        position = header_import.match(text, position).end()
+    while text[position].isspace():
+        position += 1
+    if text[position] != "(":
+        raise Failure(f"{path}: no port list")
+    end = closing(text, position)
+
+    # ANSI ports, a direction carrying over to the names after it
+    direction = None
+    dims = []
+    for item in split_top(text[position + 1:end - 1]):
+        port = re.match(rf"(?:(input|output|inout)\s+)?(?:(?:var\s+)?(?:logic|wire|reg)\s+)?(?:signed\s+)?"
+                        rf"((?:\[[^\[\]]+\]\s*)*)({IDENTIFIER})$", item)
+        if not port or not (port.group(1) or direction):
+            raise Failure(f"{path}: unparsed port {item!r}")
+        if port.group(1):
+            direction = port.group(1)
+            dims = packed_dims(port.group(2), constants, path)
+        elif port.group(2):
+            dims = packed_dims(port.group(2), constants, path)
+        module["ports"][port.group(3)] = direction
+        module["nets"][port.group(3)] = dims
+    if ports_only:
+        return module
+    body = text[text.index(";", end) + 1:]
+    if re.search(r"\b(generate|genvar)\b", body):
+        raise Failure(f"{path}: generate blocks are not supported")
+
+    for statement in split_top(body, ";"):
+        statement = " ".join(statement.split())
+
+        # a block's closing words carry no semicolon, so they lead the next statement
+        statement = re.sub(r"^(?:(?:end|endcase|endfunction|endtask)\b(?:\s*:\s*\w+)?\s*)+", "", statement)
+        constant = re.match(rf"localparam\s+(?:int\s+|integer\s+)?({IDENTIFIER})\s*=\s*(.+)$", statement)
+        if constant:
+            constants[constant.group(1)] = evaluate(constant.group(2), constants, path)
+            continue
+        declaration = re.match(rf"(?:var\s+)?(?:logic|wire|reg)\s+(?:signed\s+)?((?:\[[^\[\]]+\]\s*)*)"
+                               rf"({IDENTIFIER}(?:\s*,\s*{IDENTIFIER})*)$", statement)
+        if declaration:
+            for name in re.split(r"\s*,\s*", declaration.group(2)):
+                module["nets"][name] = packed_dims(declaration.group(1), constants, path)
+            continue
+        alias = re.match(rf"assign ({IDENTIFIER}) = ({IDENTIFIER}(?:\s*\[[^\[\]]+\])*)$", statement)
+        if alias:
+            module["aliases"].append((alias.group(1), alias.group(2)))
+            continue
+        instance = instance_statement(statement)
+        if not instance:
+            continue
+        module_name, name, connections = instance
+        pins = {}
+        for item in split_top(connections):
+            pin = re.match(rf"\.({IDENTIFIER})\s*(?:\((.*)\))?$", item)
+            if not pin:
+                raise Failure(f"{path}: {name} has a connection that is not named: {item!r}")
+            pins[pin.group(1)] = (pin.group(2) if pin.group(2) is not None else pin.group(1)).strip()
+        module["instances"].append((module_name, name, pins))
+    module["constants"] = constants
+    return module
+
+
+def reference_bits(text, nets, constants, where):
+    """Flat bit indices of a net reference, as yosys numbers a packed array."""
+    found = REFERENCE.match(text.strip())
+    if not found or found.group(1) not in nets:
+        raise Failure(f"{where}: unparsed net {text!r}")
+    name = found.group(1)
+    dims = nets[name]
+    width = 1
+    for high, low in dims:
+        width *= high - low + 1
+    first, last = 0, width - 1
+    selects = re.findall(r"\[([^\[\]]+)\]", found.group(2))
+    if len(selects) > len(dims):
+        raise Failure(f"{where}: {text!r} has more selects than {name} has dimensions")
+    for depth, select in enumerate(selects):
+        high, low = dims[depth]
+        inner = 1
+        for inner_high, inner_low in dims[depth + 1:]:
+            inner *= inner_high - inner_low + 1
+        if ":" in select:
+            if depth != len(selects) - 1:
+                raise Failure(f"{where}: unparsed select in {text!r}")
+            top, bottom = (evaluate(part, constants, where) for part in select.split(":", 1))
+        else:
+            top = bottom = evaluate(select, constants, where)
+        if not low <= bottom <= top <= high:
+            raise Failure(f"{where}: {text!r} is outside {name}")
+        first, last = first + (bottom - low) * inner, first + (top - low + 1) * inner - 1
+    return name, list(range(first, last + 1))
+
+
+def read_drivers(level, source, run_inputs):
+    """Instance that drives each bit of the level's nets, from its top module and its instances' ports."""
+    constants = package_constants(source)
+    path = os.path.join(source, LEVEL_RTL[level])
+    top = read_module(path, constants)
+    if not top["instances"]:
+        raise Failure(f"{path}: no instances")
+    parsed = [path] + sorted(glob.glob(os.path.join(source, "rtl", "**", "*_pkg.sv"), recursive=True))
+    nets = top["nets"]
+    drivers = {}
+    for module_name, instance, pins in top["instances"]:
+        files = glob.glob(os.path.join(source, "rtl", "**", f"{module_name}.sv"), recursive=True)
+        if len(files) != 1:
+            raise Failure(f"{path}: {len(files)} RTL files for {module_name} of {instance}")
+        parsed.append(files[0])
+        ports = read_module(files[0], constants, ports_only=True)["ports"]
+        for pin, connection in pins.items():
+            if pin not in ports:
+                raise Failure(f"{path}: {instance} connects {pin}, which {module_name} does not have")
+            if ports[pin] != "output" or not connection:
+                continue
+            parts = split_top(connection[1:-1]) if connection.startswith("{") else [connection]
+            for part in parts:
+                name, bits = reference_bits(part, nets, top["constants"], f"{path}: {instance}.{pin}")
+                for bit in bits:
+                    drivers.setdefault((name, bit), set()).add(instance)
+    for (name, bit), instances in sorted(drivers.items()):
+        if len(instances) > 1:
+            raise Failure(f"{path}: bit {bit} of {name} matches outputs of {' and '.join(sorted(instances))}")
+
+    # a plain assign passes its right side's drivers to the left
+    for left, right in top["aliases"]:
+        if left not in nets:
+            raise Failure(f"{path}: assign to undeclared {left}")
+        name, bits = reference_bits(right, nets, top["constants"], f"{path}: assign {left}")
+        left_bits = reference_bits(left, nets, top["constants"], path)[1]
+        if len(bits) != len(left_bits):
+            raise Failure(f"{path}: assign {left} = {right} joins nets of different widths")
+        for left_bit, bit in zip(left_bits, bits):
+            if (name, bit) in drivers:
+                drivers.setdefault((left, left_bit), set()).update(drivers[(name, bit)])
+
+    # the map is only as good as its match to the run's own RTL
+    for file in parsed:
+        key = os.path.relpath(file, source)
+        with open(file, "rb") as handle:
+            digest = hashlib.sha256(handle.read()).hexdigest()
+        if key not in run_inputs:
+            raise Failure(f"the run does not record {key} among its inputs")
+        if run_inputs[key] != digest:
+            raise Failure(f"{file} is not the RTL of the run (give --source a checkout of the run's commit)")
+    return drivers, nets
+
+
+def read_inputs(folder):
+    path = need(os.path.join(folder, "report.json"))
+    with open(path) as handle:
+        inputs = json.load(handle).get("inputs")
+    if not isinstance(inputs, dict) or not inputs:
+        raise Failure(f"{path}: no inputs")
+    return inputs
 
 
 def read_instances(folder):
@@ -269,12 +574,14 @@ def common_unit(units, own):
 
 
 class Level:
-    def __init__(self, level, folder, lane_folder):
+    def __init__(self, level, folder, lane_folder, source):
         self.level = level
         self.design = LEVELS[level]
         self.folder = folder
         self.report = read_report(folder)
         self.instances = read_instances(folder)
+        self.drivers, self.nets = read_drivers(level, source, read_inputs(folder))
+        self.driven = self.driven_registers()
         self.activity = read_activity(folder)
         self.ports, self.netlist, aliases = read_netlist(folder)
         libraries = [CELL_LIB] + sorted(
@@ -323,6 +630,32 @@ class Level:
             else:
                 self.sinks.setdefault(port, []).append((None, port))
 
+    def driven_registers(self):
+        """Unit of each register that synthesis named after a net that an instance output drives."""
+        driven = {}
+        self.unclaimed = 0
+        for name, item in self.instances.items():
+            if not FLOP.match(item["cell"]) or unit_path(name, self.level) is not None:
+                continue
+            found = re.match(r"([A-Za-z_]\w*)(?:\[(\d+)\])?_reg$", name)
+            if not found or found.group(1) not in self.nets:
+                self.unclaimed += 1
+                continue
+            width = 1
+            for high, low in self.nets[found.group(1)]:
+                width *= high - low + 1
+            if found.group(2) is None and width != 1 or found.group(2) is not None and int(found.group(2)) >= width:
+                raise Failure(f"register {name} does not fit the {width} bits of {found.group(1)}")
+            instances = self.drivers.get((found.group(1), int(found.group(2) or 0)), set())
+            if instances:
+                driven[name] = next(iter(instances))
+            else:
+                self.unclaimed += 1
+        return driven
+
+    def unit(self, name):
+        return unit_path(name, self.level) or self.driven.get(name)
+
     def kind(self, name):
         cell = self.instances[name]["cell"]
         if MACRO.match(cell) or cell == HARD_BLOCK:
@@ -349,13 +682,13 @@ class Level:
                     found.add(self.design)
                 else:
                     found |= self.endpoints(pin, through, memo)
-            elif self.kind(name) in through and unit_path(name, self.level) is None:
+            elif self.kind(name) in through and self.unit(name) is None:
                 for output in self.outputs(name):
                     found |= self.endpoints(output, through, memo)
             elif self.instances[name]["cell"] == HARD_BLOCK:
                 found.add(name)
             else:
-                found.add(unit_path(name, self.level) or self.design)
+                found.add(self.unit(name) or self.design)
         memo[net] = found
         return found
 
@@ -366,7 +699,7 @@ class Level:
         logic_memo = {}
         for name in self.instances:
             kind = self.kind(name)
-            unit = unit_path(name, self.level)
+            unit = self.unit(name)
             if self.instances[name]["cell"] == HARD_BLOCK:
                 unit = name
             if unit is None and (name not in self.netlist or not self.outputs(name)):
@@ -537,13 +870,15 @@ def main():
     parser.add_argument("--signoff", required=True, metavar="DIR", help="the level's sign-off run folder")
     parser.add_argument("--lane", metavar="DIR",
                         help="the lane's sign-off run, for the top (by default prach_lane beside DIR)")
+    parser.add_argument("--source", metavar="DIR", default=REPOSITORY,
+                        help="checkout whose rtl/ the run was built from (by default this one)")
     parser.add_argument("--csv", metavar="FILE", help="also write the table as CSV")
     parser.add_argument("--rst", metavar="FILE", help="also write the table as reStructuredText")
     arguments = parser.parse_args()
     lane_folder = arguments.lane or os.path.join(os.path.dirname(os.path.normpath(arguments.signoff)), "prach_lane")
 
     try:
-        level = Level(arguments.level, arguments.signoff, lane_folder)
+        level = Level(arguments.level, arguments.signoff, lane_folder, arguments.source)
         rows, totals = level.table()
     except (Failure, OSError, json.JSONDecodeError) as error:
         print(f"power_by_unit: {error}", file=sys.stderr)
