@@ -19,7 +19,13 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases
 	diff -r -q tests/cases build/cases --exclude=README.rst --exclude=lane_vectors
 
-function: function-lane function-top
+# the top's run waits for the lane's, even when the lane's fails, because side by side in CI
+# the top's mutants check twice stopped on a FileNotFoundError for one of its own proof logs
+function:
+	@status=0; \
+	$(MAKE) function-lane || status=1; \
+	$(MAKE) function-top || status=1; \
+	exit $$status
 
 function-lane:
 	$(SIGNOFF) run signoff/prach_lane.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_lane_function
