@@ -89,7 +89,16 @@ foreach name $fanout_tree_drivers {
   if {$driver eq "NULL" || [$driver getNet] eq "NULL"} {
     error "fanout tree driver $name not found"
   }
-  lappend pending [list [$driver getNet] 0]
+
+  # a port keeps its own buffer, and the tree starts behind it
+  set net [$driver getNet]
+  set port_buffers [lmap iterm [$net getITerms] {
+    expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength [$net getBTerms]] && [llength [$net getITerms]] == 1 && [llength $port_buffers] == 1} {
+    set net [[[lindex $port_buffers 0] findITerm X] getNet]
+  }
+  lappend pending [list $net 0]
 }
 
 # The walk passes at most two gates, the test-mode mux of a reset synchronizer, so that it never
@@ -178,18 +187,25 @@ while {[llength $pending]} {
   }
   lappend cells $root
 
-  # dont_touch, so that the repairs of this and later stages and the ECO leave the tree as built
-  $net setDoNotTouch 1
-  foreach cell $cells {
-    $cell setDoNotTouch 1
-    [[$cell findITerm X] getNet] setDoNotTouch 1
-  }
   lappend trees [list [$net getName] $root [expr {$level + 1}] $cells [llength $loads] [llength $buffers] $leaves]
   puts "fanout tree on [$net getName]: [llength $loads] loads, [llength $buffers] placement buffers removed,\
     [llength $cells] buffers in [expr {$level + 1}] levels"
 }
 if {![llength $trees]} {
   error "no net of $fanout_tree_drivers is over the fanout limit"
+}
+
+# supplies first, since global_connect leaves dont_touch cells alone
+global_connect
+
+# dont_touch, so that the repairs of this and later stages and the ECO leave the trees as built
+foreach tree $trees {
+  lassign $tree name root levels cells
+  [[block] findNet $name] setDoNotTouch 1
+  foreach cell $cells {
+    $cell setDoNotTouch 1
+    [[$cell findITerm X] getNet] setDoNotTouch 1
+  }
 }
 detailed_placement
 estimate_parasitics -placement
