@@ -286,6 +286,34 @@ puts "eco: $strong_outputs output buffers at their strongest size"
 # The lane's outputs may change right after the clock at the boundary, and the top's pin registers
 # sit behind them with almost no wire and a late clock, which the lane's timing model hides.
 # Each pin register takes a delay cell at its input, so the top's side holds on its own.
+# A lane output may also open a clock gate in the cycle that it is high (the orderer's lane word
+# registers load with pk_valid). Its logic ends at the gate's enable, which the tree clocks ahead of
+# the registers, so that hold needs no boundary cell.
+proc gate_enable_only {inst depth} {
+  if {$depth == 0 || [$inst getMaster] eq "NULL" || [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set reached 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set next [$load getInst]
+      if {[[$next getMaster] getName] eq "sg13g2_slgcp_1" && [[$load getMTerm] getName] eq "GATE"} {
+        set reached 1
+      } elseif {![gate_enable_only $next [expr {$depth - 1}]]} {
+        return 0
+      } else {
+        set reached 1
+      }
+    }
+    if {[llength [[$output getNet] getBTerms]]} {
+      return 0
+    }
+  }
+  return $reached
+}
+
 set boundary_delays 0
 set boundary_held 0
 foreach lane [[block] getInsts] {
@@ -318,6 +346,7 @@ foreach lane [[block] getInsts] {
           lappend front [[$inst findITerm X] getNet] [expr {$delayed || $long}]
           continue
         }
+        if {($master eq "sg13g2_slgcp_1" && [[$load getMTerm] getName] eq "GATE") || [gate_enable_only $inst 3]} continue
         if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_*df* $master]} {
           error "[$lane getName]/[[$iterm getMTerm] getName] reaches [$inst getName]/[[$load getMTerm] getName], not a pin register"
         }
