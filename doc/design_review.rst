@@ -7,7 +7,10 @@ review, S1 to S4 from a second review of the plan after it was fixed, T1
 to T4 from a review of the landed design, H1 to H5 from a review of release
 1.0, and C1 to C10 from a review of the change to the lanes' clock (Specification,
 section Clocks, resets and modes), made with the requirements and the change
-alone. Figures of release 1.1 are those of its run record.
+alone. Figures of release 1.1 are those of its run record. P1 to P4 come from a
+review of release 1.1, and G1 to G4 from a review of the clock gates and the
+reset and scan-enable trees of release 1.2, made with the requirements and the
+change alone; G4 was found by the first full run of that change.
 Every finding is fixed in the design, except C6, which is accepted with its reason. Runs are those of Verification, section
 Runs, and flow checks that do not exist yet are marked planned.
 

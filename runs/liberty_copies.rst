@@ -223,9 +223,11 @@ Setup, recovery and the clock gates' setup are judged with the platform copy
 alone. Against the PDK's file they are then optimistic, by 0.254 ns on the
 worst flat setup path at slow. This stays open: the sign-off reads the
 platform copy, and a second late check with the PDK's file would make the
-project's own check stricter than the sign-off's. ``flow/platform.tcl`` still
-points ``cell_lib`` at the PDK's files, so until it is changed both flat
-sessions of a mode and corner read the same file.
+project's own check stricter than the sign-off's. ``flow/platform.tcl`` now
+points ``cell_lib`` at the platform copies (f32b41f), so synthesis, every
+stage of the flow, the ECO, the lane's hand-off model, flat timing and
+``check_layout.py`` read the sign-off's files, and flat timing's second
+session reads the PDK's.
 
 The functional simulations (``x_after_reset.sh``, ``scan_shift.py``,
 ``netlist_mbist.sh``) now take the platform copy of the typical file. They
@@ -234,8 +236,43 @@ chain shifted (lane 461 flops, top 767), and MBIST done after 8,007 cycles
 with each stuck bit on its own fail bit. ``start_states.sh`` and
 ``peaks_range.sh`` name no cell Liberty and were not run.
 
-Figures so far
---------------
+The switch alone
+----------------
+
+The lane was built once more from the release 1.1 RTL with only the
+Liberty changed, through the ECO and the final stage (its own clone, 8
+threads). The flow's own reports, each read with its own file:
+
+.. list-table:: Lane, release 1.1 RTL, by the flow's cell Liberty
+   :header-rows: 1
+
+   * - figure
+     - PDK (release 1.1 run)
+     - platform copy
+   * - setup after placement (ns)
+     - +0.260
+     - +0.084
+   * - setup after global route (ns)
+     - +0.016
+     - -0.078
+   * - setup after the ECO (ns)
+     - +0.250
+     - +0.491
+   * - hold after the ECO (ns)
+     - +0.051
+     - +0.048
+   * - cell area (um2)
+     - 270,164
+     - 269,001
+
+Synthesis maps differently with the other file, so the stage figures move
+both ways before the ECO, which repairs on the extraction with its setup
+margin and ends 0.24 ns better with the platform copy. No sign-off was run
+on that lane. The release 1.2 runs build both levels with the platform
+copies (run record "Release 1.2").
+
+Figures until release 1.1
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +300,8 @@ Figures so far
 Not checked
 -----------
 
-The flow, the lane's hand-off model and the sign-off were not rerun with the
-platform copies, so every layout figure here comes from a layout that was
-built and repaired with the PDK's file. Power was not computed with the
+Apart from the lane above, the comparison's figures come from layouts that
+were built and repaired with the PDK's file. Power was not computed with the
 sign-off's activity and either file, which leaves the 1.9% as an estimate.
 ``scripts/compare_releases.py`` reads only the sessions with the flow's
 file, so its flat hold and removal figures leave out the second file.
