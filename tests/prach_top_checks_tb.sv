@@ -621,14 +621,15 @@ module prach_top_checks_tb;
     logic [31:0] value;
     longint segment_start;
 
-    // reports queued behind a low rpt_ready when the core is reset
+    // reset with a full queue
     occasion_config();
     rpt_ready = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < QUEUE_ROOM; i++) begin
       short_occasion();
       wait_occasion_end();
     end
-    if (!rpt_valid) fail("no report offered after four occasions");
+    reg_expect("DROP_COUNT before the reset", ADDR_DROP_COUNT, 32'd0);
+    if (!rpt_valid) fail("no report offered before the reset");
     core_reset_pulse();
     earliest_report = NEVER;
     report_word.delete();
