@@ -159,7 +159,6 @@ module prach_top_checks_tb;
   int          stream_gap;
   longint      stream_left;
   logic [3:0]  stream_beams;
-  longint      beam0_driven;
   longint      sample_log [$];
   bit          slot_request;
   logic [23:0] slot_delay;
@@ -186,10 +185,7 @@ module prach_top_checks_tb;
     end else if (stream_left > 0 && stream_gap > 0 && cycle % stream_gap == 0) begin
       chn_valid = stream_beams;
       stream_left--;
-      if (stream_beams[0]) begin
-        beam0_driven++;
-        sample_log.push_back(cycle);
-      end
+      if (stream_beams[0]) sample_log.push_back(cycle);
     end
   endtask
 
@@ -322,7 +318,6 @@ module prach_top_checks_tb;
 
   // report port
   bit          ready_random;
-  int          reports_seen;
   logic [63:0] report_word [$];
   longint      earliest_report;
 
@@ -338,7 +333,6 @@ module prach_top_checks_tb;
   always @(posedge clk) begin
     if (judge && !failed && !core_in_reset() && rpt_valid && rpt_ready) begin
       report_word.push_back(rpt_data);
-      reports_seen++;
       last_progress = cycle;
     end
   end
@@ -378,7 +372,6 @@ module prach_top_checks_tb;
     @(negedge clk);
     chn_valid = 4'd0;
     tim_slot = 1'b0;
-    beam0_driven = 0;
   endtask
 
   // BIST starts
@@ -406,7 +399,6 @@ module prach_top_checks_tb;
   endtask
 
   task automatic check_bist_result(string label, logic [17:0] failing, int cycles_expected);
-    logic [31:0] value;
     if (mbist_fail !== (failing != '0)) fail($sformatf("%s: mbist_fail %0d, expected fail bits 0x%05h", label, mbist_fail, failing));
     reg_expect({label, ": MBIST_FAIL"}, ADDR_MBIST_FAIL, 32'(failing));
     reg_expect({label, ": STATUS"}, ADDR_STATUS, {28'd0, failing != '0, 3'b100}, 32'hE);
@@ -687,7 +679,6 @@ module prach_top_checks_tb;
     #(clk_period * 4.0);
     @(negedge clk);
     rst_n = 1'b1;
-    beam0_driven = 0;
     stream_beams = 4'hF;
     stream_gap = 1;
     stream_left = 20;
@@ -747,12 +738,10 @@ module prach_top_checks_tb;
     mbist_en = 1'b0;
     rpt_ready = 1'b1;
     ready_random = 1'b0;
-    reports_seen = 0;
     earliest_report = 0;
     stream_gap = 0;
     stream_left = 0;
     stream_beams = 4'hF;
-    beam0_driven = 0;
     slot_request = 1'b0;
     slot_delay = 24'd0;
     slot_drift = 16'd0;
