@@ -352,23 +352,12 @@ clock, because their wrapper is also placed at the top, where it has no
 are not gated, because their stages are valid in all but 0.2% of the cycles in
 which the engine's gate is open.
 
-The top gates the clock of every group of about eight or more registers that
-holds its value in most cycles, with one gate per group in the unit that owns
-it. A gate's enable is the condition under which any register of its group
-loads, taken from registers or short logic. The west data registers load only
-with ``chn_valid`` of their beam (the register beside the lane one cycle
-later), and the ``tim_delay`` and ``tim_drift`` registers only with
-``tim_slot``, because these pins carry no data between their strobes. The
-orderer's lane word registers are clocked while ``pk_valid`` is high and in the
-cycle after it falls, since a lane drives ``pk_data`` to 0 while ``pk_valid``
-is low. The MBIST controller and the pin registers of the lanes' fail flags
-are clocked from a start until the controller is idle again, so they never run
-in ``func`` and always run through a test. An asynchronous reset acts on
-a gated flop while its gate is closed. In the sustained workload no gated flop is
-clocked in more than 3.3% of the cycles (the stream registers, once per
-sample). About 330 flops stay on the free-running clocks: the registers of the
-two top SRAM wrappers, the segment timer, which counts in every cycle, and
-groups of fewer than eight flops.
+The top's RTL keeps the sixteen gates of release 1.1, in the orderer and the
+report formatter. Gates on the top's other idle groups (51 in all) brought
+the top's own cells from 15.94 to 6.30 mW on the workload in a full run, but
+moved the sign-off's mutant draw at the top to places that the top's
+testbench does not observe, which is locked for this release, so the
+change was withdrawn (run record "Release 1.2").
 
 The tree's last buffers (its leaves) each drive at most eight register clock
 pins within 50 um, and are ``sg13g2_buf_4`` at both levels. Left to itself,
@@ -1011,40 +1000,8 @@ branches with 31 delay buffers (15 in release 1.1), so the mean register
 arrival after clock tree synthesis is 1.94 ns at slow (1.73 ns), and the lane's
 latency view moves with it. Only the power check was run on that layout.
 
-Since release 1.1 the top's RTL has gained clock gates. The top's own cells
-drew 15.94 mW at typical in release 1.1 (run record "Release 1.1"), most of
-it at register clock pins and in the clock tree, while most of its registers
-held their value in most cycles. The reason for each change is the share of
-cycles in which a register of the group changed in the sustained workload run
-(473,873 cycles) before it:
-
-* ``prach_spine``: the west data pin registers (128 flops) and the registers
-  beside the lanes (128) changed in every cycle, because the channelizer's
-  pins carry new data in every cycle, although a beam brings a sample in only
-  3.3% of them. They now load with their beam's sample. ``sample_count`` (24)
-  changed in 3.3% and ``SAMPLE_DROPS`` (24) never.
-* ``prach_window``: the ``tim_delay`` and ``tim_drift`` registers (40) changed
-  in every cycle and now load with ``tim_slot`` (4 strobes). The occasion
-  number (16), the window placement (53) and ``WINDOW_START`` (24) each loaded
-  5 times.
-* ``prach_scheduler``: the occasion state (11), the next segment's target and
-  address (27) and the command fields (17) each changed in 0.02%, ``cfg_root``
-  (32) twice, ``SEG_CYCLES`` and ``OVERRUNS`` (16 each) at most 4 times.
-* ``prach_orderer``: the lane word registers (128) and the collection counters
-  (13) changed in 0.09%, the read tags (21) in 0.08% and the merge registers
-  (193) in 0.10%. The read tags now shift only while a read is in flight.
-* ``prach_tracker``: the clear counter (9) changed in 0.05% and the update
-  registers (20) in 0.04%.
-* ``prach_report``: the queue pointers, the skid buffer and the east port
-  registers (140) changed in 0.02% and ``DROP_COUNT`` (16) never.
-* ``prach_mbist``: the controller, its cycle count and the lanes' fail pin
-  registers (91) never changed in ``func`` except the wait counter, which ran
-  in every cycle and is now held while idle. It is loaded at every start.
-* ``prach_regfile``: the configuration and the held read data (115) loaded 14
-  times.
-* ``prach_reg_frontend``: the held request (47) and the acknowledge and read
-  data at the pins (33) changed in 0.01% and 0.02% of the ``reg_clk`` cycles.
-
-Every bench run gives the same value changes at every top register as the
-release 1.1 RTL, except at the registers that now load with their strobe, the
-idle wait counter and the read tags between reads.
+The top's RTL is that of release 1.1. Clock gates on the top's idle groups
+were written after release 1.1 (0c2c11e, d258143), each group with the share
+of workload cycles in which it loads as its reason, and withdrawn again
+because the top's locked testbench does not reach the mutant bars on their
+draw (run record "Release 1.2").

@@ -54,7 +54,6 @@ module prach_top (
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
     .test_mode  (test_mode),
-    .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -94,7 +93,6 @@ module prach_top (
   prach_regfile u_regfile (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
     .req_held           (req_held),
     .addr_held          (addr_held),
     .we_held            (we_held),
@@ -147,7 +145,6 @@ module prach_top (
   prach_mbist u_mbist (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
     .mbist_en         (mbist_en),
     .reg_start        (mbist_start),
     .lanes_quiet      (lanes_quiet),
@@ -182,7 +179,6 @@ module prach_top (
   prach_spine u_spine (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
     .chn_valid          (chn_valid),
     .chn_iq0            (chn_iq0),
     .chn_iq1            (chn_iq1),
@@ -206,7 +202,6 @@ module prach_top (
   prach_window u_window (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .tim_delay       (tim_delay),
     .tim_drift       (tim_drift),
     .tim_slot        (tim_slot),
@@ -242,7 +237,6 @@ module prach_top (
   prach_scheduler u_scheduler (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
     .ctrl_enable      (ctrl_enable),
     .stop             (bist_stop),
     .dpath_clear      (dpath_clear),
@@ -357,7 +351,6 @@ module prach_top (
   prach_tracker u_tracking (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
     .dpath_clear      (dpath_clear),
     .det_valid        (det_valid),
     .det_lane         (det_lane),
