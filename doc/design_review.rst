@@ -333,3 +333,82 @@ Runs, and flow checks that do not exist yet are marked planned.
      - The tree stage and the ECO fail at the limit, and the ECO measures the
        balance on the routed, legal layout.
      - the tree stage and the ECO in every run
+   * - P1
+     - medium
+     - ``.ci/run`` on a clean clone failed in two of three runs of release
+       1.1 because the sign-off's ``mutants`` check of the top stopped on a
+       ``FileNotFoundError`` for one of its own proof logs, while both
+       levels' function checks ran side by side.
+     - The ``function`` target runs the lane's function checks before the
+       top's, both always and either failing. Eight runs, side by side and
+       one after the other, did not reproduce the crash, so its cause is not
+       shown (README, Known limits).
+     - ``.ci/run`` on clean clones (run record "Release 1.2")
+   * - P2
+     - high
+     - The flow, flat timing, the project's power scripts and the lane's
+       hand-off model read the kit's standard-cell Liberty, while the
+       sign-off reads the flow installation's platform copy. The two differ
+       only in the input pins' capacitance ranges, which made the worst flat
+       setup path 0.254 ns slower in flat timing than in the lane's sign-off,
+       and every early check less optimistic.
+     - One Liberty per corner throughout, the sign-off's platform copy.
+       Flat timing times hold and removal a second time with the kit's file
+       at both corners, where that file is the faster one.
+     - ``scripts/compare_liberty.py``, flat timing's sessions with each
+       file (run record "Two copies of the standard-cell Liberty")
+   * - P3
+     - medium
+     - The lane's register skew at slow rose from 0.368 ns in release 1.0
+       to 0.448 ns in release 1.1. Seven registers hang directly on buffers
+       of the tree's fourth level and arrive at 1.58 to 1.67 ns, while the
+       engine's gated branch reaches its registers at 2.03 to 2.06 ns, one
+       gate and seven levels below the tree's first level.
+     - Reported with the clock leaves of each run. Release 1.2 adds gated
+       branches, and the tree builder balances them by delay buffers in
+       front of the shallower branches.
+     - ``scripts/clock_leaves.tcl``, the sign-off's ``clock_skew_ns``
+   * - P4
+     - medium
+     - The top's core reset reached its registers through chains of up to
+       twelve ``sg13g2_buf_1`` that the placement repair had built, about
+       6 ns of the period on the worst recovery path (+1.55 ns at slow), and
+       removal held by +0.149 ns at fast.
+     - Planned buffer trees on each level's reset nets and on ``scan_en``,
+       built after global placement and kept by later repairs
+       (``flow/fanout_trees.tcl``).
+     - recovery and removal in the sign-off's slack and in flat timing, the
+       placement stage's slew, capacitance and fanout check of each tree
+   * - G1
+     - high
+     - The trees' buffers are marked dont_touch, so every later
+       ``global_connect`` skipped them and 552 buffers of each lane had no
+       supply net.
+     - The trees get their supplies before they are marked. The first full
+       run's lane failed ``grid`` and ``ir`` on this before the fix.
+     - the sign-off's ``grid``, ``ir`` and ``lvs``
+   * - G2
+     - high
+     - An antenna diode on a tree net stopped the lane's route stage
+       (ODB-0373 on a dont_touch ``scan_en`` tree net).
+     - Each antenna repair releases the trees' nets around it.
+     - the route stage and the sign-off's ``antenna``
+   * - G3
+     - low
+     - The specification gave the lane's register arrival after the tree
+       stage as 1.94 ns with 31 delay buffers, where the flow gives 2.05 ns
+       and 34.
+     - The figures are taken from the release run.
+     - the release run's tree stage report
+   * - G4
+     - high
+     - ``pk_valid`` of each lane also opens the orderer's gate for the lane
+       word registers in its own cycle, so the ECO's boundary delay cells met
+       logic that is not a pin register and the top's ECO stopped.
+     - The ECO leaves a lane output's branch that ends at a clock gate's
+       enable without a boundary cell, since the gate is clocked ahead of the
+       registers. Enables taken straight from ports (``chn_valid``,
+       ``tim_slot``, and in the lane ``in_valid`` and ``seg_valid``) are timed
+       like the pin registers' data.
+     - the sign-off's slack in every mode and corner, flat timing and the
+       lane budgets
