@@ -223,6 +223,56 @@ def load(folder):
     return rows
 
 
+UNIT_COLUMNS = [("flops", "flops", "count"), ("clocked", "clocked", "share"), ("registers_mw", "registers mW", "power"),
+                ("clock_mw", "clock mW", "power"), ("combinational_mw", "combinational mW", "power"),
+                ("macros_mw", "macros mW", "power"), ("total_mw", "total mW", "power")]
+
+
+def read_units(folder, level):
+    """unit to its row, from the CSV of scripts/power_by_unit.py."""
+    path = os.path.join(folder, "checks", "power_units", f"{level}.csv")
+    need(os.path.isfile(path), f"missing {path}")
+    units = {}
+    with open(path, newline="") as handle:
+        for number, row in enumerate(csv.DictReader(handle), 2):
+            try:
+                units[row["unit"]] = {key: row[key] for key, _, _ in UNIT_COLUMNS}
+            except KeyError:
+                raise Failure(f"{path}:{number}: unparsed line")
+    need(units, f"{path}: no unit")
+    return units
+
+
+def unit_value(row, key, kind):
+    if row is None or row[key] == "":
+        return "-"
+    try:
+        number = float(row[key])
+    except ValueError:
+        raise Failure(f"unparsed {key} {row[key]!r}")
+    if kind == "count":
+        return f"{int(number):,}"
+    if kind == "share":
+        return f"{number:.3f}"
+    return f"{number:.3f}"
+
+
+def unit_table(old_folder, new_folder, level, old_name, new_name):
+    """Each unit's flops, clocked share and power by group, baseline / new."""
+    old_units = read_units(old_folder, level)
+    new_units = read_units(new_folder, level)
+    names = list(old_units) + [name for name in new_units if name not in old_units]
+    lines = [f".. list-table:: {LEVELS[level]} power by unit, release {old_name} / release {new_name}",
+             "   :header-rows: 1", "",
+             "   * - unit"] + [f"     - {title}" for _, title, _ in UNIT_COLUMNS]
+    for name in names:
+        lines.append(f"   * - ``{name}``")
+        for key, _, kind in UNIT_COLUMNS:
+            lines.append(f"     - {unit_value(old_units.get(name), key, kind)} / "
+                         f"{unit_value(new_units.get(name), key, kind)}")
+    return lines
+
+
 def shown(kind, value):
     if kind == "count":
         return f"{value:,}"
@@ -253,21 +303,27 @@ def main():
     parser.add_argument("new", help="build folder of the new release")
     parser.add_argument("--names", nargs=2, default=["1.0", "1.1"], metavar=("BASELINE", "NEW"))
     parser.add_argument("--out", help="file to write, by default standard output")
+    parser.add_argument("--units", action="store_true",
+                        help="also a table of each level's power by unit, from checks/power_units")
     arguments = parser.parse_args()
+    old_name, new_name = arguments.names
     try:
         old_rows = load(arguments.baseline)
         new_rows = load(arguments.new)
+        unit_lines = []
+        if arguments.units:
+            for level in LEVELS:
+                unit_lines += [""] + unit_table(arguments.baseline, arguments.new, level, old_name, new_name)
     except (Failure, OSError) as error:
         sys.exit(f"compare_releases: {error}")
 
-    old_name, new_name = arguments.names
     lines = [f".. list-table:: Release {old_name} against release {new_name}",
              "   :header-rows: 1", "   :widths: 52 16 16 16", "",
              "   * - figure", f"     - {old_name}", f"     - {new_name}", "     - change"]
     for (label, kind, old), (_, _, new) in zip(old_rows, new_rows):
         lines += [f"   * - {label}", f"     - {shown(kind, old)}", f"     - {shown(kind, new)}",
                   f"     - {change(kind, old, new)}"]
-    text = "\n".join(lines) + "\n"
+    text = "\n".join(lines + unit_lines) + "\n"
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text)
