@@ -369,11 +369,14 @@ half of its tree's 500 cells (runs record "Clock tree leaf buffers").
 
 A lane's registers sit behind the lane's own tree, whose mean insertion delay
 is written with the lane's views (``prach_lane_CORNER.latency``, measured with
-a clock buffer driving the pin). That delay cannot be made much shorter. The
-lane's SRAMs must lead its registers by 1.2 ns, and the SRAM clock pins are
-already the earliest sinks of the lane's tree, about 0.5 ns behind the lane's
-pin at slow, so the registers come about 1.8 ns behind it (release 1.1:
-1.805 ns, with the SRAMs 1.28 to 1.30 ns ahead; release 1.0: 1.77 ns).
+a clock buffer driving the pin). The lane's SRAMs must lead its registers by
+1.2 ns, and the SRAM clock pins are the earliest sinks of the lane's tree. The
+tree builder builds each gated branch below its gate and delays every other
+branch to the latest one, the engine's, whose gate hangs from the root's
+branches and drives seven levels of its own. The registers therefore come
+about 2.1 ns behind the lane's pin at slow (release 1.2: 2.148 ns, with the
+SRAMs 1.33 to 1.36 ns ahead; release 1.1, with five gates: 1.805 ns; release
+1.0: 1.77 ns).
 
 At the top, each lane's ``clk`` pin is therefore driven from a branch of its
 own that leaves the clock port ahead of the register tree: a root buffer at
@@ -408,6 +411,20 @@ and reaches the lanes unregistered, with recovery and removal timed across
 both levels. In ``test_mode`` both synchronizers are bypassed and the resets
 act straight from the pins. What each reset does alone and its minimum length
 are given in Interface, section Resets.
+
+The reset nets and ``scan_en`` reach their flops through buffer trees that
+the flow builds after global placement (``flow/fanout_trees.tcl``), in place
+of the chains that the placement repair would build. The loads are split by
+place into groups of at most eight, the kit's fanout limit, each behind an
+``sg13g2_buf_4`` at the group's centre, and each level above is built the
+same way with ``sg13g2_buf_8`` up to a root beside the driver. A port keeps
+its own input buffer ahead of the root. The trees are dont_touch, so that the
+later repairs keep them, and the placement stage fails if a tree pin misses a
+slew, capacitance or fanout limit. Each level has a tree on its reset (the
+lane's ``rst_n``, the top's synchronized core reset), on ``scan_en`` and on
+the reset of the accumulator's read-data flops (the lane) or of the ordering
+memory's (the top). The lane's reset tree has four levels and reaches its
+flops 0.8 to 1.4 ns after its root at slow (run record "Release 1.2").
 
 Test
 ----
@@ -993,12 +1010,11 @@ share of workload cycles in which the group loads:
 
 Synthesis gives 15,533 cells and 1,972 flops for the lane, against 16,095 and
 1,971 for release 1.1, because the gated registers lose their load enables.
-A layout of this RTL, built by the flow as it stands, draws 12.05 mW on the
-workload against 13.18 mW in release 1.1 (registers 4.66 mW, clock network
-3.00, combinational 2.46, macros 1.94). The tree builder balances the gated
-branches with 31 delay buffers (15 in release 1.1), so the mean register
-arrival after clock tree synthesis is 1.94 ns at slow (1.73 ns), and the lane's
-latency view moves with it. Only the power check was run on that layout.
+The lane of release 1.2 draws 12.136 mW on the workload against 13.178 mW in
+release 1.1 (run record "Release 1.2"). The tree builder balances the gated
+branches with 34 delay buffers (15 in release 1.1), so the registers' mean
+arrival after the tree stage is 2.05 ns at slow (1.75 ns), and the lane's
+latency view moves with it.
 
 The top's RTL is that of release 1.1. Clock gates on the top's idle groups
 were written after release 1.1 (0c2c11e, d258143), each group with the share
