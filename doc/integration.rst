@@ -117,6 +117,18 @@ again on Metal5 where the pin reaches more through Metal5. The LEF gives no
 partial metal or cut areas, so a chip-level check does not count the lane's
 own wiring into the top's ratios.
 
+Every view is timed with the flow installation's platform copy of the
+standard-cell Liberty at each corner, which is the file that the sign-off
+reads. The kit's own files under ``libs.ref`` are a later revision with the
+same tables, but they give most input pins a capacitance range of about 10%
+below and above the nominal value where the platform copy gives the nominal
+value alone. A chip flow that reads the kit's files sees every late path a
+little slower and every early path a little faster than these views: on the
+worst flat setup path of the lane 0.25 ns slower at slow, and hold and removal
+about 0.03 to 0.05 ns lower at both corners. The project's flat timing times
+hold and removal with both files (run record "Two copies of the standard-cell
+Liberty").
+
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and
 parasitics, checks the lane budgets in all four placements (see `Lane
