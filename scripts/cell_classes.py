@@ -35,7 +35,8 @@ close $out
 CLASSES = ["logic", "buffers", "clock", "delay", "tie", "diodes"]
 EXCLUDED = ["fill", "macros"]
 
-# name prefixes of the buffers: the resizer's own, then those of flow/chains.tcl and flow/eco.tcl
+# name prefixes of the buffers: the resizer's own, then those of flow/chains.tcl, flow/eco.tcl and
+# flow/fanout_trees.tcl, whose names begin with the name of the net that the tree serves
 BUFFER_NAMES = [
     ("place*", r"place\d+$"),
     ("fanout*", r"fanout\d+$"),
@@ -47,6 +48,7 @@ BUFFER_NAMES = [
     ("output*", r"output\d+$"),
     ("scan_*_buffer", r"scan_(in|out)_\d+_buffer$"),
     ("eco_output*", r"eco_output\d+$"),
+    ("*_tree_*", r".+_tree_(\d+_\d+|root)$"),
     ("synthesis", r"_\d+_$"),
 ]
 
