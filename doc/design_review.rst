@@ -11,7 +11,7 @@ alone. Figures of release 1.1 are those of its run record. P1 to P4 come from a
 review of release 1.1, and G1 to G4 from a review of the clock gates and the
 reset and scan-enable trees of release 1.2, made with the requirements and the
 change alone; G4 was found by the first full run of that change.
-Every finding is fixed in the design, except C6, which is accepted with its reason. Runs are those of Verification, section
+Every finding is fixed in the design, except C6, which is accepted with its reason, P1, whose cause was not shown, and P3, which is reported. Runs are those of Verification, section
 Runs, and flow checks that do not exist yet are marked planned.
 
 .. list-table::
