@@ -241,7 +241,8 @@ The switch alone
 
 The lane was built once more from the release 1.1 RTL with only the
 Liberty changed, through the ECO and the final stage (its own clone, 8
-threads). The flow's own reports, each read with its own file:
+threads, row ``liberty_platform_lane`` in ``runs/runs.csv``). The flow's own
+reports, each read with its own file:
 
 .. list-table:: Lane, release 1.1 RTL, by the flow's cell Liberty
    :header-rows: 1

@@ -71,3 +71,10 @@ clock_leaf_buffers,prach_lane,signoff,0.575,0.000,0.072,0,0,271605
 clock_leaf_buffers,prach_top,signoff,0.244,0.000,0.059,0,0,260281
 release_1_1,prach_lane,signoff,0.570,0.000,0.078,0,0,270164
 release_1_1,prach_top,signoff,0.516,0.000,0.060,0,0,259425
+release_1_2_baseline,prach_lane,signoff,0.570,0.000,0.078,0,0,270164
+release_1_2_baseline,prach_top,signoff,0.516,0.000,0.060,0,0,259425
+liberty_platform_lane,prach_lane,eco,0.491,0.000,0.048,,not run,269001
+release_1_2_a,prach_lane,signoff,0.452,0.000,0.044,0,0,273630
+release_1_2_a,prach_top,eco,,,,,not run,
+release_1_2_b,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
+release_1_2_b,prach_top,signoff,0.462,0.000,0.036,0,0,275460
