@@ -290,7 +290,7 @@ a timed path, and on a path through a lane port that starts or ends on another
 clock than ``clk``. It writes every row to ``budgets.csv`` and ``budgets.txt``
 in its output folder. The tables below are written by
 ``scripts/flat_timing.py --rst``, copied from the release run (run record
-"Release 1.1").
+"Release 1.2").
 
 .. include:: placement_budgets.rst
 
@@ -317,9 +317,10 @@ a chain of buffers, the top's register tree at the centre of the spine, so
 that the lanes' registers and the top's arrive together (Specification,
 section Clocks, resets and modes). The chip's clock tree sees ``clk`` as one
 sink and must allow for the top's insertion delay, the mean register arrival
-that the sign-off reports as ``clock_latency_ns``: 2.53 ns at slow, 1.57 ns
-at typical and 1.06 ns at fast in release 1.1 (release 1.0: 2.45, 1.58 and
-1.09 ns).
+that the sign-off reports as ``clock_latency_ns``: 2.83 ns at slow, 1.76 ns
+at typical and 1.18 ns at fast in release 1.2 (release 1.1: 2.53, 1.57 and
+1.06 ns), later than before because the lane's gated branches delay the
+lanes' registers and the top's tree waits for them.
 
 The two clocks have no phase or frequency relation. Only the register port's
 request and acknowledge cross between them, each through a two-stage

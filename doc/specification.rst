@@ -384,8 +384,10 @@ the centre of the four lane clock pins, one buffer for the west and one for
 the east pair, and a buffer beside each pin. The port lies on the north edge,
 about 1 mm from the spine, so this branch reaches the pins about 1.2 ns after
 the port at slow. The top's own register tree reaches its registers about
-2.2 ns after the port, which would leave the lanes' registers about 0.55 ns
-late. The top's tree is therefore delayed at its root by a chain of buffers,
+2.2 ns after the port, which would leave the lanes' registers about 0.9 ns
+late (0.55 ns with the five gates of release 1.1). The top's tree is
+therefore delayed at its root by a chain of buffers, eight in release 1.2
+and six in release 1.1,
 added one at a time until the top's mean register arrival is within half a
 buffer's delay of the lanes' registers at slow, and each lane's last buffer
 takes the size that brings that lane nearest to the top's mean. The placement

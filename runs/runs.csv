@@ -78,3 +78,5 @@ release_1_2_a,prach_lane,signoff,0.452,0.000,0.044,0,0,273630
 release_1_2_a,prach_top,eco,,,,,not run,
 release_1_2_b,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
 release_1_2_b,prach_top,signoff,0.462,0.000,0.036,0,0,275460
+release_1_2,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
+release_1_2,prach_top,signoff,0.233,0.000,0.043,0,0,263362
