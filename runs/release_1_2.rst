@@ -7,8 +7,8 @@ scan-enable nets of both levels, and times the cells at every stage with the
 Liberty that the sign-off reads. Clock gates on the top's own idle groups
 were built, measured and withdrawn again, because the top's testbench, locked
 for this release, does not reach the mutant bars on the draw that they bring.
-Four full runs decided it, each ``make signoff SIGNOFF_ARGS=--record`` from a
-fresh clone with an empty ``build/``:
+Four full runs decided it, each ``make signoff`` from a fresh clone with an
+empty ``build/``, the last two with ``SIGNOFF_ARGS=--record``:
 
 - 9464ad8 rebuilt release 1.1 as the baseline. Both levels signed off with
   the figures of the release 1.1 record (lane 13.178 mW, top with its lanes
