@@ -254,7 +254,12 @@ One Liberty
 The flow now reads the platform's copy of the standard-cell Liberty, the
 sign-off's (run record "Two copies of the standard-cell Liberty"). With the
 release 1.1 RTL alone the lane ended the ECO 0.24 ns better. Flat timing times
-hold and removal a second time with the kit's file.
+hold and removal a second time with the kit's file. In the release run that
+second session sets the flat figures at fast, hold +0.014 ns and removal
++0.102 ns, against +0.043 and +0.124 ns with the platform copy. Release 1.1,
+built and timed with the kit's file alone, had +0.030 and +0.149 ns: the flow
+now repairs hold against the platform copy, whose early paths are slower, so
+the margin that the kit's file sees is smaller.
 
 The clock path to the lanes
 ---------------------------
