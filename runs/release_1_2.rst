@@ -68,7 +68,7 @@ the run's folders.
      - 79,843 cells as placed (4 x 16,880 + 12,323); both power tables add up
        to the sign-off's figures
    * - ``signoff run --release``
-     - lane ``SIGNOFF PASS prach_lane: 30 passed``, top RELTOP
+     - lane ``SIGNOFF PASS prach_lane: 30 passed``, top ``SIGNOFF PASS prach_top: 31 passed``
    * - ``make handoff``
      - ``HANDOFF PASS: 29 views``
 

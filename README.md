@@ -25,7 +25,7 @@ budgets in all four placements and hold and removal timed with both cell
 Liberty files, the lane model comparison, scan shift, X after reset, the
 layout targets, the floorplan, pin order and tie cells, the collar distances
 and the netlist MBIST. `signoff run --release` passed on both levels of that
-run (30 and RELTOP checks), and `make handoff` built every view from its
+run (30 and 31 checks), and `make handoff` built every view from its
 databases. `signoff/pending` is empty, and `tb/` equals the locked copy.
 
 Release 1.2 lowers the lane's power by clock gates and data gating on its
@@ -53,7 +53,7 @@ corners in the modes `func`, `mbist` and `shift`.
 | target | limit | measured |
 |---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock in the release run, where `--record` leaves `record` nothing to compare; 30 with `--release` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock in the release run, where `--record` leaves `record` nothing to compare; RELTOPN with `--release` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock in the release run, where `--record` leaves `record` nothing to compare; 31 with `--release` |
 | setup and hold slack, every mode and corner | 0 ns | lane +0.477 and +0.046 ns, top +0.233 and +0.043 ns |
 | slew, capacitance, fanout | kit limits, lane transition 1 ns | within at both levels |
 | DRC, LVS, antenna, routing | clean | clean at both levels, the lane pins judged by their antenna areas |
