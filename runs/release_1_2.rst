@@ -1045,7 +1045,8 @@ Failed or not run
   placement only.
 - The cause of the CI crash of Design review P1 was not found. The function
   checks now run one level after the other; ``.ci/run`` passed on a clean
-  clone with an empty ``HOME`` at 83266d9 in 12 min 40 s, and in all eight
+  clone with an empty ``HOME`` at 83266d9 in 12 min 40 s and at c578328 in
+  12 min 38 s, and in all eight
   runs of the investigation, side by side or not.
 - The checks bench counts for the top's mutants and coverage in ``make
   signoff`` and CI, but not at a release, where the locked testbench alone
