@@ -1,7 +1,7 @@
 Lane clock tree trial
 =====================
 
-The clock tree belongs to a later milestone, but its script was run on the
+The clock tree was planned for later, but its script was run on the
 placed lane to test the early SRAM branch and the area estimate behind the
 outline. The SRAM clock pins are taken off the clock net, the register tree
 is built with clusters of 8, and each SRAM then hangs on the tree buffer
