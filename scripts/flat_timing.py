@@ -16,10 +16,17 @@ CORNERS = ["slow", "fast"]
 SPEF_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 KINDS = ["setup", "hold", "recovery", "removal"]
 SESSION_SECONDS = 3600
-# The kit's own cell Liberty has lower minimum pin capacitances than the platform copy that the sign-off
-# reads, so its early paths are faster. Hold and removal are also timed with it, the rest with the flow's alone.
+# The kit's own cell Liberty gives the input pins a wider capacitance range than the platform copy that
+# the sign-off reads, so its early paths are faster and its late paths slower. Every mode is timed with
+# both files: hold and removal at both corners, setup and recovery at slow.
 LIBRARIES = ["flow", "kit"]
 EARLY_KINDS = ["hold", "removal"]
+LATE_KINDS = ["setup", "recovery"]
+KIT_KINDS = {"slow": KINDS, "fast": EARLY_KINDS}
+KIT_LATE_REASON = ("setup and recovery with the kit's Liberty do not decide the verdict: the sign-off times "
+                   "the platform copy, which this check follows for late paths, and the kit's file differs from "
+                   "it only in the input pins' capacitance range. A late miss with the kit's file is open work "
+                   "for the flow, which is to close setup with both files.")
 
 ESTIMATE = """source flow/platform.tcl
 read_db $::env(FLAT_ODB)
@@ -89,9 +96,11 @@ def session(mode, corner, library, inputs, arguments):
         return status, handle.read(), log
 
 
-def judge(mode, corner, status, text, log, kinds=KINDS):
-    """The session's figures and its problems; anything missing is a problem."""
+def judge(mode, corner, status, text, log, kinds=KINDS, listed=()):
+    """The session's figures, its problems and the misses of the kinds that are only listed.
+    Anything missing is a problem."""
     problems = []
+    misses = []
     figures = {}
     if status != 0:
         problems.append(f"sta ended with {status}")
@@ -104,7 +113,8 @@ def judge(mode, corner, status, text, log, kinds=KINDS):
             continue
         figures[kind] = (float(match[1]), float(match[2]), int(match[3]), match[4])
         if figures[kind][0] < 0:
-            problems.append(f"{kind} slack {match[1]} ns at {match[4]}, {match[3]} endpoints failing")
+            (misses if kind in listed else problems).append(
+                f"{kind} slack {match[1]} ns at {match[4]}, {match[3]} endpoints failing")
     for label, pattern in (("unannotated loaded drivers", r"^annotation unannotated (\d+)$"),
                            ("SDC names that match nothing", r"^sdc unmatched (\d+)$"),
                            ("check_setup lines", r"^check_setup lines (\d+)$")):
@@ -115,7 +125,8 @@ def judge(mode, corner, status, text, log, kinds=KINDS):
             problems.append(f"{match[1]} {label}")
     if not re.search(r"^done$", text, re.M):
         problems.append("the session did not finish")
-    return figures, [f"{mode} {corner}: {problem} (see {log})" for problem in problems]
+    return figures, [f"{mode} {corner}: {problem} (see {log})" for problem in problems], \
+        [f"{mode} {corner}: {miss} (see {log})" for miss in misses]
 
 
 LANES = [f"u_lane{index}" for index in range(4)]
@@ -126,11 +137,12 @@ COLUMNS = ["instance", "mode", "corner", "check", "direction", "slack_ns", "top_
            "budget", "clock_offset_ns", "endpoint", "top_side_at", "lane_side_at"]
 
 
-def budgets(mode, corner, text, log, library="flow"):
-    """The lane boundary rows of one session and their problems."""
+def budgets(mode, corner, text, log, library="flow", listed=()):
+    """The lane boundary rows of one session, their problems and the misses of the checks that are only listed."""
     rows = []
     problems = []
-    checks = KINDS if library == "flow" else EARLY_KINDS
+    misses = []
+    checks = KINDS if library == "flow" else KIT_KINDS[corner]
     label = corner if library == "flow" else f"{corner}_{library}"
     means = dict(re.findall(r"^budget mean (\S+) (\S+)$", text, re.M))
     for line in re.findall(r"^budget (u_lane\d+ (?:unmapped|\S+ \S+ (?:untimed|foreign)) .*)$", text, re.M):
@@ -153,8 +165,9 @@ def budgets(mode, corner, text, log, library="flow"):
             continue
         row["slack_ns"] = float(match[1])
         row["endpoint"] = match[5]
+        judged = misses if check in listed else problems
         if row["slack_ns"] < 0:
-            problems.append(f"{prefix}: slack {match[1]} ns at {match[5]}")
+            judged.append(f"{prefix}: slack {match[1]} ns at {match[5]}")
         if direction not in REGISTERED:
             row["budget"] = "whole path"
             continue
@@ -171,8 +184,8 @@ def budgets(mode, corner, text, log, library="flow"):
         for side in ("top", "lane"):
             value = row[f"{side}_side_ns"]
             if value > half if check == "setup" else value < 0:
-                problems.append(f"{prefix}: {side} side {value:.3f} ns against its budget of {row['budget']} ns")
-    return rows, problems
+                judged.append(f"{prefix}: {side} side {value:.3f} ns against its budget of {row['budget']} ns")
+    return rows, problems, misses
 
 
 def cell(row, key):
@@ -282,8 +295,10 @@ def main():
     corners = arguments.corners.split(",")
     label = "estimate from placement parasitics and ideal clocks" if arguments.estimate else "extracted parasitics"
     problems = []
+    misses = []
     results = {}
     rows = []
+    kit_rows = []
     try:
         if set(modes) - set(MODES) or set(corners) - set(CORNERS) or not 1 <= arguments.jobs <= 4:
             raise Failure(f"modes are {MODES}, corners {CORNERS}, jobs 1 to 4")
@@ -311,14 +326,16 @@ def main():
             for (mode, corner, library), job in jobs.items():
                 status, output, log = job.result()
                 name = corner if library == "flow" else f"{corner}_{library}"
-                kinds = KINDS if library == "flow" else EARLY_KINDS
-                figures, found = judge(mode, name, status, output, log, kinds)
+                kinds = KINDS if library == "flow" else KIT_KINDS[corner]
+                listed = () if library == "flow" else LATE_KINDS
+                figures, found, missed = judge(mode, name, status, output, log, kinds, listed)
                 results[(mode, name)] = figures
                 problems += found
-                found_rows, found = budgets(mode, corner, output, log, library)
-                if library == "flow":
-                    rows += found_rows
+                misses += missed
+                found_rows, found, missed = budgets(mode, corner, output, log, library, listed)
+                (rows if library == "flow" else kit_rows).extend(found_rows)
                 problems += found
+                misses += missed
         order = {name: index for index, name in enumerate(MODES + CORNERS + KINDS + REGISTERED + ["rst_n", "scan_in", "scan_out"])}
         rows.sort(key=lambda row: (row["instance"], *(order[row[key]] for key in ("mode", "corner", "check", "direction"))))
         write_tables(rows, arguments.out)
@@ -328,13 +345,36 @@ def main():
 
     print(f"{'mode':6} {'corner':8} " + " ".join(f"{kind + ' wns/tns':>20}" for kind in KINDS))
     for (mode, corner), figures in results.items():
+        expected = KINDS if corner in CORNERS else KIT_KINDS[corner.split("_")[0]]
         cells = [f"{figures[kind][0]:>9.3f} {figures[kind][1]:>10.3f}" if kind in figures
-                 else f"{'missing' if corner in CORNERS or kind in EARLY_KINDS else '':>20}" for kind in KINDS]
+                 else f"{'missing' if kind in expected else '':>20}" for kind in KINDS]
         print(f"{mode:6} {corner:8} " + " ".join(cells))
+
+    # late checks at slow with each file, side by side
+    late = [(mode, results.get((mode, "slow"), {}), results.get((mode, "slow_kit"), {})) for mode in modes]
+    if "slow" in corners:
+        print(f"\n{'mode':6} " + " ".join(f"{kind + ' ' + file:>18}" for kind in LATE_KINDS
+                                          for file in ("platform", "kit", "difference")))
+        for mode, flow, kit in late:
+            cells = []
+            for kind in LATE_KINDS:
+                if kind in flow and kind in kit:
+                    cells += [flow[kind][0], kit[kind][0], kit[kind][0] - flow[kind][0]]
+                else:
+                    cells += [None] * 3
+            print(f"{mode:6} " + " ".join(f"{'missing' if value is None else f'{value:.3f}':>18}" for value in cells))
+        print(f"Note that {KIT_LATE_REASON}\n")
+
+    # setup and recovery figures follow the platform copy, hold and removal the worse file
     for kind in KINDS:
-        values = [figures[kind][0] for figures in results.values() if kind in figures]
+        values = [figures[kind][0] for (mode, name), figures in results.items()
+                  if kind in figures and (name in CORNERS or kind in EARLY_KINDS)]
         if values:
             print(f"FIGURE flat_{kind}_slack_ns {min(values):.3f}")
+    for kind in LATE_KINDS:
+        values = [kit[kind][0] for _, _, kit in late if kind in kit]
+        if values:
+            print(f"FIGURE flat_{kind}_slack_kit_ns {min(values):.3f}")
     timed = [row for row in rows if "slack_ns" in row]
     if timed:
         print(f"FIGURE lane_budget_slack_ns {min(row['slack_ns'] for row in timed):.3f}")
@@ -344,12 +384,20 @@ def main():
         print(f"FIGURE lane_budget_setup_side_max_ns {max(setup):.3f}")
     if hold:
         print(f"FIGURE lane_budget_hold_side_min_ns {min(hold):.3f}")
+    kit_setup = [row[f"{side}_side_ns"] for row in kit_rows if row["check"] == "setup" and "top_side_ns" in row
+                 for side in ("top", "lane")]
+    if kit_setup:
+        print(f"FIGURE lane_budget_setup_side_max_kit_ns {max(kit_setup):.3f}")
     print(f"lane budgets: {len(timed)} of {len(rows)} rows timed, table in {os.path.join(arguments.out, 'budgets.txt')}")
+    for miss in misses:
+        print(f"listed, not failing: {miss}")
     for problem in problems:
         print(problem)
 
     suffix = f" ({label})" if arguments.estimate else ""
     verdict = f"FLAT TIMING FAIL{suffix}: {len(problems)} problems" if problems else f"FLAT TIMING PASS{suffix}"
+    if misses:
+        verdict += f", {len(misses)} late {'miss' if len(misses) == 1 else 'misses'} with the kit's Liberty listed"
     if arguments.rst:
         names = f"the lane of ``{arguments.lane or 'build/signoff/prach_lane'}`` and the top of " \
                 f"``{arguments.top or 'build/signoff/prach_top'}``"

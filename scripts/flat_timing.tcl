@@ -9,8 +9,9 @@ if {$corner ni {slow fast} || $parasitics ni {extracted estimated}} {
 }
 puts "flat mode $mode corner $corner parasitics $parasitics"
 
-# The kit's own Liberty gives most input pins a lower minimum capacitance than the platform copy, so its
-# early paths are faster. flat_timing.py judges hold and removal with each of the two files.
+# The kit's own Liberty gives most input pins a wider capacitance range than the platform copy, so its
+# early paths are faster and its late paths slower. flat_timing.py judges hold and removal with each of the
+# two files and lists setup and recovery with the kit's file beside the platform copy's.
 set session ${mode}_$corner
 set cell_liberty $cell_lib($corner)
 if {$::env(FLAT_LIBERTY) eq "kit"} {
