@@ -123,11 +123,38 @@ reads. The kit's own files under ``libs.ref`` are a later revision with the
 same tables, but they give most input pins a capacitance range of about 10%
 below and above the nominal value where the platform copy gives the nominal
 value alone. A chip flow that reads the kit's files sees every late path a
-little slower and every early path a little faster than these views: on the
-worst flat setup path of the lane 0.25 ns slower at slow, and hold and removal
-about 0.03 to 0.05 ns lower at both corners. The project's flat timing times
-hold and removal with both files (run record "Two copies of the standard-cell
-Liberty").
+little slower and every early path a little faster than these views.
+``scripts/flat_timing.py`` times every mode with both files, setup and
+recovery at slow and hold and removal at both corners. It fails on an early
+miss with either file, and it lists a late miss with the kit's files without
+failing, because the sign-off reads the platform copy (run records "Two
+copies of the standard-cell Liberty" and "Top setup after release 1.2").
+
+.. list-table:: Flat worst slack in release 1.2 by cell Liberty (ns)
+   :header-rows: 1
+
+   * - check
+     - platform copy
+     - kit's files
+   * - setup, slow
+     - +0.233
+     - -0.041
+   * - recovery, slow
+     - +2.948
+     - +2.892
+   * - hold, slow and fast
+     - +0.155, +0.043
+     - +0.110, +0.014
+   * - removal, slow and fast
+     - +0.437, +0.124
+     - +0.386, +0.102
+
+The worst setup path is the same with both files. It runs inside the top,
+from the order memory's read-data register ``order_dout[25]_reg`` to
+``u_orderer.list_lane[9]_reg``, and with the kit's files four endpoints of
+the orderer miss setup at 8.70 ns by up to 0.041 ns (``list_lane[9]``,
+``list_lane[11]``, ``list_pos[4]`` and ``list_pos[5]``). A chip flow that
+times the block with the kit's files must allow for that until it is closed.
 
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and
