@@ -12,6 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from prach_model.arithmetic import circular_distance, pack_complex  # noqa: E402
 from prach_model.hexfile import write_hex  # noqa: E402
+from prach_model.engine import ACCUMULATOR_MAX  # noqa: E402
 from prach_model.lane import Lane  # noqa: E402
 from prach_model.picker import word_lag  # noqa: E402
 from prach_model.signal import Preamble, add_preamble, noise, preamble_symbol, quantize  # noqa: E402
@@ -524,6 +525,50 @@ def lane_bist(directory, peaks):
     write_lane_case(directory, real, imag, commands, lists)
 
 
+# lane saturation: one full-scale window, accumulated with seg_offset alternating between two values,
+# so that the peak lag and its right-hand neighbour both reach the accumulator's limit
+SATURATION_ROOT = 70
+SATURATION_LAG = 100
+SATURATION_OFFSET = 150
+SATURATION_EXTRA = 4
+
+
+def lane_saturation(directory, peaks):
+    """Non-first segments over one hard-limited preamble until two neighbouring lags saturate."""
+    symbol = preamble_symbol(SATURATION_ROOT)[(np.arange(256) - SATURATION_LAG) % 256]
+    real = np.where(symbol.real >= 0, 32767, -32768).astype(np.int64)
+    imag = np.where(symbol.imag >= 0, 32767, -32768).astype(np.int64)
+    lower = (SATURATION_LAG + SATURATION_OFFSET) % 256
+    upper = (lower + 1) % 256
+
+    # run until both addresses hold the limit at a picking segment, then a few segments more
+    lane = Lane(peaks)
+    lane.write(real, imag)
+    commands = []
+    lists = []
+    saturated = None
+    while saturated is None or len(commands) < saturated + SATURATION_EXTRA:
+        segment = len(commands)
+        command = (256, 0, SATURATION_OFFSET + segment % 2, SATURATION_ROOT, int(segment == 0), segment % 2)
+        result = lane.segment(*command[1:4], bool(command[4]), bool(command[5]))
+        commands.append(command)
+        if result.candidates:
+            lists.append(result.candidates)
+        both = lane.accumulator[lower] == ACCUMULATOR_MAX and lane.accumulator[upper] == ACCUMULATOR_MAX
+        if saturated is None and both and command[5]:
+            saturated = len(commands)
+        if segment > 400:
+            raise CaseError("lane_saturation: the accumulator does not saturate")
+
+    # before the limit the upper lag leads; with both at the limit the tie goes to the lower lag
+    if word_lag(lists[-1][0]) != lower or lists[-1][0] & 0xFFFFFF != 0xFFFFFF:
+        raise CaseError(f"lane_saturation: the last list is {[hex(word) for word in lists[-1]]}")
+    if not any(word_lag(words[0]) == upper and words[0] & 0xFFFFFF == 0xFFFFFF for words in lists):
+        raise CaseError("lane_saturation: the upper lag never leads at the candidate limit")
+    write_lane_case(directory, real, imag, commands, lists)
+    return len(commands)
+
+
 README = """\
 Test cases
 ==========
@@ -605,10 +650,18 @@ at lag 0. The second occasion has ``cfg_root`` 164, which acts as root 25.
 ``lane_bist`` starts after a memory BIST and a ``seg_clear``, and its two
 segments start 204 samples before sample 0, so they read history words that
 the March has left at 0.
+
+``lane_saturation`` holds one window of 256 samples, a preamble of root
+{saturation_root} hard-limited to full scale, and {saturation_segments} segments over it. Only the
+first has ``seg_first``, every second one picks, and ``seg_offset``
+alternates between {saturation_offset} and {saturation_next}, so the peak falls on accumulator lags
+{saturation_lower} and {saturation_upper} in turn until both hold 2\\ :sup:`32` − 1. The candidate power
+reaches its limit after about half the segments. The list then leads with
+lag {saturation_upper} until the tie at the accumulator's limit puts lag {saturation_lower} first.
 """
 
 
-def write_readme(directory, peaks, summaries, segments):
+def write_readme(directory, peaks, summaries, segments, saturation_segments=0):
     rows = []
     for summary in summaries:
         rows.append(f"   * - ``{summary['name']}``\n     - {summary['samples']}\n     - {summary['occasions']}\n"
@@ -621,7 +674,11 @@ def write_readme(directory, peaks, summaries, segments):
         index += count
     text = README.format(peaks=peaks, rows="\n".join(rows))
     if segments:
-        text += LANE_README.format(peaks=peaks, segments=segments, descriptions="; ".join(descriptions))
+        lower = (SATURATION_LAG + SATURATION_OFFSET) % 256
+        text += LANE_README.format(peaks=peaks, segments=segments, descriptions="; ".join(descriptions),
+                                   saturation_root=SATURATION_ROOT, saturation_segments=saturation_segments,
+                                   saturation_offset=SATURATION_OFFSET, saturation_next=SATURATION_OFFSET + 1,
+                                   saturation_lower=lower, saturation_upper=(lower + 1) % 256)
     (directory / "README.rst").write_text(text)
 
 
@@ -650,11 +707,13 @@ def main():
     for builder in builders:
         summaries.append(write_case(builder(peaks), output / builder.__name__))
     segments = 0
+    saturation_segments = 0
     if arguments.peaks is None and not arguments.only:
         segments = write_lane_vectors(output / "lane_vectors", peaks)
         lane_workload(output / "lane_workload", peaks)
         lane_bist(output / "lane_bist", peaks)
-    write_readme(output, peaks, summaries, segments)
+        saturation_segments = lane_saturation(output / "lane_saturation", peaks)
+    write_readme(output, peaks, summaries, segments, saturation_segments)
 
 
 if __name__ == "__main__":
