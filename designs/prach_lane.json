@@ -36,7 +36,8 @@
       "+test=clear",
       "+test=bist",
       "+test=overrun",
-      "+test=resets"
+      "+test=resets",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

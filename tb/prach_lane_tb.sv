@@ -8,7 +8,7 @@ module prach_lane_tb;
   localparam int SEGMENT_FLOOR = 9 * 256;
   localparam int WATCHDOG      = 12000;
   localparam int MAX_SAMPLES   = 8192;
-  localparam int MAX_SEGMENTS  = 64;
+  localparam int MAX_SEGMENTS  = 256;
   localparam int MAX_WORDS     = 8 * MAX_SEGMENTS;
 
   localparam int PACE_NOMINAL = 0;
@@ -340,6 +340,8 @@ module prach_lane_tb;
   endtask
 
   // segments in file order
+  logic [31:0] heads [$];
+
   task automatic play_segments(int count, bit stray, output int longest);
     logic [31:0] words [8];
     logic [31:0] expected [8];
@@ -354,6 +356,7 @@ module prach_lane_tb;
       if (field(s, 5) != 0) begin
         expected_list(lists, expected);
         check_list($sformatf("%s segment %0d", vectors, s), words, expected);
+        heads.push_back(words[0]);
         lists++;
       end
     end
@@ -419,6 +422,10 @@ module prach_lane_tb;
   localparam int CLEARS = 12;
   localparam int CLEAR_LEAD [CLEARS] = '{3, 4, 5, 6, 7, 8, 11, 23, 60, 100, 150, 200};
 
+  // window of the vectors whose strongest lag is 254
+  localparam int LATE_START = 261;
+  localparam int LATE_ROOT = 25;
+
   task automatic run_clears();
     logic [31:0] reference [8];
     logic [31:0] words [8];
@@ -471,6 +478,20 @@ module prach_lane_tb;
 
     run_segment(start, offset, 1, 1, root, 1'b0, 2, words, ignored);
     check_list("reference again", words, reference);
+
+    // The picker decides lag 254 only as lag 255, the last power, arrives,
+    // so anything that a clear leaves in the pipeline moves the list's end
+    // and loses that lag. The segment after the clear must repeat the list.
+    run_segment(LATE_START, 0, 1, 1, LATE_ROOT, 1'b0, 2, reference, elapsed);
+    if (reference[0][31:24] != 8'd254)
+      fail($sformatf("window %0d, root %0d: list starts with %08x, where the model has lag 254", LATE_START, LATE_ROOT, reference[0]));
+    command(LATE_START, 0, 1, 1, LATE_ROOT);
+    repeat (elapsed - 100 - 1) @(negedge clk);
+    last_progress = cycle;
+    clear_pulse();
+    wait_seg_idle("seg_clear");
+    run_segment(LATE_START, 0, 1, 1, LATE_ROOT, 1'b0, 2, words, ignored);
+    check_list("lag 254 after a clear in pass 8", words, reference);
     if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
   endtask
 
@@ -605,6 +626,27 @@ module prach_lane_tb;
     $display("%0d: %0d overruns with a sample in every cycle", cycle, overrun_count);
   endtask
 
+  // Segments without seg_first over one full-scale window, with the offset
+  // alternating by one, until the peak and its right-hand neighbour both
+  // hold the accumulator's limit. The upper lag leads while the sums grow,
+  // and the tie at the limit goes to the lower one.
+  task automatic run_saturation();
+    int longest;
+    logic [31:0] last;
+    bit upper_led = 1'b0;
+
+    stream(sample_count, PACE_NOMINAL, DATA_FILE);
+    play_segments(segment_count, 1'b0, longest);
+    if (heads.size() == 0) fail("no list in the saturation vectors");
+    last = heads[$];
+    if (last[23:0] != 24'hff_ffff) fail($sformatf("last list starts with %08x, not at the power limit", last));
+    foreach (heads[i])
+      if (heads[i][23:0] == 24'hff_ffff && heads[i][31:24] == last[31:24] + 8'd1) upper_led = 1'b1;
+    if (!upper_led) fail("the upper lag never led at the power limit");
+    if (done_count != segment_count) fail($sformatf("%0d seg_done pulses for %0d segments", done_count, segment_count));
+    if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
+  endtask
+
   // rst_n is released just after a rising edge, as the top's synchronizer
   // releases it, and sample 0 comes in the first cycle after the release.
   task automatic core_reset();
@@ -665,6 +707,7 @@ module prach_lane_tb;
     case (test_name)
       "workload": vectors = "tests/cases/lane_workload";
       "bist": vectors = "tests/cases/lane_bist";
+      "saturation": vectors = "tests/cases/lane_saturation";
       default: vectors = "tests/cases/lane_vectors";
     endcase
     void'($value$plusargs("vectors=%s", vectors));
@@ -678,6 +721,7 @@ module prach_lane_tb;
       "bist": run_bist();
       "overrun": run_overrun();
       "resets": run_resets();
+      "saturation": run_saturation();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     if (!failed) begin
