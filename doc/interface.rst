@@ -589,6 +589,11 @@ while the lane is busy is ignored, so the top issues a command only after it
 has seen ``seg_idle`` high for the lane and at least four cycles after its
 previous command to it.
 
+A segment with ``seg_first`` low adds its lag powers to the accumulator, and
+any number of such segments may follow one with ``seg_first`` high. A sum is
+held at 2\ :sup:`32` − 1 instead of passing it, and the power field of a
+``pk_data`` word is the sum divided by 128, held at 2\ :sup:`24` − 1.
+
 ``pk_`` is a valid/ready port across registered boundaries. A word transfers
 in each cycle in which ``pk_valid`` and ``pk_ready`` are both high at the lane
 pins. ``pk_ready`` is a one-cycle pulse, and after a pulse the top keeps

@@ -128,6 +128,16 @@ The accumulator reads the old sum of a lag on port B of its two-port memory
 and writes the new one on port A a few cycles later. Within a segment every
 lag is touched once, so the two ports never address one word in one cycle.
 
+A segment without ``seg_first`` adds its powers to the old sums, and a sum
+that would pass 2\ :sup:`32` − 1 is held at that value (see Processing,
+section Lag power and accumulation). One segment adds at most 2\ :sup:`26`
+to a lag, because both parts of a pass-8 output lie within 16 bits. The 24
+segments of a 12-repetition occasion therefore stay below 2\ :sup:`31`, and
+at the top neither the accumulator nor the candidate power of the picker
+(2\ :sup:`24` − 1) reaches its limit. The lane accepts any number of segments
+without ``seg_first``, so at its own pins a sum can saturate after 64
+segments or more.
+
 On the last segment of a repetition the picker keeps the ``PEAKS`` strongest
 local maxima of the accumulated lags in a sorted register list. It inserts one
 value per cycle as pass 8 streams by, so its time does not depend on
