@@ -40,11 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
-[[extra_bench]]
-top = "prach_top_checks_tb"
-files = ["tests/prach_top_checks_tb.sv"]
-plusargs = ["+test=bist_pins", "+test=sample_drops", "+test=report_reset", "+test=test_mode"]
-
 [[coverage.exclude]]
 module = "prach_mbist"
 text = ["default: begin"]

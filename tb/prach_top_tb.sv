@@ -50,6 +50,19 @@ module prach_top_tb;
   // first 7,000 cycles of a BIST can never meet the rise of mbist_done
   localparam int FILLER_CYCLES = 7000;
 
+  // A BIST from idle on this RTL: MBIST_CYCLES reads 8,006, and mbist_done rises 8,007 cycles after
+  // the cycle of the mbist_en edge. A change of one cycle in the controller's sequence shows nowhere
+  // else, so a deliberate change of the sequence must update these figures.
+  localparam int BIST_IDLE_COUNT = 8006;
+  localparam int BIST_IDLE_PINS  = 8007;
+  localparam int MARCH_CYCLES    = 10 * (512 + 256);
+  localparam int QUEUE_ROOM      = 4 * PEAKS + 2;
+  localparam longint NEVER       = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  localparam logic [17:0] FAIL_ALL       = 18'h3FFFF;
+  localparam logic [17:0] FAIL_GROUP_512 = 18'h13333;
+  localparam logic [17:0] FAIL_GROUP_256 = 18'h2CCCC;
+
   localparam int MAX_CONFIG  = 256;
   localparam int MAX_SAMPLES = 131072;
   localparam int MAX_SLOTS   = 4096;
@@ -60,6 +73,7 @@ module prach_top_tb;
   localparam int GEN_NOMINAL = 1;
   localparam int GEN_BURST   = 2;
   localparam int GEN_FULL    = 3;
+  localparam int GEN_GAP     = 4;
 
   localparam int READY_LOW    = 0;
   localparam int READY_HIGH   = 1;
@@ -70,6 +84,7 @@ module prach_top_tb;
   localparam int RPT_PATTERN = 2;
   localparam int RPT_ANY     = 3;
   localparam int RPT_DETECT  = 4;
+  localparam int RPT_LOG     = 5;
 
   localparam int BIST_BY_REG  = 0;
   localparam int BIST_BY_PIN  = 1;
@@ -304,6 +319,8 @@ module prach_top_tb;
   int     occasion_words;
   int     gap_previous;
   int     gap_drops;
+  logic [63:0] report_log [$];
+  longint earliest_report;
   bit     offer_valid;
   bit     offer_ready;
   logic [63:0] offer_data;
@@ -369,6 +386,7 @@ module prach_top_tb;
         end
       end
       RPT_ANY: ;
+      RPT_LOG: report_log.push_back(word);
       default: fail($sformatf("report where none is expected: 0x%016h %s", word, report_fields(word)));
     endcase
   endfunction
@@ -384,6 +402,8 @@ module prach_top_tb;
           fail($sformatf("rpt_data changed from 0x%016h to 0x%016h while rpt_ready was low", offer_data, rpt_data));
       end
       if (core_in_reset() && rpt_valid) fail("rpt_valid high while the core is in reset");
+      if (rpt_valid && cycle < earliest_report)
+        fail($sformatf("rpt_valid with 0x%016h before any occasion could have ended", rpt_data));
       // judged one edge after test_mode falls, since the stimulus may change it on this same edge
       if (!test_mode && !test_mode_before && scan_out != '0) fail($sformatf("scan_out 0x%05h while test_mode is low", scan_out));
     end
@@ -403,8 +423,80 @@ module prach_top_tb;
       fail($sformatf("reg_ack %0d reg_rdata 0x%08h while the register port is in reset", reg_ack, reg_rdata));
   end
 
+  // mbist_done and mbist_fail, judged in every cycle
+  localparam int BIST_OFF     = 0;
+  localparam int BIST_DONE    = 1;
+  localparam int BIST_STARTED = 2;
+  localparam int BIST_RUNNING = 3;
+
+  int     bist_state;
+  longint bist_start_cycle;
+  longint bist_done_cycle;
+  bit     fail_level;
+  int     fail_changes;
+  bit     pin_seen;
+
+  // a start while a BIST runs is ignored, as by the design
+  function automatic void bist_arm();
+    if (bist_state == BIST_OFF || bist_state == BIST_DONE) begin
+      bist_state = BIST_STARTED;
+      bist_start_cycle = cycle;
+      fail_changes = 0;
+    end
+  endfunction
+
+  // the edge as the design sees it, whose pin register is cleared by the core reset
+  always @(posedge clk) begin
+    if (core_in_reset()) begin
+      pin_seen = 1'b0;
+    end else begin
+      if (mbist_en && !pin_seen) bist_arm();
+      pin_seen = mbist_en;
+    end
+  end
+
+  // a core reset returns both pins to 0
+  always @(negedge clk) begin
+    if (core_in_reset()) begin
+      if (judge && !failed && (mbist_done || mbist_fail)) fail("mbist_done or mbist_fail high while the core is in reset");
+      bist_state = BIST_OFF;
+      fail_level = 1'b0;
+    end else if (judge && !failed) begin
+      case (bist_state)
+        BIST_OFF: begin
+          if (mbist_done || mbist_fail) fail("mbist_done or mbist_fail high before any BIST");
+        end
+        BIST_DONE: begin
+          if (!mbist_done) fail("mbist_done fell without a BIST start");
+          if (mbist_fail !== fail_level) fail("mbist_fail changed outside a BIST");
+        end
+        BIST_STARTED: begin
+          if (mbist_fail !== fail_level) fail("mbist_fail changed at a BIST start");
+          if (!mbist_done) bist_state = BIST_RUNNING;
+          else if (cycle - bist_start_cycle > 80) fail("mbist_done stays high after a BIST start");
+        end
+        default: begin
+          if (mbist_fail !== fail_level) begin
+            fail_changes++;
+            fail_level = mbist_fail;
+            if (fail_changes > 1) fail("mbist_fail changed twice during one BIST");
+          end
+          if (mbist_done) begin
+            bist_done_cycle = cycle;
+            bist_state = BIST_DONE;
+            if (cycle - bist_start_cycle < MARCH_CYCLES)
+              fail($sformatf("mbist_done %0d cycles after the start, less than the march", cycle - bist_start_cycle));
+          end else if (cycle - bist_start_cycle > MBIST_BOUND + 100) begin
+            fail($sformatf("no mbist_done %0d cycles after the start", cycle - bist_start_cycle));
+          end
+        end
+      endcase
+    end
+  end
+
   // register port host
   longint      reg_ack_low_at;
+  longint      reg_request_cycle;
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
@@ -419,6 +511,8 @@ module prach_top_tb;
     reg_we = write;
     reg_wdata = data;
     reg_req = 1'b1;
+    reg_request_cycle = cycle;
+    if (write && map_index(address) == map_index(ADDR_CTRL) && data[1]) bist_arm();
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -451,6 +545,11 @@ module prach_top_tb;
   logic [23:0] slot_delay;
   logic [15:0] slot_drift;
   longint slot_samples;
+  longint slot_cycle;
+  int     stream_gap;
+  longint stream_left;
+  logic [3:0] stream_beams;
+  longint sample_log [$];
 
   function automatic longint nominal_cycle(longint index);
     return (index * 2875) / 96;
@@ -460,6 +559,7 @@ module prach_top_tb;
     case (generator)
       GEN_BURST: return (index * 20) / 9;
       GEN_FULL: return index;
+      GEN_GAP: return index * stream_gap;
       default: return nominal_cycle(index);
     endcase
   endfunction
@@ -475,11 +575,16 @@ module prach_top_tb;
     tim_delay = 24'($urandom);
     tim_drift = 16'($urandom);
     scan_in = 20'($urandom);
-    if (generator != GEN_IDLE && cycle >= stream_origin + stream_cycle(stream_index)) begin
-      chn_valid = 4'hF;
+    if (generator != GEN_IDLE && !(generator == GEN_GAP && stream_left == 0) &&
+        cycle >= stream_origin + stream_cycle(stream_index)) begin
+      chn_valid = stream_beams;
       stream_index++;
-      stream_driven++;
-      beam0_count++;
+      if (generator == GEN_GAP && stream_left > 0) stream_left--;
+      if (stream_beams[0]) begin
+        stream_driven++;
+        beam0_count++;
+        sample_log.push_back(cycle);
+      end
       note_progress();
     end else if (slot_request) begin
       tim_slot = 1'b1;
@@ -487,6 +592,7 @@ module prach_top_tb;
       tim_drift = slot_drift;
       slot_request = 1'b0;
       slot_samples = beam0_count;
+      slot_cycle = cycle;
     end
   endtask
 
@@ -712,7 +818,7 @@ module prach_top_tb;
       end
       if (interfere && !register_again && cycle - start >= 3000) begin
         reg_read(ADDR_STATUS, value);
-        if (value[2:1] != 2'b01) fail($sformatf("STATUS 0x%08h during a BIST", value));
+        if (value[3:1] != 3'b001) fail($sformatf("STATUS 0x%08h during a BIST", value));
         reg_write(ADDR_CTRL, shadow_of(ADDR_CTRL) | 32'h2);
         register_again = 1'b1;
       end
@@ -1158,6 +1264,12 @@ module prach_top_tb;
     for (int i = 0; i < 7; i++) begin
       test_mode = i == 5;
       run_bist(how[i], delay[i], i == 0, i == 5 ? 18'h3_FFFF : 18'h0);
+      reg_expect(ADDR_MBIST_CYCLES, 32'(BIST_IDLE_COUNT));
+      if (i == 6 && fail_changes != 1)
+        fail($sformatf("mbist_fail changed %0d times in the BIST after a failing one", fail_changes));
+      if (how[i] == BIST_BY_PIN && bist_done_cycle - bist_start_cycle != BIST_IDLE_PINS)
+        fail($sformatf("BIST from idle took %0d cycles at the pins, expected %0d", bist_done_cycle - bist_start_cycle,
+                       BIST_IDLE_PINS));
       if (i == 0) begin
         first = bist_measured;
         $display("FIGURE mbist_cycles %0d", bist_measured);
@@ -1168,6 +1280,7 @@ module prach_top_tb;
     reg_expect(ADDR_MBIST_FAIL, 32'd0);
     reg_expect(ADDR_STATUS, 32'h4);
     if (!mbist_done || mbist_fail) fail("mbist_done low or mbist_fail high after the last BIST");
+    run_test_windows();
   endtask
 
   // a write cut by a reset in reg_clk cycle 'at' of its transfer; runs with the ticker on
@@ -1446,6 +1559,302 @@ module prach_top_tb;
     $display("%0d: both resets from a random state checked", cycle);
   endtask
 
+  // BIST starts as the checks below count them, from the cycle of the mbist_en edge or of the request
+  task automatic bist_by_pin();
+    tick();
+    mbist_en = 1'b1;
+    bist_arm();
+  endtask
+
+  task automatic bist_by_register();
+    reg_write(ADDR_CTRL, shadow_of(ADDR_CTRL) | 32'h2);
+  endtask
+
+  task automatic wait_done();
+    while (bist_state != BIST_DONE) tick();
+    mbist_en = 1'b0;
+  endtask
+
+  task automatic check_bist_result(logic [17:0] failing, int cycles_expected);
+    if (mbist_fail !== (failing != '0))
+      fail($sformatf("mbist_fail %0d after a BIST that should fail at 0x%05h", mbist_fail, failing));
+    reg_expect(ADDR_MBIST_FAIL, 32'(failing));
+    reg_expect(ADDR_STATUS, {28'd0, failing != '0, 3'b100}, 32'hE);
+    if (cycles_expected > 0) reg_expect(ADDR_MBIST_CYCLES, 32'(cycles_expected));
+  endtask
+
+  // test_mode high only from 'from' to 'to' cycles after the start, so only the reads of ones in there fail
+  task automatic bist_with_test_window(int from, int to, logic [17:0] failing);
+    bist_by_pin();
+    while (bist_state != BIST_DONE) begin
+      tick();
+      test_mode = (cycle - bist_start_cycle >= from) && (cycle - bist_start_cycle < to);
+    end
+    test_mode = 1'b0;
+    mbist_en = 1'b0;
+    check_bist_result(failing, BIST_IDLE_COUNT);
+  endtask
+
+  // March C- counted back from mbist_done: reads of ones only in elements 2 and 4 of each group
+  task automatic run_test_windows();
+    int march_512;
+    int march_256;
+    march_256 = BIST_IDLE_PINS - 290 - 2560;
+    march_512 = march_256 - 10 - 5120;
+    bist_with_test_window(march_512 + 1600, march_512 + 2500, FAIL_GROUP_512);
+    bist_with_test_window(march_256 + 1850, march_256 + 2250, FAIL_GROUP_256);
+    bist_with_test_window(march_512 + 600, march_512 + 1450, '0);
+    bist_with_test_window(march_256 + 1340, march_256 + 1730, '0);
+    bist_with_test_window(march_256 + 40, march_256 + 730, '0);
+    $display("%0d: test_mode inside single March elements checked", cycle);
+  endtask
+
+  task automatic gap_stream(int gap, longint count);
+    stream_gap = gap;
+    stream_left = count;
+    start_stream(GEN_GAP);
+  endtask
+
+  // SAMPLE_DROPS counts every beam-0 sample from the cycle of the mbist_en edge to the first cycle of mbist_done
+  function automatic longint samples_between(longint first, longint last);
+    longint count = 0;
+    foreach (sample_log[i]) if (sample_log[i] >= first && sample_log[i] <= last) count++;
+    return count;
+  endfunction
+
+  task automatic run_sample_drops();
+    logic [31:0] value;
+    longint dropped;
+    longint accepted;
+    longint low;
+    longint high;
+
+    rpt_mode = RPT_NONE;
+    generator = GEN_IDLE;
+    reg_write(ADDR_SAMPLE_DROPS, 32'd0);
+    reg_expect(ADDR_SAMPLE_DROPS, 32'd0);
+
+    // a sample in every cycle around the start and around mbist_done, beams 1 to 3 alone in between
+    ticks(300);
+    gap_stream(1, -1);
+    ticks(20);
+    sample_log.delete();
+    bist_by_pin();
+    ticks(100);
+    stream_beams = 4'hE;
+    ticks(300);
+    stream_beams = 4'hF;
+    ticks(100);
+    generator = GEN_IDLE;
+    while (cycle - bist_start_cycle < BIST_IDLE_PINS - 30) tick();
+    gap_stream(1, -1);
+    wait_done();
+    ticks(40);
+    generator = GEN_IDLE;
+    tick();
+    dropped = samples_between(bist_start_cycle, bist_done_cycle);
+    accepted = samples_between(bist_done_cycle + 1, cycle);
+    if (dropped < 200 || accepted < 30) fail("the stream missed the start or the end of the BIST");
+    reg_expect(ADDR_SAMPLE_DROPS, 32'(dropped));
+
+    // the accepted samples place the next window
+    reg_write(ADDR_OCC_OFFSET, 32'h1000);
+    reg_write(ADDR_CTRL, 32'h1);
+    slot_delay = 24'd0;
+    slot_drift = 16'd0;
+    slot_request = 1'b1;
+    ticks(5);
+    reg_expect(ADDR_WINDOW_START, 32'(accepted + 32'h1000 - 128));
+    reg_write(ADDR_CTRL, 32'h0);
+
+    // clear on write, then exact counts
+    reg_write(ADDR_SAMPLE_DROPS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_SAMPLE_DROPS, 32'd0);
+    bist_by_register();
+    gap_stream(7, 37);
+    while (stream_left > 0) tick();
+    reg_expect(ADDR_SAMPLE_DROPS, 32'd37);
+    reg_write(ADDR_SAMPLE_DROPS, 32'h1234_5678);
+    reg_expect(ADDR_SAMPLE_DROPS, 32'd0);
+    gap_stream(5, 250);
+    while (stream_left > 0) tick();
+    reg_expect(ADDR_SAMPLE_DROPS, 32'd250);
+
+    // a clear while a sample is dropped in every cycle: the clear comes first and the count
+    // goes on, so the value lies between the samples after the acknowledge and after the request
+    gap_stream(1, -1);
+    sample_log.delete();
+    ticks(10);
+    reg_write(ADDR_SAMPLE_DROPS, 32'd0);
+    ticks(50);
+    generator = GEN_IDLE;
+    tick();
+    high = samples_between(reg_request_cycle, cycle);
+    low = samples_between(cycle - 50, cycle);
+    reg_read(ADDR_SAMPLE_DROPS, value);
+    if (value < low || value > high)
+      fail($sformatf("SAMPLE_DROPS %0d after a clear among drops, expected %0d to %0d", value, low, high));
+    wait_done();
+    check_bist_result('0, 0);
+    reg_expect(ADDR_OVERRUNS, 32'd0);
+    $display("%0d: SAMPLE_DROPS checked", cycle);
+  endtask
+
+  // test_mode bypasses the core reset synchronizer, so a sample in the first cycle after
+  // rst_n rises is counted; without the bypass the first of them falls in the reset
+  task automatic run_test_mode();
+    rpt_mode = RPT_NONE;
+    generator = GEN_IDLE;
+    test_mode = 1'b1;
+    @(negedge clk);
+    #(clk_period * 0.1);
+    rst_n = 1'b0;
+    #(clk_period * 4.0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    shadow_reset();
+    beam0_count = 0;
+    gap_stream(1, 20);
+    while (stream_left > 0) tick();
+    tick();
+    test_mode = 1'b0;
+    ticks(4);
+    reg_write(ADDR_OCC_OFFSET, 32'h200);
+    reg_write(ADDR_CTRL, 32'h1);
+    slot_delay = 24'd0;
+    slot_drift = 16'd0;
+    slot_request = 1'b1;
+    ticks(5);
+    reg_expect(ADDR_WINDOW_START, 32'(20 + 32'h200 - 128));
+
+    // the same reset outside test_mode
+    @(negedge clk);
+    #(clk_period * 0.1);
+    rst_n = 1'b0;
+    #(clk_period * 4.0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    shadow_reset();
+    beam0_count = 0;
+    gap_stream(1, 20);
+    while (stream_left > 0) tick();
+    ticks(4);
+    reg_write(ADDR_OCC_OFFSET, 32'h200);
+    reg_write(ADDR_CTRL, 32'h1);
+    slot_request = 1'b1;
+    ticks(5);
+    reg_expect(ADDR_WINDOW_START, 32'(19 + 32'h200 - 128));
+    $display("%0d: reset release with and without test_mode checked", cycle);
+  endtask
+
+  // occasions of one repetition whose window needs 160 samples after the strobe, with a
+  // threshold that nothing passes, so each one gives exactly one report
+  task automatic short_occasion();
+    slot_delay = 24'd0;
+    slot_drift = 16'h8000;
+    slot_request = 1'b1;
+    while (slot_request) tick();
+    if (earliest_report == NEVER) earliest_report = slot_cycle + 2 * SEGMENT_FLOOR;
+    gap_stream(3, 400);
+  endtask
+
+  task automatic wait_occasion_end();
+    logic [31:0] status;
+    longint begin_cycle;
+    begin_cycle = cycle;
+    do begin
+      ticks(100);
+      reg_read(ADDR_STATUS, status);
+      if (cycle - begin_cycle > 12000) fail("the occasion does not end");
+    end while (status[0]);
+    while (stream_left > 0) tick();
+  endtask
+
+  task automatic occasion_config();
+    reg_write(ADDR_THRESHOLD, 32'hFF_FFFF);
+    reg_write(ADDR_OCC_OFFSET, 32'h0);
+    reg_write(ADDR_OCC_CFG, 32'h301);
+    reg_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic expect_reports(int first, int count);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (report_log.size() < count) begin
+      tick();
+      if (cycle - begin_cycle > 2000) fail($sformatf("%0d of %0d reports from occasion %0d on", report_log.size(), count, first));
+    end
+    for (int i = 0; i < count; i++) begin
+      logic [63:0] word = report_log.pop_front();
+      if (word !== pattern_word(8'(first + i)))
+        fail($sformatf("report 0x%016h, expected 0x%016h", word, pattern_word(8'(first + i))));
+    end
+  endtask
+
+  // rst_n with the queue and the skid buffer full, then the exact room of an empty queue
+  task automatic run_report_reset();
+    logic [31:0] value;
+    longint segment_start;
+
+    rpt_mode = RPT_LOG;
+    report_log.delete();
+    generator = GEN_IDLE;
+    stream_beams = 4'hF;
+    ready_mode = READY_LOW;
+    occasion_config();
+    for (int i = 0; i < QUEUE_ROOM; i++) begin
+      short_occasion();
+      wait_occasion_end();
+    end
+    reg_expect(ADDR_DROP_COUNT, 32'd0);
+    if (!rpt_valid) fail("no report offered before the reset");
+    core_reset_pulse();
+    earliest_report = NEVER;
+    report_log.delete();
+    ready_mode = READY_JITTER;
+    ticks(300);
+    reg_expect(ADDR_DROP_COUNT, 32'd0);
+    reg_expect(ADDR_OCC_COUNT, 32'd0);
+    ticks(1000);
+    if (report_log.size() != 0) fail("a report left the queue after a reset");
+
+    // the queue is empty: exactly QUEUE_ROOM one-report occasions fit
+    ready_mode = READY_LOW;
+    occasion_config();
+    for (int i = 0; i < QUEUE_ROOM; i++) begin
+      short_occasion();
+      wait_occasion_end();
+    end
+    reg_expect(ADDR_DROP_COUNT, 32'd0);
+    for (int i = 0; i < 2; i++) begin
+      short_occasion();
+      wait_occasion_end();
+    end
+    reg_expect(ADDR_DROP_COUNT, 32'd2);
+    ready_mode = READY_HIGH;
+    expect_reports(0, QUEUE_ROOM);
+    ticks(200);
+    if (report_log.size() != 0) fail("more reports than the queue holds");
+
+    // the gap in the occasion numbers, and the segments of one occasion one after the other
+    short_occasion();
+    segment_start = slot_cycle;
+    while (report_log.size() == 0) begin
+      tick();
+      if (cycle - segment_start > 12000) fail("no report for the occasion after the drops");
+    end
+    if (cycle - segment_start < 2 * SEGMENT_FLOOR)
+      fail($sformatf("an occasion of two segments ended %0d cycles after its strobe", cycle - segment_start));
+    expect_reports(QUEUE_ROOM + 2, 1);
+    reg_read(ADDR_SEG_CYCLES, value);
+    if (value < SEGMENT_FLOOR || value > SEGMENT_BOUND) fail($sformatf("SEG_CYCLES %0d", value));
+    reg_write(ADDR_DROP_COUNT, 32'h5A5A);
+    reg_expect(ADDR_DROP_COUNT, 32'd0);
+    reg_expect(ADDR_OVERRUNS, 32'd0);
+    earliest_report = 0;
+    $display("%0d: report queue across rst_n checked", cycle);
+  endtask
+
   initial begin
     failed = 1'b0;
     passed = 1'b0;
@@ -1481,6 +1890,18 @@ module prach_top_tb;
     offer_valid = 1'b0;
     offer_ready = 1'b0;
     offer_data = 64'd0;
+    earliest_report = 0;
+    reg_request_cycle = 0;
+    bist_state = BIST_OFF;
+    bist_start_cycle = 0;
+    bist_done_cycle = 0;
+    fail_level = 1'b0;
+    fail_changes = 0;
+    pin_seen = 1'b0;
+    stream_gap = 1;
+    stream_left = -1;
+    stream_beams = 4'hF;
+    slot_cycle = 0;
     agent_go = 1'b0;
     agent_done = 1'b0;
     agent_write = 1'b0;
@@ -1521,9 +1942,18 @@ module prach_top_tb;
 
     // the bench's own part, then the case behind a reset at its minimum length
     case (test_name)
-      "mbist": run_mbist();
-      "regs": run_regs();
-      "resets": run_resets();
+      "mbist": begin
+        run_mbist();
+      end
+      "regs": begin
+        run_regs();
+        run_sample_drops();
+        run_test_mode();
+      end
+      "resets": begin
+        run_resets();
+        run_report_reset();
+      end
       default: ;
     endcase
     if (test_name != "regs") begin
