@@ -213,6 +213,15 @@ newly high, its internal request is low and the synchronized acknowledge is
 low. The core loads the read data only in the cycle in which it makes the
 access. An access takes about 8 ``reg_clk`` cycles.
 
+The front end takes a request at the first rising edge of ``reg_clk`` at
+which ``reg_req`` is high, once the port has been idle for 4 ``reg_clk``
+cycles. Behind the two synchronizer stages the core makes the access at the
+third rising edge of ``clk`` after that edge. A write takes effect at that
+edge, and a read returns the register's value from the cycle before it,
+whatever the register does until ``reg_ack`` rises. A request that meets the
+first stage in its setup window can reach the core one edge later.
+``reg_rdata`` is 0 whenever ``reg_ack`` is low.
+
 Accesses are executed one at a time, in the order of the handshakes. A read
 returns the value after every earlier write. An access to an unmapped address
 is acknowledged, a write there has no effect, and a read returns 0.
@@ -320,6 +329,11 @@ so a write to them during an occasion takes effect from the next one.
 ``THRESHOLD`` is copied when the merge starts, so a write that lands before
 the merge acts on the running occasion. The occasion period counter always
 uses the live ``period`` field.
+
+``SAMPLE_DROPS``, ``DROP_COUNT`` and ``OVERRUNS`` saturate. Each stops at all
+ones (0xFF_FFFF, 0xFFFF and 0xFFFF) and holds that value until a write clears
+it. ``OVERRUNS`` adds the overruns of all four lanes in a cycle, and a sum
+beyond 0xFFFF gives 0xFFFF.
 
 .. list-table:: Macro fail bits
    :header-rows: 1
@@ -444,6 +458,12 @@ A BIST starts on a rising edge of ``mbist_en`` or a write of 1 to
 6. ``mbist_done`` rises and stays high until the next start, with
    ``mbist_fail`` the OR of ``MBIST_FAIL``.
 
+A start lowers ``mbist_done`` in the cycle after the controller sees it, two
+cycles after the ``mbist_en`` edge. ``mbist_fail`` keeps the result of the
+previous BIST (0 after ``rst_n``) through the start and takes the new result
+about 260 cycles before ``mbist_done`` rises, so it changes at most once in a
+BIST.
+
 Samples are accepted again from the second cycle after ``mbist_done``
 rises. A BIST run with ``test_mode`` high fails every macro, because the
 read-data flops are held clear in test mode, so every read of ones
@@ -509,6 +529,18 @@ made a second time. Writes are repeatable, except that a repeated
 
 In ``test_mode`` both synchronizers are bypassed, so the resets act directly
 from the pins.
+
+A core reset during a memory BIST ends it. The controller returns to idle,
+``mbist_done`` and ``mbist_fail`` are 0, ``MBIST_FAIL``, ``MBIST_CYCLES`` and
+``SAMPLE_DROPS`` take their reset values, and no BIST runs after the release
+until a new start. ``mbist_en`` must be low when the reset ends, because the
+reset clears its pin register and a high pin would then count as a rising
+edge. The macros keep what the March had written up to the reset, which is
+no defined pattern. The tracker memory is cleared after the release as after
+every core reset, and an occasion reads history from before the reset only if
+its window starts before the first sample after it. A reset of the register
+port alone leaves a running BIST to finish with its normal duration and
+results.
 
 Lane ports
 ----------

@@ -155,7 +155,9 @@ register at the pins and a second register beside each lane's pin field. The
 window placer turns the reference-point delay and drift into the start of each
 occasion's window, and the segment scheduler issues the segment commands from
 the beam-0 sample count (see Interface, section Occasions). The scheduler also
-measures every segment for ``SEG_CYCLES``.
+measures every segment for ``SEG_CYCLES``. The event counters behind
+``SAMPLE_DROPS``, ``DROP_COUNT`` and ``OVERRUNS`` hold at all ones until a
+write clears them.
 
 The peak orderer polls the lanes round robin and takes one candidate word per
 cycle in all. Each word has a fixed address in the ordering memory, which
@@ -466,7 +468,12 @@ register to the centre of the macro pins that it drives is 47 to 134 um. The
 farthest are the data-background registers, which each drive 32 pins across
 the macro's width (run record "Release 1.0"). The functional
 read-data flop captures the result, and the collar compares it with the
-background and keeps a sticky fail flag. The flags return through the lane's
+background and keeps a sticky fail flag. A March operation either reads or
+writes a word, never both. In a write operation the macro's read enable is
+low and its read data keep the last word read, which the collar does not
+compare. The macros return the written word in a cycle with both enables
+high, so a read that also wrote its expected value would pass on a faulty
+cell. No functional access enables both either. The flags return through the lane's
 boundary registers to the ``MBIST_FAIL`` bits. The BIST pins are separate
 macro pins, so no test logic sits on a functional macro path, and every
 address and control pin is driven from a flop through at most one gate.
@@ -476,6 +483,11 @@ accessed in the cycle before or after a change of ``BIST_EN``, which the SRAM
 wrappers assert. A start abandons the current occasion instead of waiting for
 its end (see Design review, S2). The entry and exit sequence is given in
 Interface, section Memory BIST.
+
+A core reset ends a BIST wherever it stands. The controller, the collars'
+fail flags and every register on the BIST path are reset with it, and the
+macros keep the part of the March pattern written so far (Interface, section
+Resets).
 
 Floorplan
 ---------

@@ -239,7 +239,8 @@ def resets(peaks):
 
 
 def mbist(peaks):
-    scenario = Scenario("mbist", peaks, 1_150, reps=2, roots=(1, 2, 3, 4), threshold=250, offset=0, lead=3,
+    # beam 0 has an odd root in every other case
+    scenario = Scenario("mbist", peaks, 1_150, reps=2, roots=(138, 2, 3, 4), threshold=250, offset=0, lead=3,
                         seed=16)
     scenario.event(256, 2)
     # The window starts 204 samples before the data path's sample 0, so segment 0 reads history words
@@ -553,7 +554,8 @@ entry). The generator was run with ``PEAKS`` = {peaks}.
 ``regs`` has register writes only. ``mbist`` has a BIST by ``mbist_en`` at
 sample 256 and then one occasion whose window starts 204 samples before the new
 sample 0, so its first segment reads history words that the BIST has left at 0.
-A hard-limited tone on beam 2 saturates that lane's products. The last occasion
+A hard-limited tone on beam 2 saturates that lane's products. Beam 0 has root
+138 there, the one even root that lane 0 meets in the cases. The last occasion
 of ``tracking`` fills every lane's list with detections.
 
 Cases for another ``PEAKS`` are written with ``python3 model/gen_cases.py

@@ -421,6 +421,7 @@ module prach_top_tb;
   always @(negedge reg_clk) begin
     if (judge && !failed && front_in_reset() && (reg_ack || reg_rdata != 0))
       fail($sformatf("reg_ack %0d reg_rdata 0x%08h while the register port is in reset", reg_ack, reg_rdata));
+    if (judge && !failed && !reg_ack && reg_rdata != 0) fail($sformatf("reg_rdata 0x%08h without reg_ack", reg_rdata));
   end
 
   // mbist_done and mbist_fail, judged in every cycle
@@ -435,12 +436,14 @@ module prach_top_tb;
   bit     fail_level;
   int     fail_changes;
   bit     pin_seen;
+  bit     pin_start;
 
   // a start while a BIST runs is ignored, as by the design
-  function automatic void bist_arm();
+  function automatic void bist_arm(bit by_pin);
     if (bist_state == BIST_OFF || bist_state == BIST_DONE) begin
       bist_state = BIST_STARTED;
       bist_start_cycle = cycle;
+      pin_start = by_pin;
       fail_changes = 0;
     end
   endfunction
@@ -450,7 +453,7 @@ module prach_top_tb;
     if (core_in_reset()) begin
       pin_seen = 1'b0;
     end else begin
-      if (mbist_en && !pin_seen) bist_arm();
+      if (mbist_en && !pin_seen) bist_arm(1'b1);
       pin_seen = mbist_en;
     end
   end
@@ -473,7 +476,8 @@ module prach_top_tb;
         BIST_STARTED: begin
           if (mbist_fail !== fail_level) fail("mbist_fail changed at a BIST start");
           if (!mbist_done) bist_state = BIST_RUNNING;
-          else if (cycle - bist_start_cycle > 80) fail("mbist_done stays high after a BIST start");
+          else if (cycle - bist_start_cycle > (pin_start ? 3 : 80))
+            fail($sformatf("mbist_done still high %0d cycles after a BIST start", cycle - bist_start_cycle));
         end
         default: begin
           if (mbist_fail !== fail_level) begin
@@ -494,6 +498,15 @@ module prach_top_tb;
     end
   end
 
+  // the clk cycle of the reg_clk edge at which a new request is first high
+  longint request_edge_cycle;
+  bit     request_before;
+
+  always @(posedge reg_clk) begin
+    if (reg_req && !request_before) request_edge_cycle = cycle;
+    request_before = reg_req;
+  end
+
   // register port host
   longint      reg_ack_low_at;
   longint      reg_request_cycle;
@@ -512,7 +525,7 @@ module prach_top_tb;
     reg_wdata = data;
     reg_req = 1'b1;
     reg_request_cycle = cycle;
-    if (write && map_index(address) == map_index(ADDR_CTRL) && data[1]) bist_arm();
+    if (write && map_index(address) == map_index(ADDR_CTRL) && data[1]) bist_arm(1'b0);
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -819,6 +832,7 @@ module prach_top_tb;
       if (interfere && !register_again && cycle - start >= 3000) begin
         reg_read(ADDR_STATUS, value);
         if (value[3:1] != 3'b001) fail($sformatf("STATUS 0x%08h during a BIST", value));
+        read_timing();
         reg_write(ADDR_CTRL, shadow_of(ADDR_CTRL) | 32'h2);
         register_again = 1'b1;
       end
@@ -1563,7 +1577,7 @@ module prach_top_tb;
   task automatic bist_by_pin();
     tick();
     mbist_en = 1'b1;
-    bist_arm();
+    bist_arm(1'b1);
   endtask
 
   task automatic bist_by_register();
@@ -1607,6 +1621,22 @@ module prach_top_tb;
     bist_with_test_window(march_256 + 1340, march_256 + 1730, '0);
     bist_with_test_window(march_256 + 40, march_256 + 730, '0);
     $display("%0d: test_mode inside single March elements checked", cycle);
+  endtask
+
+  // MBIST_CYCLES counts in every cycle of a BIST, so its value dates the access. The core reads it
+  // at the third clk edge after the reg_clk edge that takes the request (edge_count + 1), one edge
+  // either side allowed for coincident edges and a slow synchronizer, and the acknowledge comes
+  // about 20 cycles later.
+  task automatic read_timing();
+    logic [31:0] value;
+    longint edge_count;
+    for (int i = 0; i < 6; i++) begin
+      ticks($urandom_range(20, 60));
+      reg_read(ADDR_MBIST_CYCLES, value);
+      edge_count = request_edge_cycle - bist_start_cycle;
+      if (longint'(value) < edge_count || longint'(value) > edge_count + 2)
+        fail($sformatf("MBIST_CYCLES %0d read with its request taken %0d cycles after the start", value, edge_count));
+    end
   endtask
 
   task automatic gap_stream(int gap, longint count);
@@ -1855,6 +1885,88 @@ module prach_top_tb;
     $display("%0d: report queue across rst_n checked", cycle);
   endtask
 
+  // rst_n in the middle of a March read ends the BIST; reg_rst_n leaves it running
+  task automatic run_bist_resets();
+    logic [23:0] window;
+    longint ended;
+    longint at;
+
+    for (int group = 0; group < 2; group++) begin
+      rpt_mode = RPT_PATTERN;
+      ready_mode = READY_JITTER;
+      pattern_config(32'h1);
+
+      // in the two-operation elements of either group a read is in flight in every cycle
+      at = group == 0 ? 27 + 512 + $urandom_range(0, 4 * 512 - 1) : 27 + 5120 + 10 + 256 + $urandom_range(0, 4 * 256 - 1);
+      start_stream(GEN_NOMINAL);
+      bist_by_pin();
+      while (cycle - bist_start_cycle < at) tick();
+      mbist_en = 1'b0;
+      #(clk_period * random_phase());
+      rst_n = 1'b0;
+      clear_pattern();
+      generator = GEN_IDLE;
+      fork
+        begin
+          #(clk_period * 4.0);
+          rst_n = 1'b1;
+        end
+      join_none
+      while (!rst_n) begin
+        @(negedge clk or posedge rst_n);
+        if (!rst_n) chn_valid = 4'hF;
+      end
+      @(posedge clk);
+      @(negedge clk);
+      chn_valid = 4'hF;
+      @(posedge clk);
+      agent_start(1'b0, ADDR_STATUS, 32'd0, 1'b1, 32'h0, 32'hF);
+
+      // first cycle after the reset: a sample and a register request
+      @(negedge clk);
+      chn_valid = 4'hF;
+      shadow_reset();
+      beam0_count = 1;
+      generator = GEN_NOMINAL;
+      stream_origin = cycle;
+      stream_index = 1;
+      while (!agent_done) tick();
+      reg_expect(ADDR_MBIST_FAIL, 32'd0);
+      reg_expect(ADDR_MBIST_CYCLES, 32'd0);
+      reg_expect(ADDR_SAMPLE_DROPS, 32'd0);
+      ticks(300);
+      reg_expect(ADDR_STATUS, 32'h0);
+      pattern_config(32'h1);
+      strobe(window);
+      reg_expect(ADDR_WINDOW_START, 32'(window));
+      wait_inactive(ended, 60000);
+      wait_reports(8'd1);
+      generator = GEN_IDLE;
+    end
+
+    // the next BIST from idle runs in full
+    rpt_mode = RPT_NONE;
+    bist_by_pin();
+    wait_done();
+    if (bist_done_cycle - bist_start_cycle != BIST_IDLE_PINS)
+      fail($sformatf("BIST after a reset in a BIST took %0d cycles at the pins", bist_done_cycle - bist_start_cycle));
+    check_bist_result('0, BIST_IDLE_COUNT);
+
+    // reg_rst_n alone in the middle of a BIST, and an access in its first cycle after
+    bist_by_register();
+    ticks($urandom_range(500, 7000));
+    #(reg_period * random_phase());
+    reg_rst_n = 1'b0;
+    #(reg_period * 4.0);
+    reg_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    tick();
+    reg_expect(ADDR_STATUS, 32'h2, 32'hE);
+    wait_done();
+    check_bist_result('0, BIST_IDLE_COUNT);
+    $display("%0d: resets in the middle of a BIST checked", cycle);
+  endtask
+
   initial begin
     failed = 1'b0;
     passed = 1'b0;
@@ -1892,12 +2004,15 @@ module prach_top_tb;
     offer_data = 64'd0;
     earliest_report = 0;
     reg_request_cycle = 0;
+    request_edge_cycle = 0;
+    request_before = 1'b0;
     bist_state = BIST_OFF;
     bist_start_cycle = 0;
     bist_done_cycle = 0;
     fail_level = 1'b0;
     fail_changes = 0;
     pin_seen = 1'b0;
+    pin_start = 1'b0;
     stream_gap = 1;
     stream_left = -1;
     stream_beams = 4'hF;
@@ -1944,6 +2059,7 @@ module prach_top_tb;
     case (test_name)
       "mbist": begin
         run_mbist();
+        run_bist_resets();
       end
       "regs": begin
         run_regs();
