@@ -213,14 +213,12 @@ newly high, its internal request is low and the synchronized acknowledge is
 low. The core loads the read data only in the cycle in which it makes the
 access. An access takes about 8 ``reg_clk`` cycles.
 
-The front end takes a request at the first rising edge of ``reg_clk`` at
-which ``reg_req`` is high, once the port has been idle for 4 ``reg_clk``
-cycles. Behind the two synchronizer stages the core makes the access at the
-third rising edge of ``clk`` after that edge. A write takes effect at that
-edge, and a read returns the register's value from the cycle before it,
-whatever the register does until ``reg_ack`` rises. A request that meets the
-first stage in its setup window can reach the core one edge later.
-``reg_rdata`` is 0 whenever ``reg_ack`` is low.
+Behind the two synchronizer stages the core makes the access at the third
+rising edge of ``clk`` after the ``reg_clk`` edge that takes the request. A
+write takes effect at that edge, and a read returns the register's value from
+the cycle before it, whatever the register does until ``reg_ack`` rises. A
+request that meets the first stage in its setup window can reach the core one
+edge later. ``reg_rdata`` is 0 whenever ``reg_ack`` is low.
 
 Accesses are executed one at a time, in the order of the handshakes. A read
 returns the value after every earlier write. An access to an unmapped address

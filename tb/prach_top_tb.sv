@@ -50,7 +50,7 @@ module prach_top_tb;
   // first 7,000 cycles of a BIST can never meet the rise of mbist_done
   localparam int FILLER_CYCLES = 7000;
 
-  // A BIST from idle on this RTL: MBIST_CYCLES reads 8,006, and mbist_done rises 8,007 cycles after
+  // a BIST from idle on this RTL: MBIST_CYCLES reads 8,006, and mbist_done rises 8,007 cycles after
   // the cycle of the mbist_en edge. A change of one cycle in the controller's sequence shows nowhere
   // else, so a deliberate change of the sequence must update these figures.
   localparam int BIST_IDLE_COUNT = 8006;
