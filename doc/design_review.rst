@@ -10,8 +10,9 @@ section Clocks, resets and modes), made with the requirements and the change
 alone. Figures of release 1.1 are those of its run record. P1 to P4 come from a
 review of release 1.1, and G1 to G4 from a review of the clock gates and the
 reset and scan-enable trees of release 1.2, made with the requirements and the
-change alone; G4 was found by the first full run of that change.
-Every finding is fixed in the design, except C6, which is accepted with its reason, P1, whose cause was not shown, and P3, which is reported. Runs are those of Verification, section
+change alone; G4 was found by the first full run of that change. Q1 to Q3
+come from a review of release 1.2.
+Every finding is fixed in the design, except C6, which is accepted with its reason, P1, whose cause was not shown, P3, which is reported, and Q2 and Q3, whose flow fix belongs to the next release and which are answered and measured here. Runs are those of Verification, section
 Runs, and flow checks that do not exist yet are marked planned.
 
 .. list-table::
@@ -413,3 +414,45 @@ Runs, and flow checks that do not exist yet are marked planned.
        like the pin registers' data.
      - the sign-off's slack in every mode and corner, flat timing and the
        lane budgets
+   * - Q1
+     - medium
+     - The README named 2a37eb2 as release 1.2, but that commit's
+       ``runs/signoff.csv`` held release 1.1's figures, so a ``make signoff``
+       of it without ``--record`` fails ``record`` (lane power 12.136
+       against 13.178 mW, top setup +0.233 against +0.516 ns).
+     - Release 1.2's figures are first held by a0c9108, whose inputs to every
+       flow stage and check equal those of 2a37eb2. A release is now the
+       commit whose ``runs/signoff.csv`` holds its run's figures, and the
+       release run is a plain ``make signoff`` of that commit, which compares
+       with them.
+     - ``make signoff`` of f4ea002, which holds release 1.2's record and
+       whose inputs equal those of 2a37eb2, from a fresh clone with an
+       empty ``build/``: SIGNOFF PASS at both levels with ``record`` passed
+       (lane 16 figures, top 18) and every project script passed (run record
+       "Release 1.3")
+   * - Q2
+     - medium
+     - The top's setup slack fell from +0.516 to +0.233 ns between releases
+       1.1 and 1.2 with the top's RTL unchanged, and no record named the path
+       or the cause.
+     - The five worst endpoints are one orderer cone from the order memory's
+       read-data register ``order_dout[25]_reg`` to ``u_orderer.list_lane``
+       and ``list_pos``. Release 1.1's flow, timed with the kit's Liberty,
+       saw the cone as its worst path and repaired it. With the platform copy
+       it stayed as synthesized, and the ECO's rerouting cost it a further
+       0.147 ns. The fix, to repair the top against the kit's slow Liberty or
+       with about 0.3 ns more setup margin, and to leave the ECO room for its
+       rerouting, belongs to the next release.
+     - run record "Top setup after release 1.2", ``scripts/top_paths.tcl``
+       on the release 1.1 and 1.2 databases
+   * - Q3
+     - medium
+     - Flat setup with the kit's own cell Liberty was estimated (0.25 ns
+       lower) but not timed, against +0.233 ns with the platform copy.
+     - ``scripts/flat_timing.py`` times setup and recovery at slow with the
+       kit's files as well and lists a miss there with its reason. On release
+       1.2 flat setup is -0.041 ns with the kit's files (four orderer
+       endpoints) and recovery +2.892 ns. Closing setup with both files
+       belongs to the next release.
+     - flat timing in ``make signoff``, run record "Top setup after release
+       1.2", Integration notes, section Hand-off views
