@@ -201,6 +201,8 @@ def tracking(peaks):
         if index == 8:
             ues += full_load(ues, peaks)
         scenario.strobe(position, delays[index], drifts[index], ues)
+    # a hard-limited tone over occasion 4 saturates lane 0's butterflies
+    scenario.tone(0, 5200, 800, 21 / 256, 1.374)
     return scenario
 
 
