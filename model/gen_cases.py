@@ -602,8 +602,9 @@ entry). The generator was run with ``PEAKS`` = {peaks}.
 sample 256 and then one occasion whose window starts 204 samples before the new
 sample 0, so its first segment reads history words that the BIST has left at 0.
 A hard-limited tone on beam 2 saturates that lane's products. Beam 0 has root
-138 there, the one even root that lane 0 meets in the cases. The last occasion
-of ``tracking`` fills every lane's list with detections.
+138 there, the one even root that lane 0 meets in the cases. In ``tracking``
+a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies,
+and the last occasion fills every lane's list with detections.
 
 Cases for another ``PEAKS`` are written with ``python3 model/gen_cases.py
 --peaks N --out DIR``, which gives ``workload`` and ``aligned`` only.
