@@ -37,7 +37,9 @@
       "+test=bist",
       "+test=overrun",
       "+test=resets",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=roots",
+      "+test=ties"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,7 +14,7 @@ from prach_model.arithmetic import circular_distance, pack_complex  # noqa: E402
 from prach_model.hexfile import write_hex  # noqa: E402
 from prach_model.engine import ACCUMULATOR_MAX  # noqa: E402
 from prach_model.lane import Lane  # noqa: E402
-from prach_model.picker import word_lag  # noqa: E402
+from prach_model.picker import local_maxima, word_lag  # noqa: E402
 from prach_model.signal import Preamble, add_preamble, noise, preamble_symbol, quantize  # noqa: E402
 from prach_model.vectors import dump_segment  # noqa: E402
 from prach_model.top import (CTRL, OCC_CFG, OCC_OFFSET, ROOTS, THRESHOLD, TopModel,  # noqa: E402
@@ -570,6 +570,118 @@ def lane_saturation(directory, peaks):
     return len(commands)
 
 
+
+# lane roots: one window per root, so that every bit of the root as given and as reduced is seen at 0 and at 1
+ROOTS_AT_PINS = [32, 96, 127, 129, 138, 200, 255, 139, 63, 64]
+ROOTS_AMPLITUDE = 1500
+ROOTS_NOISE = 600
+
+
+def reduced_root(root):
+    return root - 139 if root >= 139 else root
+
+
+def lane_roots(directory, peaks):
+    """One first and picking segment per window, each over a preamble of its own root."""
+    count = 256 * len(ROOTS_AT_PINS)
+    signal = noise(count, 1, ROOTS_NOISE, 41)
+    commands = []
+    lags = []
+    for index, root in enumerate(ROOTS_AT_PINS):
+        window = 256 * index
+        lag = (37 + 53 * index) % 256
+        symbol = preamble_symbol(reduced_root(root))[(np.arange(256) - lag) % 256]
+        signal[window:window + 256, 0] += ROOTS_AMPLITUDE * symbol
+        commands.append((window + 256, window % 1024, (91 * index) % 256, root, 1, 1))
+        lags.append(lag)
+    real, imag = quantize(signal)
+    real, imag = real[:, 0], imag[:, 0]
+    lists = run_lane_commands(Lane(peaks), real, imag, commands)
+
+    # the preamble leads every list, and a root with any one bit inverted gives another list
+    for bit in range(8):
+        values = {(reduced_root(root) >> bit) & 1 for root in ROOTS_AT_PINS}
+        if bit < 7 and values != {0, 1}:
+            raise CaseError(f"lane_roots: bit {bit} of the reduced root is always {values}")
+        if {(root >> bit) & 1 for root in ROOTS_AT_PINS} != {0, 1}:
+            raise CaseError(f"lane_roots: bit {bit} of cfg_root is constant")
+    for index, ((due, start, offset, root, first, picking), words) in enumerate(zip(commands, lists)):
+        if circular_distance(word_lag(words[0]), (lags[index] + offset) % 256) > 1:
+            raise CaseError(f"lane_roots: root {root} leads with {words[0]:08x}")
+        lane = Lane(peaks)
+        lane.write(real[:due], imag[:due])
+        for bit in range(8):
+            other = reduced_root(root) ^ (1 << bit)
+            if other < 139 and lane.segment(start, offset, other, True, True).candidates == words:
+                raise CaseError(f"lane_roots: root {root} and root {other} give one list")
+    write_lane_case(directory, real, imag, commands, lists)
+
+
+# lane ties: near-equal sums at each quarter boundary and among the maxima of quiet windows
+TIES_BOUNDARIES = [63, 127, 191, 255]
+TIES_KINDS = ["right by one", "left by one", "equal"]
+TIES_AMPLITUDE = 300
+TIES_NOISE = 100
+TIES_QUIET = [(0, 13), (2, 207), (6, 83), (16, 29)]
+TIES_QUIET_NOISE = 200
+
+
+def boundary_window(left, kind, offset, peaks):
+    """A preamble split over lags left and left + 1, its second copy stepped until the sums fit kind."""
+    right = (left + 1) % 256
+    lags = np.arange(256)
+    symbol = preamble_symbol(1)
+    for seed in range(100, 140):
+        quiet = noise(256, 1, TIES_NOISE, seed)[:, 0]
+        for step in range(400):
+            second = TIES_AMPLITUDE * (0.9 + 0.0005 * step)
+            signal = TIES_AMPLITUDE * symbol[(lags - left) % 256] + second * symbol[(lags - right) % 256] + quiet
+            real, imag = quantize(signal)
+            lane = Lane(peaks)
+            lane.write(real, imag)
+            values = lane.segment(0, offset, 1, True, False).accumulator
+            low = int(values[(left + offset) % 256])
+            high = int(values[(right + offset) % 256])
+            if ((kind == "right by one" and low % 2 == 0 and high == low + 1)
+                    or (kind == "left by one" and high % 2 == 0 and low == high + 1)
+                    or (kind == "equal" and low == high)):
+                return real, imag
+    raise CaseError(f"lane_ties: no window with lags {left} and {right} {kind}")
+
+
+def lane_ties(directory, peaks):
+    """First and picking segments over windows whose strongest sums differ by at most two."""
+    windows = []
+    for index, left in enumerate(TIES_BOUNDARIES):
+        for number, kind in enumerate(TIES_KINDS):
+            offset = (61 * (3 * index + number)) % 256
+            windows.append(boundary_window(left, kind, offset, peaks) + (offset, (left, kind)))
+    for seed, offset in TIES_QUIET:
+        real, imag = quantize(noise(256, 1, TIES_QUIET_NOISE, 300 + seed)[:, 0])
+        windows.append((real, imag, offset, None))
+    real = np.concatenate([window[0] for window in windows])
+    imag = np.concatenate([window[1] for window in windows])
+    commands = [(256 * (index + 1), (256 * index) % 1024, window[2], 1, 1, 1) for index, window in enumerate(windows)]
+    lists = run_lane_commands(Lane(peaks), real, imag, commands)
+
+    # the boundary pair leads, on the greater lag or, for equal sums, on the lower one
+    for (_, _, offset, boundary), words in zip(windows, lists):
+        if boundary is None:
+            continue
+        left, kind = boundary
+        lead = (left + (1 if kind == "right by one" else 0) + offset) % 256
+        if word_lag(words[0]) != lead:
+            raise CaseError(f"lane_ties: lags {left} and {left + 1} ({kind}) give {words[0]:08x}")
+    lane = Lane(peaks)
+    for (due, start, offset, _, _, _), window in zip(commands, windows):
+        lane.write(real[due - 256:due], imag[due - 256:due])
+        values = lane.segment(start, offset, 1, True, False).accumulator
+        if window[3] is None:
+            strongest = sorted((int(values[lag]) for lag in local_maxima(values)), reverse=True)[:3]
+            if min(strongest[0] - strongest[1], strongest[1] - strongest[2]) > 2:
+                raise CaseError(f"lane_ties: quiet window at {start} has maxima {strongest}")
+    write_lane_case(directory, real, imag, commands, lists)
+
 README = """\
 Test cases
 ==========
@@ -660,6 +772,21 @@ alternates between {saturation_offset} and {saturation_next}, so the peak falls 
 {saturation_lower} and {saturation_upper} in turn until both hold 2\\ :sup:`32` − 1. The candidate power
 reaches its limit after about half the segments. The list then leads with
 lag {saturation_upper} until the tie at the accumulator's limit puts lag {saturation_lower} first.
+
+``lane_roots`` holds ten windows of 256 samples, each with a preamble of its
+own root and one segment with ``seg_first`` and ``seg_pick``. The values of
+``cfg_root`` are {roots}.
+They set every bit of the root as given and as reduced modulo 139 to 0 in
+some window and to 1 in another. The generator checks that the preamble leads
+every list and that a root with any one bit inverted gives another list.
+
+``lane_ties`` holds sixteen such windows with root 1. In the first twelve a
+preamble is split over the two lags of one quarter boundary (63 and 64, 127
+and 128, 191 and 192, 255 and 0), and the weaker copy is scaled until the two
+sums differ by exactly one with the lower sum even, on either side, or are
+equal. The last four are quiet noise, whose strongest maxima have sums below
+128 that differ by at most two, so their words carry power 0 and the lists
+order them by sum and lag alone.
 """
 
 
@@ -680,7 +807,8 @@ def write_readme(directory, peaks, summaries, segments, saturation_segments=0):
         text += LANE_README.format(peaks=peaks, segments=segments, descriptions="; ".join(descriptions),
                                    saturation_root=SATURATION_ROOT, saturation_segments=saturation_segments,
                                    saturation_offset=SATURATION_OFFSET, saturation_next=SATURATION_OFFSET + 1,
-                                   saturation_lower=lower, saturation_upper=(lower + 1) % 256)
+                                   saturation_lower=lower, saturation_upper=(lower + 1) % 256,
+                                   roots=", ".join(str(root) for root in ROOTS_AT_PINS))
     (directory / "README.rst").write_text(text)
 
 
@@ -715,6 +843,8 @@ def main():
         lane_workload(output / "lane_workload", peaks)
         lane_bist(output / "lane_bist", peaks)
         saturation_segments = lane_saturation(output / "lane_saturation", peaks)
+        lane_roots(output / "lane_roots", peaks)
+        lane_ties(output / "lane_ties", peaks)
     write_readme(output, peaks, summaries, segments, saturation_segments)
 
 

@@ -511,7 +511,7 @@ module prach_lane_tb;
     @(negedge clk);
   endtask
 
-  task automatic march_group(bit banks);
+  task automatic march_group(bit banks, int tail);
     int words = banks ? 512 : 256;
     repeat (2) @(negedge clk);
     if (banks) bist_en_512 <= 1'b1;
@@ -527,20 +527,21 @@ module prach_lane_tb;
     end
     bist_read <= 1'b0;
     bist_write <= 1'b0;
-    repeat (2) @(negedge clk);
+    repeat (tail) @(negedge clk);
     bist_en_512 <= 1'b0;
     bist_en_256 <= 1'b0;
     repeat (2) @(negedge clk);
   endtask
 
-  task automatic march(logic [3:0] expected);
+  // tail is the idle cycles from the last operation to the fall of bist_en
+  task automatic march(logic [3:0] expected, int tail = 2);
     fail_settled = 1'b0;
     @(negedge clk);
     bist_clear <= 1'b1;
     @(negedge clk);
     bist_clear <= 1'b0;
-    march_group(1'b1);
-    march_group(1'b0);
+    march_group(1'b1, tail);
+    march_group(1'b0, tail);
     repeat (16) @(negedge clk);
     fail_expected = expected;
     fail_settled = 1'b1;
@@ -579,7 +580,11 @@ module prach_lane_tb;
     test_mode = 1'b1;
     march(4'b1111);
     test_mode = 1'b0;
-    march(4'b0000);
+
+    // The collars must stay clocked until bist_en falls, also when it falls
+    // long after the last compare, or the memories keep BIST_EN high. The
+    // second segment then reads sums that the first one must have written.
+    march(4'b0000, 8);
 
     // data-path reset, then windows over the zeros
     clear_pulse();
@@ -647,6 +652,15 @@ module prach_lane_tb;
     if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
   endtask
 
+  // one first and picking segment per window of the vectors
+  task automatic run_windows();
+    int longest;
+    stream(sample_count, PACE_NOMINAL, DATA_FILE);
+    play_segments(segment_count, 1'b0, longest);
+    if (done_count != segment_count) fail($sformatf("%0d seg_done pulses for %0d segments", done_count, segment_count));
+    if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
+  endtask
+
   // rst_n is released just after a rising edge, as the top's synchronizer
   // releases it, and sample 0 comes in the first cycle after the release.
   task automatic core_reset();
@@ -708,6 +722,8 @@ module prach_lane_tb;
       "workload": vectors = "tests/cases/lane_workload";
       "bist": vectors = "tests/cases/lane_bist";
       "saturation": vectors = "tests/cases/lane_saturation";
+      "roots": vectors = "tests/cases/lane_roots";
+      "ties": vectors = "tests/cases/lane_ties";
       default: vectors = "tests/cases/lane_vectors";
     endcase
     void'($value$plusargs("vectors=%s", vectors));
@@ -722,6 +738,7 @@ module prach_lane_tb;
       "overrun": run_overrun();
       "resets": run_resets();
       "saturation": run_saturation();
+      "roots", "ties": run_windows();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     if (!failed) begin
