@@ -560,6 +560,9 @@ module prach_lane_tb;
     wait_done(1'b0, ignored);
     stream_on = 1'b0;
 
+    // a data-path reset just before the test
+    clear_pulse();
+    wait_seg_idle("seg_clear");
     march(4'b0000);
     $display("%0d: March C- passes", cycle);
 
@@ -595,6 +598,8 @@ module prach_lane_tb;
   endtask
 
   // write buffer and overruns
+  localparam int FULL_BUFFER_OVERRUNS = 125;
+
   task automatic run_overrun();
     int longest;
     int ignored;
@@ -628,6 +633,12 @@ module prach_lane_tb;
     wait_done(1'b0, ignored);
     if (overrun_count == 0) fail("no overrun with a sample in every cycle");
     if (overrun_count > 300) fail($sformatf("%0d overruns for 300 samples", overrun_count));
+
+    // None of these samples lands in the window, so every pulse is a sample
+    // that found the buffer full. The count is held exactly, because a buffer
+    // that drops a sample without a pulse is otherwise invisible.
+    if (overrun_count != FULL_BUFFER_OVERRUNS)
+      fail($sformatf("%0d overruns with a sample in every cycle, expected %0d", overrun_count, FULL_BUFFER_OVERRUNS));
     $display("%0d: %0d overruns with a sample in every cycle", cycle, overrun_count);
   endtask
 
@@ -652,11 +663,49 @@ module prach_lane_tb;
     if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
   endtask
 
+  // pk_ready pulses every fourth cycle from the command on, so that some
+  // pulses meet pk_valid low just before it rises and must take nothing
+  task automatic train_segment(int s, output logic [31:0] words [8]);
+    int taken = 0;
+    int elapsed = 0;
+    int previous;
+    stream_until(field(s, 0));
+    command(field(s, 1), field(s, 2), field(s, 4), field(s, 5), field(s, 3));
+    previous = done_count;
+    words = '{default: '0};
+    while (taken < PEAKS) begin
+      if ((elapsed + s) % 4 == 0) begin
+        if (pk_valid) words[taken++] = pk_data;
+        pk_ready <= 1'b1;
+      end
+      @(negedge clk);
+      pk_ready <= 1'b0;
+      elapsed++;
+      last_progress = cycle;
+      if (done_count == previous && elapsed > SEGMENT_BOUND) fail("no seg_done");
+      if (elapsed > SEGMENT_BOUND + 100) fail($sformatf("%0d of %0d words taken", taken, PEAKS));
+    end
+    list_open = 1'b0;
+    list_closed = cycle;
+    repeat (3) @(negedge clk);
+    if (pk_valid) fail($sformatf("pk_valid still high after %0d words", PEAKS));
+  endtask
+
   // one first and picking segment per window of the vectors
-  task automatic run_windows();
+  task automatic run_windows(bit train);
     int longest;
+    logic [31:0] words [8];
+    logic [31:0] expected [8];
     stream(sample_count, PACE_NOMINAL, DATA_FILE);
-    play_segments(segment_count, 1'b0, longest);
+    if (train) begin
+      for (int s = 0; s < segment_count; s++) begin
+        train_segment(s, words);
+        expected_list(s, expected);
+        check_list($sformatf("%s segment %0d", vectors, s), words, expected);
+      end
+    end else begin
+      play_segments(segment_count, 1'b0, longest);
+    end
     if (done_count != segment_count) fail($sformatf("%0d seg_done pulses for %0d segments", done_count, segment_count));
     if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
   endtask
@@ -738,7 +787,8 @@ module prach_lane_tb;
       "overrun": run_overrun();
       "resets": run_resets();
       "saturation": run_saturation();
-      "roots", "ties": run_windows();
+      "roots": run_windows(1'b1);
+      "ties": run_windows(1'b0);
       default: fail({"unknown test '", test_name, "'"});
     endcase
     if (!failed) begin
