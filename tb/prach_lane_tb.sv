@@ -511,7 +511,7 @@ module prach_lane_tb;
     @(negedge clk);
   endtask
 
-  task automatic march_group(bit banks);
+  task automatic march_group(bit banks, int tail);
     int words = banks ? 512 : 256;
     repeat (2) @(negedge clk);
     if (banks) bist_en_512 <= 1'b1;
@@ -527,20 +527,21 @@ module prach_lane_tb;
     end
     bist_read <= 1'b0;
     bist_write <= 1'b0;
-    repeat (2) @(negedge clk);
+    repeat (tail) @(negedge clk);
     bist_en_512 <= 1'b0;
     bist_en_256 <= 1'b0;
     repeat (2) @(negedge clk);
   endtask
 
-  task automatic march(logic [3:0] expected);
+  // tail is the idle cycles from the last operation to the fall of bist_en
+  task automatic march(logic [3:0] expected, int tail = 2);
     fail_settled = 1'b0;
     @(negedge clk);
     bist_clear <= 1'b1;
     @(negedge clk);
     bist_clear <= 1'b0;
-    march_group(1'b1);
-    march_group(1'b0);
+    march_group(1'b1, tail);
+    march_group(1'b0, tail);
     repeat (16) @(negedge clk);
     fail_expected = expected;
     fail_settled = 1'b1;
@@ -559,6 +560,9 @@ module prach_lane_tb;
     wait_done(1'b0, ignored);
     stream_on = 1'b0;
 
+    // a data-path reset just before the test
+    clear_pulse();
+    wait_seg_idle("seg_clear");
     march(4'b0000);
     $display("%0d: March C- passes", cycle);
 
@@ -579,7 +583,11 @@ module prach_lane_tb;
     test_mode = 1'b1;
     march(4'b1111);
     test_mode = 1'b0;
-    march(4'b0000);
+
+    // The collars must stay clocked until bist_en falls, also when it falls
+    // long after the last compare, or the memories keep BIST_EN high. The
+    // second segment then reads sums that the first one must have written.
+    march(4'b0000, 8);
 
     // data-path reset, then windows over the zeros
     clear_pulse();
@@ -590,6 +598,8 @@ module prach_lane_tb;
   endtask
 
   // write buffer and overruns
+  localparam int FULL_BUFFER_OVERRUNS = 125;
+
   task automatic run_overrun();
     int longest;
     int ignored;
@@ -623,6 +633,12 @@ module prach_lane_tb;
     wait_done(1'b0, ignored);
     if (overrun_count == 0) fail("no overrun with a sample in every cycle");
     if (overrun_count > 300) fail($sformatf("%0d overruns for 300 samples", overrun_count));
+
+    // None of these samples lands in the window, so every pulse is a sample
+    // that found the buffer full. The count is held exactly, because a buffer
+    // that drops a sample without a pulse is otherwise invisible.
+    if (overrun_count != FULL_BUFFER_OVERRUNS)
+      fail($sformatf("%0d overruns with a sample in every cycle, expected %0d", overrun_count, FULL_BUFFER_OVERRUNS));
     $display("%0d: %0d overruns with a sample in every cycle", cycle, overrun_count);
   endtask
 
@@ -643,6 +659,53 @@ module prach_lane_tb;
     foreach (heads[i])
       if (heads[i][23:0] == 24'hff_ffff && heads[i][31:24] == last[31:24] + 8'd1) upper_led = 1'b1;
     if (!upper_led) fail("the upper lag never led at the power limit");
+    if (done_count != segment_count) fail($sformatf("%0d seg_done pulses for %0d segments", done_count, segment_count));
+    if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
+  endtask
+
+  // pk_ready pulses every fourth cycle from the command on, so that some
+  // pulses meet pk_valid low just before it rises and must take nothing
+  task automatic train_segment(int s, output logic [31:0] words [8]);
+    int taken = 0;
+    int elapsed = 0;
+    int previous;
+    stream_until(field(s, 0));
+    command(field(s, 1), field(s, 2), field(s, 4), field(s, 5), field(s, 3));
+    previous = done_count;
+    words = '{default: '0};
+    while (taken < PEAKS) begin
+      if ((elapsed + s) % 4 == 0) begin
+        if (pk_valid) words[taken++] = pk_data;
+        pk_ready <= 1'b1;
+      end
+      @(negedge clk);
+      pk_ready <= 1'b0;
+      elapsed++;
+      last_progress = cycle;
+      if (done_count == previous && elapsed > SEGMENT_BOUND) fail("no seg_done");
+      if (elapsed > SEGMENT_BOUND + 100) fail($sformatf("%0d of %0d words taken", taken, PEAKS));
+    end
+    list_open = 1'b0;
+    list_closed = cycle;
+    repeat (3) @(negedge clk);
+    if (pk_valid) fail($sformatf("pk_valid still high after %0d words", PEAKS));
+  endtask
+
+  // one first and picking segment per window of the vectors
+  task automatic run_windows(bit train);
+    int longest;
+    logic [31:0] words [8];
+    logic [31:0] expected [8];
+    stream(sample_count, PACE_NOMINAL, DATA_FILE);
+    if (train) begin
+      for (int s = 0; s < segment_count; s++) begin
+        train_segment(s, words);
+        expected_list(s, expected);
+        check_list($sformatf("%s segment %0d", vectors, s), words, expected);
+      end
+    end else begin
+      play_segments(segment_count, 1'b0, longest);
+    end
     if (done_count != segment_count) fail($sformatf("%0d seg_done pulses for %0d segments", done_count, segment_count));
     if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
   endtask
@@ -708,6 +771,8 @@ module prach_lane_tb;
       "workload": vectors = "tests/cases/lane_workload";
       "bist": vectors = "tests/cases/lane_bist";
       "saturation": vectors = "tests/cases/lane_saturation";
+      "roots": vectors = "tests/cases/lane_roots";
+      "ties": vectors = "tests/cases/lane_ties";
       default: vectors = "tests/cases/lane_vectors";
     endcase
     void'($value$plusargs("vectors=%s", vectors));
@@ -722,6 +787,8 @@ module prach_lane_tb;
       "overrun": run_overrun();
       "resets": run_resets();
       "saturation": run_saturation();
+      "roots": run_windows(1'b1);
+      "ties": run_windows(1'b0);
       default: fail({"unknown test '", test_name, "'"});
     endcase
     if (!failed) begin
