@@ -80,3 +80,5 @@ release_1_2_b,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
 release_1_2_b,prach_top,signoff,0.462,0.000,0.036,0,0,275460
 release_1_2,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
 release_1_2,prach_top,signoff,0.233,0.000,0.043,0,0,263362
+release_1_2_check,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
+release_1_2_check,prach_top,signoff,0.233,0.000,0.043,0,0,263362
