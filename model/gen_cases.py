@@ -67,6 +67,8 @@ class Scenario:
     noise: float = NOISE
     seed: int = 1
     full_lists: bool = False
+    quiet_beams: tuple = ()
+    listed_noise: bool = False
     slots: list = field(default_factory=list)
     tones: list = field(default_factory=list)
     events: list = field(default_factory=list)
@@ -198,6 +200,9 @@ def tracking(peaks):
                 ues.append(UE(2, beam2[index], 1100))
             if beam3[index] is not None:
                 ues.append(UE(3, beam3[index], 1250))
+        if index == 3:
+            # lane 3 decides lag 128 at a quarter boundary, with a rising end of its quarter at lag 191
+            ues += [UE(3, 128, 1250), UE(3, 191, 1250)]
         if index == 8:
             ues += full_load(ues, peaks)
         scenario.strobe(position, delays[index], drifts[index], ues)
@@ -291,13 +296,23 @@ def mbist_stall(peaks):
     return scenario
 
 
+def ties(peaks):
+    # Weak noise on beam 0 alone, with every candidate reported, gives equal powers two lags apart. In
+    # repetition 0 lag 128 ties with lag 130 for the second list entry and takes it by the lower lag,
+    # so the noise peak at lag 130 that the last list reports has first_rep 3, not 0.
+    scenario = Scenario("ties", peaks, 3_648, reps=4, roots=(11, 29, 47, 83), threshold=0, noise=30.0,
+                        seed=480444, quiet_beams=(1, 2, 3), listed_noise=True)
+    scenario.strobe(100, 20.0, 0.0, [UE(0, 127, 800, late=2)])
+    return scenario
+
+
 def regs(peaks):
     scenario = Scenario("regs", peaks, 0, reps=8, roots=(1, 34, 69, 138), threshold=0x012345, period=3,
                         lead=2, offset=0x01A0)
     return scenario
 
 
-CASES = [workload, mbist, mbist_mid, mbist_stall, mbist_queue, aligned, backpressure, resets, regs, tracking]
+CASES = [workload, mbist, mbist_mid, mbist_stall, mbist_queue, aligned, backpressure, resets, regs, tracking, ties]
 PEAKS_CASES = [workload, aligned]
 NO_DETECTIONS = ("regs",)
 
@@ -326,7 +341,7 @@ def check(scenario, result):
         jammed = {tone.beam for tone in scenario.tones
                   if tone.first < window.stop and tone.first + tone.count > window.start}
         for lane, lag in detections:
-            if lane in jammed:
+            if lane in jammed or scenario.listed_noise:
                 continue
             if not any(beam == lane and circular_distance(lag, ue) <= 1 for beam, ue in expected):
                 raise CaseError(f"{scenario.name}: false detection lane {lane} lag {lag} "
@@ -361,6 +376,7 @@ def stimulus(scenario):
     beams = 4
     if scenario.noise:
         signal = noise(scenario.samples, beams, scenario.noise, scenario.seed)
+        signal[:, list(scenario.quiet_beams)] = 0
     else:
         signal = np.zeros((scenario.samples, beams), dtype=complex)
     for preamble in scenario.preambles:
@@ -716,7 +732,15 @@ sample 0, so its first segment reads history words that the BIST has left at 0.
 A hard-limited tone on beam 2 saturates that lane's products. Beam 0 has root
 138 there, the one even root that lane 0 meets in the cases. In ``tracking``
 a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies,
-and the last occasion fills every lane's list with detections.
+and the last occasion fills every lane's list with detections. In occasion 3
+beam 3 has a preamble at lag 128, on a quarter boundary, and another at lag 191,
+so that the last power of that quarter rises.
+
+``ties`` is played at the end of ``regs``. It has weak noise on beam 0 alone and
+``THRESHOLD`` 0, so that every candidate is listed and powers of noise peaks
+can be equal. In repetition 0 lags 128 and 130 tie for the second list entry,
+which lag 128 takes by the lower lag, so the detection at lag 130 has
+``first_rep`` 3. A preamble at lag 127 is present from repetition 2 on.
 
 Cases for another ``PEAKS`` are written with ``python3 model/gen_cases.py
 --peaks N --out DIR``, which gives ``workload`` and ``aligned`` only.

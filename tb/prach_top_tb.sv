@@ -942,6 +942,7 @@ module prach_top_tb;
   endtask
 
   int skew [4];
+  bit paired;
 
   task automatic play_case();
     longint origin;
@@ -995,11 +996,15 @@ module prach_top_tb;
 
       for (int b = 0; b < 4; b++) begin
         bit blocked;
+        longint due;
         blocked = next[b] >= sample_count || next[b] == pause_at;
         if (b == 0)
           blocked |= slot_now || (event_index < event_count && event_sample(event_index) == next[0]) ||
                      (slot_index < slot_count && slot_sample(slot_index) == next[0]);
-        if (!blocked && cycle >= origin + nominal_cycle(next[b] - base) + skew[b]) begin
+        due = origin + nominal_cycle(next[b] - base) + skew[b];
+        if (paired && next[b] > base && (next[b] - base) % 2 == 1)
+          due = origin + nominal_cycle(next[b] - base - 1) + skew[b] + 1;
+        if (!blocked && cycle >= due) begin
           chn_valid[b] = 1'b1;
           case (b)
             0: chn_iq0 = sample_mem[1 + 4 * next[b]];
@@ -1035,6 +1040,9 @@ module prach_top_tb;
     apply_config();
     if (test_name == "workload") skew = '{0, 20, 40, 60};
     if (test_name == "tracking") skew = '{60, 0, 30, 45};
+    // odd samples follow the even ones in the next cycle, so that a sample
+    // meets the write of the one before while the engine holds its bank
+    paired = test_name == "tracking";
     progress_note = "driving the case";
     play_case();
 
@@ -2072,13 +2080,13 @@ module prach_top_tb;
       end
       default: ;
     endcase
-    if (test_name != "regs") begin
-      if (test_name == "mbist" || test_name == "resets") begin
-        ready_mode = READY_JITTER;
-        core_reset_pulse();
-      end
-      run_case();
+    // regs has no case of its own, so it ends with the weak-noise occasion of ties
+    if (test_name == "regs") load_case("ties");
+    if (test_name == "mbist" || test_name == "resets" || test_name == "regs") begin
+      ready_mode = READY_JITTER;
+      core_reset_pulse();
     end
+    run_case();
 
     if (!failed) begin
       $display("%0d: %0d reports checked", cycle, reports_seen);
