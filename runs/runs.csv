@@ -82,3 +82,7 @@ release_1_2,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
 release_1_2,prach_top,signoff,0.233,0.000,0.043,0,0,263362
 release_1_2_check,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
 release_1_2_check,prach_top,signoff,0.233,0.000,0.043,0,0,263362
+release_1_3_stopped,prach_lane,signoff,,,,,not run,
+release_1_3_stopped,prach_top,route,,,,,not run,
+release_1_3,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
+release_1_3,prach_top,signoff,0.233,0.000,0.043,0,0,263362
