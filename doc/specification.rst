@@ -1044,4 +1044,6 @@ The top's RTL is that of release 1.1. Clock gates on the top's idle groups
 were written after release 1.1 (0c2c11e, d258143), each group with the share
 of workload cycles in which it loads as its reason, and withdrawn again
 because the top's locked testbench does not reach the mutant bars on their
-draw (run record "Release 1.2").
+draw (run record "Release 1.2"). Release 1.3 changes no RTL. Its testbenches
+reach the bars on that draw (26 of 30 and 15 of 20), measured on a copy that
+never lands (run record "Release 1.3").
