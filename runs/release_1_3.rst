@@ -91,6 +91,16 @@ Every check of release 1.2's benches stays. Verification lists each run.
    * - a hard-limited tone on beam 0 over occasion 4 of ``tracking``
      - butterfly overflow in lane 0 (written after the seeded survivors had
        been seen)
+   * - each odd sample in the cycle after the even one in ``tracking``, and
+       a beam-3 preamble on the quarter boundary at lag 128 in its
+       occasion 3
+     - a sample that meets a write held back by an engine read in the lane's
+       write buffer, a rising last power of a quarter (written after the
+       seeded survivors had been seen)
+   * - the case ``ties`` (weak noise on beam 0, ``THRESHOLD`` 0) at the end
+       of ``regs``
+     - equal sums of two lags two apart for the second list entry (written
+       after the seeded survivors had been seen)
 
 .. list-table:: Lane bench (``tb/prach_lane_tb.sv``, nine runs)
    :header-rows: 1
@@ -135,7 +145,9 @@ first run at 8051fc7. The tests added after it, listed above as written
 after the seeded survivors had been seen, were written with those survivors
 in hand, so the seeded figures of the last column no longer measure the
 benches blind. The bars are 26 of 30 over all modules and 14 of 20 in
-control logic.
+control logic. The seeded figures of the last column were run at 8ff4cd7
+(top) and f07ebdd (lane), whose benches and cases are those of 00dab8f, and
+the own draws there equal those of the release run.
 
 .. list-table:: Release 1.2's RTL, caught of 30 (all) and of 20 (control)
    :header-rows: 1
