@@ -346,9 +346,10 @@ Both levels' GDS files compare equal to those of the release 1.2 run under
 KLayout's ``LayoutDiff`` (cells, layers and shapes), though their bytes
 differ.
 
-``.ci/run`` on a clean clone of 0a50a38 (the benches of 00dab8f) with an
-empty ``HOME`` passed in 857 s (14 minutes 17 s; release 1.2: 12 minutes
-40 s), with 190 of 190 start-state runs.
+``.ci/run`` on clean clones with an empty ``HOME`` passed at 0a50a38 (the
+benches of 00dab8f) in 857 s, beside the release run, and at 1b4a3e4 in
+757 s (release 1.2: 12 minutes 40 s), each with 190 of 190 start-state
+runs.
 
 Failed or not run
 -----------------
