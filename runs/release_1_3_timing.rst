@@ -5,13 +5,13 @@ The top's setup slack at sign-off fell from +0.516 ns in release 1.1 to
 +0.233 ns in release 1.2, with the top's RTL unchanged. This record finds the
 paths and the cause, and measures flat setup and recovery with the kit's own
 standard-cell Liberty. No flow stage was run. The reports read are those of
-two build folders:
+two build folders, labelled below as in the report lines:
 
-- ``/var/cache/satara-r12``, the release 1.2 run (run record "Release 1.2"):
+- ``satara-r12``, the build folder of the release 1.2 run (run record "Release 1.2"):
   ``signoff/prach_top/timing/MODE/slow_1p08V_125C/setup.rpt`` and
   ``sta.tsv``, the stage logs and reports in ``top/``, and the databases and
   parasitics of ``signoff/prach_top`` and ``signoff/prach_lane``;
-- ``/var/cache/satara-r11``, a rebuild of release 1.1 with the same layout, in
+- ``satara-r11``, the build folder of a rebuild of release 1.1 with the same layout, in
   the same places.
 
 ``scripts/top_paths.tcl`` times a routed top with the lane's Liberty model, as
@@ -232,7 +232,7 @@ capacitance range, and closing setup with both files is the next job. Hold and
 removal still fail with either file.
 
 On the release 1.2 databases (``signoff/prach_lane`` and
-``signoff/prach_top`` of ``/var/cache/satara-r12``) the run took 1 min 37 s,
+``signoff/prach_top`` of ``satara-r12``) the run took 1 min 37 s,
 four sessions at a time:
 
 .. code-block:: text
