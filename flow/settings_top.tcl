@@ -8,6 +8,16 @@ set blackbox_modules {prach_lane}
 set blackbox_parameters {PEAKS}
 set macro_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set clock_period_ps 8700
+
+# The top is synthesized, repaired and balanced with the kit's own cell Liberty, while its sign-off
+# reads the platform's copy. The two differ only in the input pins' capacitance ranges, and OpenSTA
+# loads a late path with the upper end of each range and an early path with the lower end, so a path
+# that the kit's file meets at setup or hold is met with the platform copy too (run record "Release 1.4").
+# Repaired against the platform copy, the orderer's cone from the order memory missed setup by
+# 0.041 ns with the kit's file (run record "Top setup after release 1.2").
+foreach corner {slow fast typ} {
+  set cell_lib($corner) $kit_dir/sg13g2_stdcell/lib/[file tail $cell_lib($corner)]
+}
 set blocks {prach_lane}
 set block_dir build/lane
 set sdc_file constraints/prach_top.sdc

@@ -1,6 +1,7 @@
 module prach_mbist (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           mbist_en,
   input  logic           reg_start,
   input  logic           lanes_quiet,
@@ -73,10 +74,21 @@ module prach_mbist (
 
   assign hold = stop | (|busy_after);
 
+  // The controller's clock runs from the start to the return to B_IDLE. The lane flags change
+  // only while a test runs and have settled by its end, so their pin registers share that clock.
+  logic test_clk;
+
+  prach_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (stop),
+    .test_enable (scan_en),
+    .gated_clk   (test_clk)
+  );
+
   // lane fail flag pin registers
   logic [3:0][3:0] fail_pin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_pin <= '0;
     end else begin
@@ -108,7 +120,7 @@ module prach_mbist (
   assign element_end = downward ? address == 9'd0 : address == last_address;
   assign drained = lanes_quiet & orderer_idle & tracker_idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= B_IDLE;
       group_256   <= 1'b0;
@@ -246,12 +258,12 @@ module prach_mbist (
   end
 
   // cycles from the start to mbist_done
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycles <= '0;
     end else if (start) begin
       cycles <= 16'd1;
-    end else if (busy && cycles != 16'hFFFF) begin
+    end else if (cycles != 16'hFFFF) begin
       cycles <= cycles + 16'd1;
     end
   end

@@ -49,18 +49,42 @@ module prach_orderer
 
   state_t state;
 
-  // lane pin registers
+  // Lane pin registers. A lane drives pk_data to 0 while pk_valid is low, so a word register
+  // needs a clock only while pk_valid is high and in the cycle after it falls.
   logic [3:0]       valid_pin;
   logic [3:0][31:0] data_pin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pin <= '0;
-      data_pin  <= '0;
     end else begin
       valid_pin <= pk_valid;
-      data_pin  <= pk_data;
     end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pin
+    logic        pin_enable;
+    logic        pin_clk;
+    logic [31:0] pin_word;
+
+    assign pin_enable = pk_valid[lane] | valid_pin[lane];
+
+    prach_clock_gate u_pin_gate (
+      .clk         (clk),
+      .enable      (pin_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_word <= '0;
+      end else begin
+        pin_word <= pk_data[lane];
+      end
+    end
+
+    assign data_pin[lane] = pin_word;
   end
 
   // ready pulses, one lane per cycle in turn, so each lane rests three cycles
@@ -110,7 +134,21 @@ module prach_orderer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic merge_start;
+  logic collect_enable;
+  logic collect_clk;
+
+  assign merge_start = state == S_IDLE && final_ready && !stop;
+  assign collect_enable = dpath_clear | pick_issued | store | merge_start;
+
+  prach_clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (collect_enable),
+    .test_enable (scan_en),
+    .gated_clk   (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk or negedge rst_n) begin
     if (!rst_n) begin
       taken         <= '0;
       rep_base      <= '0;
@@ -128,7 +166,7 @@ module prach_orderer
       if (store) begin
         taken[capture_lane] <= taken[capture_lane] + TAKEN_BITS'(1);
       end
-      if (state == S_IDLE && final_ready && !stop) begin
+      if (merge_start) begin
         final_pending <= 1'b0;
       end
     end
@@ -192,7 +230,20 @@ module prach_orderer
   assign scan_read = state == S_SCAN && scan_rep != final_rep;
   assign scan_match = tag_valid[2] && order_dout != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // tags shift only while a read is in flight, since they are used only with tag_valid
+  logic tag_enable;
+  logic tag_clk;
+
+  assign tag_enable = scan_read | (|tag_valid);
+
+  prach_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
       tag_rep   <= '0;
@@ -216,9 +267,7 @@ module prach_orderer
   logic [ENTRIES-1:0][POS_BITS-1:0] list_pos;
   logic [5:0]                  det_count;
   logic [5:0]                  send_index;
-  logic                        merge_start;
 
-  assign merge_start = state == S_IDLE && final_ready && !stop;
   assign probe_lag = (state == S_SCAN) ? order_dout[31:24] : sel_lag;
 
   // list heads above the threshold
@@ -312,7 +361,20 @@ module prach_orderer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // merge registers, clocked from the start of a merge until the cycle after it ends
+  logic merge_enable;
+  logic merge_clk;
+
+  assign merge_enable = merge_start | dpath_clear | state != S_IDLE | report_open | occasion_done;
+
+  prach_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (merge_enable),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= S_IDLE;
       merge_threshold <= '0;

@@ -2,6 +2,7 @@ module prach_reg_frontend (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   // the byte offset in bits 1:0 is ignored
@@ -65,12 +66,19 @@ module prach_reg_frontend (
   end
 
   // held request fields, no reset
-  always_ff @(posedge reg_clk) begin
-    if (accept) begin
-      addr_held  <= reg_addr[15:2];
-      we_held    <= reg_we;
-      wdata_held <= reg_wdata;
-    end
+  logic accept_clk;
+
+  prach_clock_gate u_accept_gate (
+    .clk         (reg_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    addr_held  <= reg_addr[15:2];
+    we_held    <= reg_we;
+    wdata_held <= reg_wdata;
   end
 
   // acknowledge and read data at the pins, raised only while a request is held
@@ -78,7 +86,20 @@ module prach_reg_frontend (
 
   assign answer = ack_sync & (req_held | reg_ack);
 
-  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+  // reg_rdata is already 0 whenever reg_ack is low, so the pins need a clock only while either is high
+  logic answer_enable;
+  logic answer_clk;
+
+  assign answer_enable = answer | reg_ack;
+
+  prach_clock_gate u_answer_gate (
+    .clk         (reg_clk),
+    .enable      (answer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;

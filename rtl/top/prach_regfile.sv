@@ -1,6 +1,7 @@
 module prach_regfile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req_held,
   input  logic [13:0] addr_held,
   input  logic        we_held,
@@ -72,8 +73,17 @@ module prach_regfile (
     end
   end
 
-  // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // configuration and read data, clocked only by an access
+  logic access_clk;
+
+  prach_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
       occ_cfg     <= 10'h004;
@@ -134,10 +144,8 @@ module prach_regfile (
   end
 
   // held read data, no reset, loaded only by the access
-  always_ff @(posedge clk) begin
-    if (access) begin
-      core_rdata <= we_held ? '0 : read_value;
-    end
+  always_ff @(posedge access_clk) begin
+    core_rdata <= we_held ? '0 : read_value;
   end
 
 endmodule

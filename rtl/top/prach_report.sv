@@ -54,14 +54,25 @@ module prach_report
   // dropped occasions, clear before count
   logic dropped;
 
-  assign dropped = report_open & ~fits;
+  logic drops_enable;
+  logic drops_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign dropped = report_open & ~fits;
+  assign drops_enable = drop_count_clear | dropped;
+
+  prach_clock_gate u_drops_gate (
+    .clk         (clk),
+    .enable      (drops_enable),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
     end else if (drop_count_clear) begin
       drop_count <= {15'b0, dropped};
-    end else if (dropped && drop_count != 16'hFFFF) begin
+    end else if (drop_count != 16'hFFFF) begin
       drop_count <= drop_count + 16'd1;
     end
   end
@@ -114,7 +125,32 @@ module prach_report
 
   assign pop = used != '0 && !spare_valid;
 
+  // While the queue, the skid buffer and the port are empty, rpt_data and spare_data already
+  // hold entry[head] from the cycle before, so their clock stops one cycle after the last activity.
+  logic active;
+  logic active_prev;
+  logic queue_enable;
+  logic queue_clk;
+
+  assign active = push | spare_valid | rpt_valid | (used != '0);
+  assign queue_enable = active | active_prev;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_prev <= 1'b0;
+    end else begin
+      active_prev <= active;
+    end
+  end
+
+  prach_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
@@ -136,7 +172,7 @@ module prach_report
 
   assign head_word = entry[head];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
       rpt_data  <= '0;
@@ -146,7 +182,7 @@ module prach_report
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
     end else if (rpt_ready) begin
@@ -156,7 +192,7 @@ module prach_report
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_data <= '0;
     end else if (!spare_valid) begin

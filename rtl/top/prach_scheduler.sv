@@ -3,6 +3,7 @@ module prach_scheduler
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            ctrl_enable,
   input  logic            stop,
   input  logic            dpath_clear,
@@ -80,7 +81,19 @@ module prach_scheduler
   assign lanes_quiet = (&idle_pin) & (holdoff == 4'd0);
   assign issue = occasion_active & placed & ~stop & (seg_index != seg_total) & (settle == 7'd72) & lanes_quiet;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = dpath_clear | occasion_start | occasion_done | window_ready | issue;
+
+  prach_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       occasion_active <= 1'b0;
       placed          <= 1'b0;
@@ -115,18 +128,34 @@ module prach_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      target      <= '0;
-      seg_address <= '0;
-      reached     <= 1'b0;
+      reached <= 1'b0;
     end else begin
       reached <= count_ahead < 24'h80_0000;
-      if (window_ready) begin
-        target      <= window_start + 24'd256;
-        seg_address <= window_start[9:0];
-      end else if (issue) begin
-        target      <= target + 24'd128;
-        seg_address <= seg_address + 10'd128;
-      end
+    end
+  end
+
+  logic position_enable;
+  logic position_clk;
+
+  assign position_enable = window_ready | issue;
+
+  prach_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target      <= '0;
+      seg_address <= '0;
+    end else if (window_ready) begin
+      target      <= window_start + 24'd256;
+      seg_address <= window_start[9:0];
+    end else begin
+      target      <= target + 24'd128;
+      seg_address <= seg_address + 10'd128;
     end
   end
 
@@ -155,45 +184,59 @@ module prach_scheduler
   // segment command, broadcast to the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seg_valid  <= 1'b0;
+      seg_valid   <= 1'b0;
+      seg_clear   <= 1'b0;
+      pick_issued <= 1'b0;
+    end else begin
+      seg_valid   <= issue;
+      seg_clear   <= dpath_clear;
+      pick_issued <= issue & seg_index[0];
+    end
+  end
+
+  // command fields, with the picking segment for the orderer
+  logic command_clk;
+
+  prach_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       seg_start  <= '0;
       seg_offset <= '0;
       seg_first  <= 1'b0;
       seg_pick   <= 1'b0;
-      seg_clear  <= 1'b0;
+      pick_rep   <= '0;
+      pick_final <= 1'b0;
     end else begin
-      seg_valid <= issue;
-      seg_clear <= dpath_clear;
-      if (issue) begin
-        seg_start  <= seg_address;
-        seg_offset <= {seg_index[0], 7'b0};
-        seg_first  <= seg_index == 5'd0;
-        seg_pick   <= seg_index[0];
-      end
+      seg_start  <= seg_address;
+      seg_offset <= {seg_index[0], 7'b0};
+      seg_first  <= seg_index == 5'd0;
+      seg_pick   <= seg_index[0];
+      pick_rep   <= seg_index[4:1];
+      pick_final <= seg_index + 5'd1 == seg_total;
     end
   end
 
   // roots, fixed through an occasion
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic root_clk;
+
+  prach_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (occasion_start),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_root <= '0;
-    end else if (occasion_start) begin
-      cfg_root <= roots;
-    end
-  end
-
-  // picking segments for the orderer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pick_issued <= 1'b0;
-      pick_rep    <= '0;
-      pick_final  <= 1'b0;
     end else begin
-      pick_issued <= issue & seg_index[0];
-      if (issue) begin
-        pick_rep   <= seg_index[4:1];
-        pick_final <= seg_index + 5'd1 == seg_total;
-      end
+      cfg_root <= roots;
     end
   end
 
@@ -215,12 +258,24 @@ module prach_scheduler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic cycles_enable;
+  logic cycles_clk;
+
+  assign cycles_enable = seg_cycles_clear | finished;
+
+  prach_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (cycles_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_cycles <= '0;
     end else if (seg_cycles_clear) begin
       seg_cycles <= finished ? measured : 16'd0;
-    end else if (finished && measured > seg_cycles) begin
+    end else if (measured > seg_cycles) begin
       seg_cycles <= measured;
     end
   end
@@ -232,7 +287,19 @@ module prach_scheduler
   assign overrun_events = 3'(overrun_pin[0]) + 3'(overrun_pin[1]) + 3'(overrun_pin[2]) + 3'(overrun_pin[3]);
   assign overrun_sum = {1'b0, overruns} + {14'b0, overrun_events};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic overruns_enable;
+  logic overruns_clk;
+
+  assign overruns_enable = overruns_clear | (|overrun_pin);
+
+  prach_clock_gate u_overruns_gate (
+    .clk         (clk),
+    .enable      (overruns_enable),
+    .test_enable (scan_en),
+    .gated_clk   (overruns_clk)
+  );
+
+  always_ff @(posedge overruns_clk or negedge rst_n) begin
     if (!rst_n) begin
       overruns <= '0;
     end else if (overruns_clear) begin

@@ -54,6 +54,7 @@ module prach_top (
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -93,6 +94,7 @@ module prach_top (
   prach_regfile u_regfile (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .req_held           (req_held),
     .addr_held          (addr_held),
     .we_held            (we_held),
@@ -145,6 +147,7 @@ module prach_top (
   prach_mbist u_mbist (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .mbist_en         (mbist_en),
     .reg_start        (mbist_start),
     .lanes_quiet      (lanes_quiet),
@@ -179,6 +182,7 @@ module prach_top (
   prach_spine u_spine (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .chn_valid          (chn_valid),
     .chn_iq0            (chn_iq0),
     .chn_iq1            (chn_iq1),
@@ -202,6 +206,7 @@ module prach_top (
   prach_window u_window (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .tim_delay       (tim_delay),
     .tim_drift       (tim_drift),
     .tim_slot        (tim_slot),
@@ -237,6 +242,7 @@ module prach_top (
   prach_scheduler u_scheduler (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .ctrl_enable      (ctrl_enable),
     .stop             (bist_stop),
     .dpath_clear      (dpath_clear),
@@ -351,6 +357,7 @@ module prach_top (
   prach_tracker u_tracking (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .dpath_clear      (dpath_clear),
     .det_valid        (det_valid),
     .det_lane         (det_lane),

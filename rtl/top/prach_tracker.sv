@@ -1,6 +1,7 @@
 module prach_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dpath_clear,
   input  logic        det_valid,
   input  logic [1:0]  det_lane,
@@ -36,15 +37,26 @@ module prach_tracker (
 
   // clear after reset and after a memory BIST
   logic [7:0] clear_addr;
+  logic       clear_enable;
+  logic       clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign clear_enable = dpath_clear | clearing;
+
+  prach_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing   <= 1'b1;
       clear_addr <= '0;
     end else if (dpath_clear) begin
       clearing   <= 1'b1;
       clear_addr <= '0;
-    end else if (clearing) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
       if (clear_addr == 8'hFF) begin
         clearing <= 1'b0;
@@ -63,7 +75,19 @@ module prach_tracker (
   assign record_lag = mem_dout[62:55];
   assign record_hits = mem_dout[22:15];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic update_enable;
+  logic update_clk;
+
+  assign update_enable = dpath_clear | det_valid | state != T_IDLE;
+
+  prach_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= T_IDLE;
       entry_hits       <= '0;

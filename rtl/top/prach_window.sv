@@ -1,6 +1,7 @@
 module prach_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [23:0] tim_delay,
   input  logic [15:0] tim_drift,
   input  logic        tim_slot,
@@ -17,20 +18,34 @@ module prach_window (
   output logic [7:0]  occ_count
 );
 
-  // north pin registers
+  // north pin registers, delay and drift taken only with the strobe
   logic [23:0] delay_pin;
   logic [15:0] drift_pin;
   logic        slot_pin;
+  logic        north_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot_pin <= 1'b0;
+    end else begin
+      slot_pin <= tim_slot;
+    end
+  end
+
+  prach_clock_gate u_north_gate (
+    .clk         (clk),
+    .enable      (tim_slot),
+    .test_enable (scan_en),
+    .gated_clk   (north_clk)
+  );
+
+  always_ff @(posedge north_clk or negedge rst_n) begin
+    if (!rst_n) begin
       delay_pin <= '0;
       drift_pin <= '0;
-      slot_pin  <= 1'b0;
     end else begin
       delay_pin <= tim_delay;
       drift_pin <= tim_drift;
-      slot_pin  <= tim_slot;
     end
   end
 
@@ -50,14 +65,26 @@ module prach_window (
   end
 
   // occasion number
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic number_enable;
+  logic number_clk;
+
+  assign number_enable = dpath_clear | occasion_start;
+
+  prach_clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (number_enable),
+    .test_enable (scan_en),
+    .gated_clk   (number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
     if (!rst_n) begin
       occ_count       <= '0;
       occasion_number <= '0;
     end else if (dpath_clear) begin
       occ_count       <= '0;
       occasion_number <= '0;
-    end else if (occasion_start) begin
+    end else begin
       occ_count       <= occ_count + 8'd1;
       occasion_number <= occ_count;
     end
@@ -84,12 +111,21 @@ module prach_window (
   assign fraction_base = {3'b110, 6'b0, delay_pin[3:0], 6'b0};
   assign remainder_sum = fraction_base + {drift_once[17], drift_once} + {drift_twice[17], drift_twice};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic place_clk;
+
+  prach_clock_gate u_place_gate (
+    .clk         (clk),
+    .enable      (occasion_start),
+    .test_enable (scan_en),
+    .gated_clk   (place_clk)
+  );
+
+  always_ff @(posedge place_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_offset <= '0;
       delay_whole  <= '0;
       remainder    <= '0;
-    end else if (occasion_start) begin
+    end else begin
       count_offset <= sample_count + {8'b0, occ_offset};
       delay_whole  <= delay_pin[23:4];
       remainder    <= remainder_sum[18:10];
@@ -97,17 +133,30 @@ module prach_window (
   end
 
   // window start, floor of the delay in samples
+  logic start_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid  <= '0;
-      window_start <= '0;
+      stage_valid <= '0;
     end else if (dpath_clear) begin
       stage_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[0], occasion_start};
-      if (stage_valid[0]) begin
-        window_start <= count_offset + {4'b0, delay_whole} + {{15{remainder[8]}}, remainder};
-      end
+    end
+  end
+
+  prach_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_start <= '0;
+    end else if (!dpath_clear) begin
+      window_start <= count_offset + {4'b0, delay_whole} + {{15{remainder[8]}}, remainder};
     end
   end
 
