@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/macros.tcl
 source flow/extraction.tcl
+source flow/block_diodes.tcl
 read_libraries {slow fast}
 read_db $build_dir/5_2_route.odb
 set ::clock_tree_built 1
@@ -380,6 +381,13 @@ unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $test_ports
 report_eco repaired
+
+# a diode beside each new gate on a block's net, such as the boundary delay cells (flow/block_diodes.tcl)
+with_trees_released {
+  set eco_diodes [block_boundary_diodes eco]
+}
+global_connect
+puts "eco: $eco_diodes diodes at the blocks' edges"
 
 # changed cells are placed, and the wires of every net that touches them go
 set changed {}

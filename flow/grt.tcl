@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/macros.tcl
 source flow/report.tcl
+source flow/block_diodes.tcl
 read_libraries {slow fast}
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -9,7 +10,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set test_ports [get_ports $free_test_ports]
 
-# diodes stay at lane pins whose LEF areas grow above the pin layer, since check_antennas takes the largest of any layer
+# the block LEFs must give antenna areas, or check_antennas cannot judge the nets across their edges
 set joined_above {}
 set pins_with_areas 0
 foreach block $blocks {
@@ -37,39 +38,15 @@ if {[llength $blocks] && !$pins_with_areas} {
   error "no antenna areas in the LEF of $blocks"
 }
 
-set diode_master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
-set diodes 0
-proc add_diode {net x y} {
-  set diode [odb::dbInst_create [block] $::diode_master "lane_diode_$::diodes"]
-  [$diode findITerm [lindex $::antenna_diode 1]] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr ::diodes
-}
-foreach lane [macro_insts] {
-  if {[[$lane getMaster] getName] ni $blocks} continue
-  foreach iterm [$lane getITerms] {
-    if {"[[$lane getMaster] getName]/[[$iterm getMTerm] getName]" ni $joined_above} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMin]
-    } else {
-      foreach load [$net getITerms] {
-        if {$load eq $iterm || ![$load isInputSignal]} continue
-        if {[[[$load getInst] getMaster] isBlock]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net $x $y
-      }
-    }
-  }
+# diodes at every block input and beside every gate that a block output drives (flow/block_diodes.tcl)
+with_trees_released {
+  set diodes [block_boundary_diodes grt]
 }
 if {$diodes} {
   global_connect
   detailed_placement
-  puts "placed $diodes diodes at the lane pins joined above their layer: [join $joined_above]"
 }
+puts "placed $diodes diodes at the blocks' edges; [llength $joined_above] block pins joined above their layer"
 
 # layers and their reserve
 set_routing_layers -signal $min_route_layer-$max_route_layer
@@ -99,6 +76,16 @@ set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congestion
+
+# the repairs may have put new gates on the blocks' nets
+global_route -start_incremental
+with_trees_released {
+  set diodes [block_boundary_diodes grt_repair]
+}
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congestion
+puts "placed $diodes diodes at the blocks' edges after the repairs"
 
 # antennas by the global routes, before the detailed router fixes the wires
 with_trees_released {

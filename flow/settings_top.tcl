@@ -142,13 +142,18 @@ set repair_cap_margin 0
 set antenna_diode {sg13g2_antennanp A}
 set antenna_margin 10
 set antenna_rounds 3
+# a diode at each block input and beside each gate that a block output drives, unless one on the
+# net stands this close (flow/block_diodes.tcl)
+set block_diode_reach 10.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # last repairs on the routed top, with the wires of touched nets alone redrawn
 set routed_stage 5_3_eco
 set eco_slew_margin 30
 set eco_cap_margin 40
-set eco_setup_margin 0.2
+# The ECO repairs setup before it reroutes, and on the release 1.3 layout its rerouting took up to
+# 0.183 ns from endpoints that it had not repaired (scripts/eco_setup_loss.py, run record "Release 1.4").
+set eco_setup_margin 0.3
 set eco_hold_spare 0.4
 set hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set lane_registered_outputs {seg_idle seg_done seg_overrun pk_valid pk_data* bist_fail*}

@@ -18,15 +18,14 @@ KINDS = ["setup", "hold", "recovery", "removal"]
 SESSION_SECONDS = 3600
 # The kit's own cell Liberty gives the input pins a wider capacitance range than the platform copy that
 # the sign-off reads, so its early paths are faster and its late paths slower. Every mode is timed with
-# both files: hold and removal at both corners, setup and recovery at slow.
+# both files: hold and removal at both corners, setup and recovery at slow. A miss with either file fails.
 LIBRARIES = ["flow", "kit"]
 EARLY_KINDS = ["hold", "removal"]
 LATE_KINDS = ["setup", "recovery"]
 KIT_KINDS = {"slow": KINDS, "fast": EARLY_KINDS}
-KIT_LATE_REASON = ("setup and recovery with the kit's Liberty do not decide the verdict: the sign-off times "
-                   "the platform copy, which this check follows for late paths, and the kit's file differs from "
-                   "it only in the input pins' capacitance range. A late miss with the kit's file is open work "
-                   "for the flow, which is to close setup with both files.")
+KIT_LATE_REASON = ("the sign-off times the platform copy, and the kit's file differs from it only in the input "
+                   "pins' capacitance range, which makes it the slower file for late paths; setup and recovery "
+                   "are judged with both.")
 
 ESTIMATE = """source flow/platform.tcl
 read_db $::env(FLAT_ODB)
@@ -327,7 +326,7 @@ def main():
                 status, output, log = job.result()
                 name = corner if library == "flow" else f"{corner}_{library}"
                 kinds = KINDS if library == "flow" else KIT_KINDS[corner]
-                listed = () if library == "flow" else LATE_KINDS
+                listed = ()
                 figures, found, missed = judge(mode, name, status, output, log, kinds, listed)
                 results[(mode, name)] = figures
                 problems += found
