@@ -364,12 +364,24 @@ clock, because their wrapper is also placed at the top, where it has no
 are not gated, because their stages are valid in all but 0.2% of the cycles in
 which the engine's gate is open.
 
-The top's RTL keeps the sixteen gates of release 1.1, in the orderer and the
-report formatter. Gates on the top's other idle groups (51 in all) brought
-the top's own cells from 15.94 to 6.30 mW on the workload in a full run, but
-moved the sign-off's mutant draw at the top to places that the top's
-testbench does not observe, which is locked for this release, so the
-change was withdrawn (run record "Release 1.2").
+The top gates the clock of every group of about eight or more registers that
+holds its value in most cycles, with one gate per group in the unit that owns
+it (51 gates, sixteen of them already in release 1.1, in the orderer and the
+report formatter). A gate's enable is the condition under which any register
+of its group loads, taken from registers or short logic. The west data
+registers load only with ``chn_valid`` of their beam (the register beside the
+lane one cycle later), and the ``tim_delay`` and ``tim_drift`` registers only
+with ``tim_slot``, because these pins carry no data between their strobes. The
+orderer's lane word registers are clocked while ``pk_valid`` is high and in the
+cycle after it falls, since a lane drives ``pk_data`` to 0 while ``pk_valid``
+is low. The MBIST controller and the pin registers of the lanes' fail flags
+are clocked from a start until the controller is idle again, so they never run
+in ``func`` and always run through a test. An asynchronous reset acts on
+a gated flop while its gate is closed. In the sustained workload no gated flop is
+clocked in more than 3.3% of the cycles (the stream registers, once per
+sample). About 330 flops stay on the free-running clocks: the registers of the
+two top SRAM wrappers, the segment timer, which counts in every cycle, and
+groups of fewer than eight flops.
 
 The tree's last buffers (its leaves) each drive at most eight register clock
 pins within 50 um, and are ``sg13g2_buf_4`` at both levels. Left to itself,
@@ -1040,10 +1052,56 @@ branches with 34 delay buffers (15 in release 1.1), so the registers' mean
 arrival after the tree stage is 2.05 ns at slow (1.75 ns), and the lane's
 latency view moves with it.
 
-The top's RTL is that of release 1.1. Clock gates on the top's idle groups
-were written after release 1.1 (0c2c11e, d258143), each group with the share
-of workload cycles in which it loads as its reason, and withdrawn again
-because the top's locked testbench does not reach the mutant bars on their
-draw (run record "Release 1.2"). Release 1.3 changes no RTL. Its testbenches
-reach the bars on that draw (26 of 30 and 15 of 20), measured on a copy that
-never lands (run record "Release 1.3").
+Release 1.4 gates the top's idle register groups, with no change at any port
+(see `Clocks, resets and modes`_), for the top's power targets: in release 1.3
+the top with its four lanes drew 64.595 mW against 60.0 mW, and the top's own
+cells 16.051 mW against 10.0 mW, most of it at register clock pins and in the
+clock tree, while most of the top's registers held their value in most cycles
+(run record "Release 1.3"). The gates were first written after release 1.1
+(0c2c11e and d258143) and withdrawn in release 1.2, because the top's
+testbench of that release did not reach the mutant bars on their draw; the
+testbench of release 1.3 does. The RTL of the top is that of d258143, and the
+lane's RTL and the shared wrappers are unchanged. The reason for each change
+is the share of cycles in which a register of the group changed in the
+sustained workload run (473,873 cycles) before it:
+
+* ``prach_spine``: the west data pin registers (128 flops) and the registers
+  beside the lanes (128) changed in every cycle, because the channelizer's
+  pins carry new data in every cycle, although a beam brings a sample in only
+  3.3% of them. They now load with their beam's sample. ``sample_count`` (24)
+  changed in 3.3% and ``SAMPLE_DROPS`` (24) never.
+* ``prach_window``: the ``tim_delay`` and ``tim_drift`` registers (40) changed
+  in every cycle and now load with ``tim_slot`` (4 strobes). The occasion
+  number (16), the window placement (53) and ``WINDOW_START`` (24) each loaded
+  5 times.
+* ``prach_scheduler``: the occasion state (11), the next segment's target and
+  address (27) and the command fields (17) each changed in 0.02%, ``cfg_root``
+  (32) twice, ``SEG_CYCLES`` and ``OVERRUNS`` (16 each) at most 4 times.
+* ``prach_orderer``: the lane word registers (128) and the collection counters
+  (13) changed in 0.09%, the read tags (21) in 0.08% and the merge registers
+  (193) in 0.10%. The read tags now shift only while a read is in flight.
+* ``prach_tracker``: the clear counter (9) changed in 0.05% and the update
+  registers (20) in 0.04%.
+* ``prach_report``: the queue pointers, the skid buffer and the east port
+  registers (140) changed in 0.02% and ``DROP_COUNT`` (16) never.
+* ``prach_mbist``: the controller, its cycle count and the lanes' fail pin
+  registers (91) never changed in ``func`` except the wait counter, which ran
+  in every cycle and is now held while idle. It is loaded at every start.
+* ``prach_regfile``: the configuration and the held read data (115) loaded 14
+  times.
+* ``prach_reg_frontend``: the held request (47) and the acknowledge and read
+  data at the pins (33) changed in 0.01% and 0.02% of the ``reg_clk`` cycles.
+* Each unit with gates takes ``scan_en`` for its gates' test enable, so every
+  gate is open during shift.
+* A gated register does not repeat its gate's enable in its own load
+  condition (``sample_count``, ``SAMPLE_DROPS``, the occasion number,
+  ``SEG_CYCLES``, the tracker's clear counter, ``DROP_COUNT``,
+  ``MBIST_CYCLES``), since the hold branch that it left could never be taken.
+
+With the testbench of release 1.2, every bench run gave the same value
+changes at every top register as the ungated RTL, except at the registers that
+now load with their strobe, the idle wait counter and the read tags between
+reads; that comparison was not repeated with the testbenches of release 1.3,
+which the gated RTL passes. The review of the gates
+and their trees in release 1.2 (Design review, G1 to G4) covers this change;
+nothing beyond the gates was added.
