@@ -7,7 +7,8 @@
 # sign-off's help gives counts it only from the layer that joins it, and found four such gates in the
 # top of release 1.3, two inside lanes behind their input pins and two ECO delay cells on lane
 # outputs (run record "Release 1.4"). So every block input pin, and every top gate that a block
-# output drives, gets a diode beside it, unless one on the same net stands within block_diode_reach.
+# output drives, gets a diode beside it, unless one on the same net stands within block_diode_reach
+# of the gate, or within block_pin_diode_reach of the block pin.
 # Nets driven by a tie cell are left out, since a tie joins them on Metal1. Returns the count added;
 # the caller connects supplies, legalizes and reroutes.
 proc block_boundary_diodes {prefix} {
@@ -18,6 +19,7 @@ proc block_boundary_diodes {prefix} {
   set master [[ord::get_db] findMaster [lindex $::antenna_diode 0]]
   set diode_pin [lindex $::antenna_diode 1]
   set reach [expr {round($::block_diode_reach * [$block getDbUnitsPerMicron])}]
+  set pin_reach [expr {round($::block_pin_diode_reach * [$block getDbUnitsPerMicron])}]
   set added 0
   set index 0
   foreach inst [$block getInsts] {
@@ -34,23 +36,23 @@ proc block_boundary_diodes {prefix} {
       if {$tied} continue
       set places {}
       if {[$iterm isInputSignal]} {
-        lappend places [$iterm getBBox]
+        lappend places [$iterm getBBox] $pin_reach
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           if {![$load isInputSignal]} continue
           set load_master [[$load getInst] getMaster]
           if {[$load_master isBlock] || $load_master eq $master} continue
-          lappend places [$load getBBox]
+          lappend places [$load getBBox] $reach
         }
       }
-      foreach box $places {
+      foreach {box distance} $places {
         set x [$box xMin]
         set y [$box yMin]
         set near 0
         foreach other [$net getITerms] {
           if {[[$other getInst] getMaster] ne $master} continue
           lassign [[$other getInst] getLocation] dx dy
-          if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+          if {abs($dx - $x) + abs($dy - $y) <= $distance} {
             set near 1
             break
           }

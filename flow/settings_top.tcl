@@ -145,6 +145,8 @@ set antenna_rounds 3
 # a diode at each block input and beside each gate that a block output drives, unless one on the
 # net stands this close (flow/block_diodes.tcl)
 set block_diode_reach 10.0
+# rows start across the channels from the lanes' pins, so their diodes land 39 to 46 um away
+set block_pin_diode_reach 60.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # last repairs on the routed top, with the wires of touched nets alone redrawn
