@@ -5,7 +5,7 @@ JOBS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: x-check held-check start-states test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff cell-classes power-units
+.PHONY: eco-loss x-check held-check start-states test model-test cases-check function function-lane function-top early early-lane early-top signoff handoff cell-classes power-units
 
 # the CI entry point
 test: model-test cases-check function ci-flow early held-check x-check start-states
@@ -64,6 +64,8 @@ signoff:
 	bash scripts/netlist_mbist.sh || status=1; \
 	$(MAKE) cell-classes || status=1; \
 	$(MAKE) power-units || status=1; \
+	$(PYTHON) scripts/strict_antenna.py || status=1; \
+	$(MAKE) eco-loss || status=1; \
 	exit $$status
 
 # views for chip integration from the final databases of both levels; an empty HANDOFF_STAGES
@@ -86,6 +88,12 @@ power-units:
 	@mkdir -p build/checks/power_units
 	$(PYTHON) scripts/power_by_unit.py lane --signoff build/signoff/prach_lane --csv build/checks/power_units/lane.csv --rst build/checks/power_units/lane.rst
 	$(PYTHON) scripts/power_by_unit.py top --signoff build/signoff/prach_top --lane build/signoff/prach_lane --csv build/checks/power_units/top.csv --rst build/checks/power_units/top.rst
+
+# setup slack that the top's ECO lost by rerouting, with each cell Liberty, after make signoff
+eco-loss:
+	@mkdir -p build/checks
+	set -o pipefail; $(PYTHON) scripts/eco_setup_loss.py | tee build/checks/eco_setup_loss.txt
+	set -o pipefail; $(PYTHON) scripts/eco_setup_loss.py --kit | tee build/checks/eco_setup_loss_kit.txt
 
 # register-port held registers carry no reset
 held-check: build/top/1_synth.v

@@ -11,8 +11,8 @@ alone. Figures of release 1.1 are those of its run record. P1 to P4 come from a
 review of release 1.1, and G1 to G4 from a review of the clock gates and the
 reset and scan-enable trees of release 1.2, made with the requirements and the
 change alone; G4 was found by the first full run of that change. Q1 to Q3
-come from a review of release 1.2.
-Every finding is fixed in the design, except C6, which is accepted with its reason, P1, whose cause was not shown, P3, which is reported, and Q2 and Q3, whose flow fix belongs to the next release and which are answered and measured here. Runs are those of Verification, section
+come from a review of release 1.2, and Q4 and Q5 were found on release 1.3.
+Every finding is fixed in the design, except C6, which is accepted with its reason, P1, whose cause was not shown, and P3, which is reported. Runs are those of Verification, section
 Runs, and flow checks that do not exist yet are marked planned.
 
 .. list-table::
@@ -435,24 +435,54 @@ Runs, and flow checks that do not exist yet are marked planned.
      - The top's setup slack fell from +0.516 to +0.233 ns between releases
        1.1 and 1.2 with the top's RTL unchanged, and no record named the path
        or the cause.
-     - The five worst endpoints are one orderer cone from the order memory's
+     - The five worst endpoints were one orderer cone from the order memory's
        read-data register ``order_dout[25]_reg`` to ``u_orderer.list_lane``
        and ``list_pos``. Release 1.1's flow, timed with the kit's Liberty,
        saw the cone as its worst path and repaired it. With the platform copy
        it stayed as synthesized, and the ECO's rerouting cost it a further
-       0.147 ns. The fix, to repair the top against the kit's slow Liberty or
-       with about 0.3 ns more setup margin, and to leave the ECO room for its
-       rerouting, belongs to the next release.
-     - run record "Top setup after release 1.2", ``scripts/top_paths.tcl``
-       on the release 1.1 and 1.2 databases
+       0.147 ns. Closed in release 1.4: the top's flow synthesizes, repairs
+       and balances with the kit's own cell Liberty, which is the slower file
+       for every late path and the faster for every early one, and the ECO
+       repairs setup to 0.3 ns, above the largest loss that its rerouting
+       caused on an endpoint that it did not repair (0.183 ns on the release
+       1.3 layout, ``scripts/eco_setup_loss.py``).
+     - run records "Top setup after release 1.2" and "Release 1.4",
+       ``scripts/top_paths.tcl``, ``scripts/eco_setup_loss.py``
    * - Q3
      - medium
      - Flat setup with the kit's own cell Liberty was estimated (0.25 ns
        lower) but not timed, against +0.233 ns with the platform copy.
      - ``scripts/flat_timing.py`` times setup and recovery at slow with the
-       kit's files as well and lists a miss there with its reason. On release
-       1.2 flat setup is -0.041 ns with the kit's files (four orderer
-       endpoints) and recovery +2.892 ns. Closing setup with both files
-       belongs to the next release.
-     - flat timing in ``make signoff``, run record "Top setup after release
-       1.2", Integration notes, section Hand-off views
+       kit's files as well. On release 1.2 flat setup was -0.041 ns with the
+       kit's files (four orderer endpoints). From release 1.4 a setup or
+       recovery miss with either file fails the check, as hold and removal
+       already did; on the release 1.3 databases the check now fails with
+       ``func slow_kit: setup slack -0.041 ns`` and ``FLAT TIMING FAIL: 2
+       problems``.
+     - flat timing in ``make signoff``, run record "Release 1.4",
+       Integration notes, section Hand-off views
+   * - Q4
+     - low
+     - The README of release 1.3 gave the top's seeded draws as 25 and 15
+       (``--seed 1``) and 26 and 17 (``--seed 2``), where the run record's
+       final figures are 25 and 16 and 27 and 19; the table's other figures
+       did not all name their run.
+     - The README's figures are taken from the release run and the runs that
+       the record names, each with its run.
+     - README, section Targets and results, against run record "Release 1.4"
+   * - Q5
+     - medium
+     - The stricter copy of the kit's antenna deck that the sign-off's help
+       gives found four gates over 200 in the top of releases 1.2 and 1.3,
+       up to 231.6: two inside lanes behind their input pins, whose top
+       wire ran on Metal4 to a driver joined only on a higher layer, and two
+       ECO delay cells on lane outputs, whose Metal3 wire the lane's driver
+       joins only through its Metal4 pin. ``check_antennas`` and the kit's
+       deck count such a driver's diffusion on every layer and passed them.
+     - The top's flow puts a diode at every lane input and beside every top
+       gate that a lane output drives, after global placement, again after
+       the global-route repairs and in the ECO for its new gates
+       (``flow/block_diodes.tcl``). The stricter deck runs on both levels'
+       release GDS.
+     - the stricter deck on the release run's GDS of both levels (run record
+       "Release 1.4"), the sign-off's ``antenna``

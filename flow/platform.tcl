@@ -7,6 +7,8 @@ set rc_script $platform_dir/setRC.tcl
 
 # The cells are timed with the platform's Liberty, the copy that the sign-off reads. The kit's
 # libs.ref holds a later revision with wider pin capacitance ranges (run record "Two copies of the standard-cell Liberty").
+# The top's settings replace them by the kit's files, which are the slower for late paths and the
+# faster for early ones (flow/settings_top.tcl).
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
