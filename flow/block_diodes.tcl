@@ -8,7 +8,8 @@
 # top of release 1.3, two inside lanes behind their input pins and two ECO delay cells on lane
 # outputs (run record "Release 1.4"). So every block input pin, and every top gate that a block
 # output drives, gets a diode beside it, unless one on the same net stands within block_diode_reach
-# of the gate, or within block_pin_diode_reach of the block pin.
+# of the gate, or within block_pin_diode_reach of the block pin. A pin's diode goes on the pin's
+# track: a diode one track aside was joined to the pin's Metal4 wire only through Metal5.
 # Nets driven by a tie cell are left out, since a tie joins them on Metal1. Returns the count added;
 # the caller connects supplies, legalizes and reroutes.
 proc block_boundary_diodes {prefix} {
@@ -20,6 +21,8 @@ proc block_boundary_diodes {prefix} {
   set diode_pin [lindex $::antenna_diode 1]
   set reach [expr {round($::block_diode_reach * [$block getDbUnitsPerMicron])}]
   set pin_reach [expr {round($::block_pin_diode_reach * [$block getDbUnitsPerMicron])}]
+  set diode_box [[$master findMTerm $diode_pin] getBBox]
+  set pin_centre [expr {([$diode_box xMin] + [$diode_box xMax]) / 2}]
   set added 0
   set index 0
   foreach inst [$block getInsts] {
@@ -36,18 +39,22 @@ proc block_boundary_diodes {prefix} {
       if {$tied} continue
       set places {}
       if {[$iterm isInputSignal]} {
-        lappend places [$iterm getBBox] $pin_reach
+        lappend places [$iterm getBBox] $pin_reach 1
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           if {![$load isInputSignal]} continue
           set load_master [[$load getInst] getMaster]
           if {[$load_master isBlock] || $load_master eq $master} continue
-          lappend places [$load getBBox] $reach
+          lappend places [$load getBBox] $reach 0
         }
       }
-      foreach {box distance} $places {
+      foreach {box distance on_track} $places {
         set x [$box xMin]
         set y [$box yMin]
+        if {$on_track} {
+          # on the pin's own track, so that the router can join it below the pin's layer
+          set x [expr {([$box xMin] + [$box xMax]) / 2 - $pin_centre}]
+        }
         set near 0
         foreach other [$net getITerms] {
           if {[[$other getInst] getMaster] ne $master} continue
