@@ -52,7 +52,9 @@ def make_deck(out):
 
 def run_level(level, gds, deck, out, timeout):
     top, _ = LEVELS[level]
-    report = os.path.join(out, f"{level}.lyrdb")
+    # KLayout takes a relative report path from the input's folder
+    report = os.path.abspath(os.path.join(out, f"{level}.lyrdb"))
+    gds = os.path.abspath(gds)
     log = os.path.join(out, f"{level}.log")
     if os.path.exists(report):
         os.remove(report)
