@@ -128,3 +128,32 @@ router joined the two only through Metal5, so at Metal4 the lane's input gate
 saw its own 80 um of Metal4 inside the lane and the 37 um across the channel
 unprotected. From ``t3`` on, a lane input's diode is placed on the pin's own
 track.
+
+Trial runs
+----------
+
+Three top runs led to the release, each from the lane of release 1.3 (its
+files unchanged, and a rebuild of it from synthesis in ``t3`` gave the same
+DEF, netlist, parasitics, LEF, Liberty views and latency, byte for byte
+outside their date lines). Their stage figures are rows
+``release_1_4_trial1`` to ``3`` of ``runs/runs.csv``; from this release the
+top's stage reports time the cells with the kit's Liberty.
+
+- ``t1`` (at 3c802d7 for the ECO, with release 1.3's global-route diode step):
+  the gated RTL with the kit's Liberty and the ECO margin of 0.3 ns. The ECO
+  placed 481 diodes at the lanes' edges. Final stage setup +0.357 ns (kit),
+  the sign-off's setup +0.527 ns in ``func`` with the platform copy by
+  ``scripts/eco_setup_loss.py``, and no gate over 200 with the stricter deck.
+  Its sign-off ran until ``power``, with every check passed but ``lvs``, which
+  needs the lane's own sign-off of the same GDS file, and was stopped.
+- ``t2`` (fceb43a): diodes at global route. With a reach of 10 um the repair
+  pass put a second diode on 336 nets, since a lane input's diode lands 39 to
+  46 um from the pin, across the channel; that run was stopped in routing,
+  and the reach for a pin became 60 um. Final setup +0.282 ns (kit), +0.447
+  ns (platform), top's own cells 6.434 mW in the sign-off's power check, one
+  gate at 225.1 with the stricter deck (above).
+- ``t3`` (2232883): a lane input's diode on the pin's own track. Final setup
+  +0.316 ns (kit), +0.484 ns (platform), lanes' registers -0.016 to
+  +0.016 ns from the top's at slow after the ECO's balance, no gate over 200
+  at either level. Its sign-off with ``--record`` wrote the top's row of
+  ``runs/signoff.csv`` that the release run compares with.

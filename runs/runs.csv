@@ -86,3 +86,11 @@ release_1_3_stopped,prach_lane,signoff,,,,,not run,
 release_1_3_stopped,prach_top,route,,,,,not run,
 release_1_3,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
 release_1_3,prach_top,signoff,0.233,0.000,0.043,0,0,263362
+release_1_4_trial1,prach_top,place,0.286,0.000,-0.150,,not run,235108
+release_1_4_trial1,prach_top,cts,0.176,0.000,0.050,,not run,268464
+release_1_4_trial1,prach_top,global route,0.125,0.000,0.016,0,not run,271276
+release_1_4_trial1,prach_top,routed,0.357,0.000,0.008,0,0,278866
+release_1_4_trial2,prach_top,global route,0.196,0.000,0.004,0,not run,274042
+release_1_4_trial2,prach_top,routed,0.282,0.000,0.026,0,0,278549
+release_1_4_trial3,prach_top,global route,0.145,0.000,0.028,0,not run,273982
+release_1_4_trial3,prach_top,routed,0.316,0.000,0.040,0,0,278650
