@@ -304,8 +304,9 @@ Runs, and flow checks that do not exist yet are marked planned.
        gives.
      - Accepted. On the routed top the lead is 1.21 to 1.23 ns in the
        release 1.1 run (1.16 to 1.18 ns in release 1.0 and in release
-       candidate 7c3ea9f) and 1.11 to 1.14 ns in the release 1.2 run, and
-       the macro pins meet hold without delay cells.
+       candidate 7c3ea9f), 1.11 to 1.14 ns in the release 1.2 and 1.3 runs
+       and 1.204 to 1.208 ns in the release 1.4 run, and the macro pins meet
+       hold without delay cells.
      - the top's sign-off slack and ``check_layout.py`` lead figures
    * - C7
      - low

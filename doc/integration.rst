@@ -117,44 +117,51 @@ again on Metal5 where the pin reaches more through Metal5. The LEF gives no
 partial metal or cut areas, so a chip-level check does not count the lane's
 own wiring into the top's ratios.
 
+The LEF's areas do not show which layer joins a pin's driver, and a lane
+input's gate may see up to about 80 um of the lane's own Metal4 before its
+pin. A chip-level wire that reaches a lane pin on Metal4 and joins its
+driver only on a higher layer can therefore break the stricter antenna deck
+while ``check_antennas`` passes. The top places a diode at every lane input,
+on the pin's track, and beside every gate that a lane output drives
+(``flow/block_diodes.tcl``), and ``scripts/strict_antenna.py`` runs that deck
+on both levels' GDS; a chip that places the lane elsewhere should do the same
+(run record "Release 1.4").
+
 Every view is timed with the flow installation's platform copy of the
 standard-cell Liberty at each corner, which is the file that the sign-off
 reads. The kit's own files under ``libs.ref`` are a later revision with the
 same tables, but they give most input pins a capacitance range of about 10%
 below and above the nominal value where the platform copy gives the nominal
 value alone. A chip flow that reads the kit's files sees every late path a
-little slower and every early path a little faster than these views.
+little slower and every early path a little faster than these views. From
+release 1.4 the top's flow synthesizes, repairs and balances with the kit's
+files, so that the top meets timing with either file, and
 ``scripts/flat_timing.py`` times every mode with both files, setup and
-recovery at slow and hold and removal at both corners. It fails on an early
-miss with either file, and it lists a late miss with the kit's files without
-failing, because the sign-off reads the platform copy (run records "Two
-copies of the standard-cell Liberty" and "Top setup after release 1.2").
+recovery at slow and hold and removal at both corners, and fails on a miss
+with either (run records "Two copies of the standard-cell Liberty", "Top
+setup after release 1.2" and "Release 1.4").
 
-.. list-table:: Flat worst slack in release 1.2 by cell Liberty (ns)
+.. list-table:: Flat worst slack in release 1.4 by cell Liberty (ns)
    :header-rows: 1
 
    * - check
      - platform copy
      - kit's files
    * - setup, slow
-     - +0.233
-     - -0.041
+     - +0.477
+     - +0.198
    * - recovery, slow
-     - +2.948
-     - +2.892
+     - +2.534
+     - +2.464
    * - hold, slow and fast
-     - +0.155, +0.043
-     - +0.110, +0.014
+     - +0.155, +0.049
+     - +0.110, +0.023
    * - removal, slow and fast
-     - +0.437, +0.124
-     - +0.386, +0.102
+     - +0.504, +0.150
+     - +0.464, +0.126
 
-The worst setup path is the same with both files. It runs inside the top,
-from the order memory's read-data register ``order_dout[25]_reg`` to
-``u_orderer.list_lane[9]_reg``, and with the kit's files four endpoints of
-the orderer miss setup at 8.70 ns by up to 0.041 ns (``list_lane[9]``,
-``list_lane[11]``, ``list_pos[4]`` and ``list_pos[5]``). A chip flow that
-times the block with the kit's files must allow for that until it is closed.
+In release 1.2 and 1.3 four endpoints of the orderer missed setup at 8.70 ns
+by up to 0.041 ns with the kit's files; release 1.4 repairs that cone.
 
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and

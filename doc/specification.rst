@@ -1102,6 +1102,8 @@ With the testbench of release 1.2, every bench run gave the same value
 changes at every top register as the ungated RTL, except at the registers that
 now load with their strobe, the idle wait counter and the read tags between
 reads; that comparison was not repeated with the testbenches of release 1.3,
-which the gated RTL passes. The review of the gates
+which the gated RTL passes. Synthesis gives 9,930 cells for the top (release
+1.3: 10,318). The top of release 1.4 draws 54.969 mW on the workload with its
+four lanes and 6.425 mW in its own cells (run record "Release 1.4"). The review of the gates
 and their trees in release 1.2 (Design review, G1 to G4) covers this change;
 nothing beyond the gates was added.

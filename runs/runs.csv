@@ -94,3 +94,5 @@ release_1_4_trial2,prach_top,global route,0.196,0.000,0.004,0,not run,274042
 release_1_4_trial2,prach_top,routed,0.282,0.000,0.026,0,0,278549
 release_1_4_trial3,prach_top,global route,0.145,0.000,0.028,0,not run,273982
 release_1_4_trial3,prach_top,routed,0.316,0.000,0.040,0,0,278650
+release_1_4,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
+release_1_4,prach_top,signoff,0.484,0.000,0.070,0,0,278650

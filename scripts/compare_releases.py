@@ -106,7 +106,7 @@ def arrival_offsets(path):
         except ValueError:
             raise Failure(f"{path}: unread row of {instance}")
     need(sorted(offsets) == LANES, f"{path}: arrival table lists {', '.join(sorted(offsets))}")
-    verdict = re.search(r"The run ended ``([A-Z ]+)``", text)
+    verdict = re.search(r"The run ended ``([^`]+)``", text)
     need(verdict, f"{path}: no verdict")
     return offsets, verdict.group(1)
 
