@@ -186,7 +186,7 @@ of ``t3`` outside their date lines.
    ECO SETUP LOSS MEASURED
 
 ``signoff run --release`` on that build: @@RELEASE@@. ``make handoff`` on
-it: @@HANDOFF@@.
+it: ``HANDOFF PASS: 29 views``, built from the release run's databases with ``HANDOFF_STAGES`` empty.
 
 The run table's rows are ``release_1_4`` in ``runs/runs.csv``.
 
@@ -607,7 +607,9 @@ CI
 902 s, on a machine that also ran a sign-off at the time. It ran every bench
 run of both levels from zeros, ones and eight seeds (lane 90, top 100, all
 pass) and the function checks: top 26 of 30 and 15 of 20, lane 27 of 30 and
-20 of 20. @@CI@@
+20 of 20. The commits after bf97cf7 change only ``runs/``, ``doc/``,
+``README.md`` and ``scripts/compare_releases.py``, which ``make test`` does
+not run. @@CI@@
 
 Failed or not run
 -----------------

@@ -57,7 +57,7 @@ corners in the modes `func`, `mbist` and `shift`.
 
 | target | limit | measured |
 |---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock and `record` in the release run; @@LR@@ with `--release` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock and `record` in the release run; 30 with `--release` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock and `record` in the release run; @@TR@@ with `--release` |
 | setup and hold slack, every mode and corner | 0 ns | lane +0.477 and +0.046 ns, top +0.484 and +0.070 ns (release 1.3: +0.233 and +0.043 ns) |
 | slew, capacitance, fanout | kit limits, lane transition 1 ns | within at both levels |
@@ -84,7 +84,7 @@ corners in the modes `func`, `mbist` and `shift`.
 | coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.9% and 97.7% (release 1.3: 99.9% and 98.8% on the ungated top) |
 | bench runs from zeros, ones and random start states, RTL |  | 190 of 190 (lane 90, top 100) in `.ci/run` at bf97cf7, whose RTL and benches are the release's; every run on both netlists in the release run's gate-level check |
 | mutants caught by each level's own bench | 85% and 70% | sign-off's own draw in the release run: lane 27 of 30 and 20 of 20, top 26 of 30 and 15 of 20; top `--seed 1` 25 and 16, one short (Known limits), `--seed 2` 27 and 19 (runs `top_seed1`, `top_seed2` at bf97cf7); the lane's seeded draws are release 1.3's, 26 and 16 and 30 and 17, with the same lane RTL and bench |
-| hand-off views | every view from make | @@HANDOFF@@ |
+| hand-off views | every view from make | 29 views, `make handoff` on the release run, the lane LEF with antenna areas |
 
 ## Known limits
 
