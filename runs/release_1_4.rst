@@ -185,7 +185,10 @@ of ``t3`` outside their date lines.
    STRICT ANTENNA PASS
    ECO SETUP LOSS MEASURED
 
-``signoff run --release`` on that build: @@RELEASE@@. ``make handoff`` on
+``signoff run --release`` on that build, both levels side by side at
+``-j 4`` while the run's last scripts ran: ``SIGNOFF PASS prach_lane: 30
+passed`` and ``SIGNOFF PASS prach_top: 31 passed``, ``record`` passed at
+both (16 and 18 figures). ``make handoff`` on
 it: ``HANDOFF PASS: 29 views``, built from the release run's databases with ``HANDOFF_STAGES`` empty.
 
 The run table's rows are ``release_1_4`` in ``runs/runs.csv``.

@@ -58,7 +58,7 @@ corners in the modes `func`, `mbist` and `shift`.
 | target | limit | measured |
 |---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock and `record` in the release run; 30 with `--release` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock and `record` in the release run; @@TR@@ with `--release` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock and `record` in the release run; 31 with `--release` |
 | setup and hold slack, every mode and corner | 0 ns | lane +0.477 and +0.046 ns, top +0.484 and +0.070 ns (release 1.3: +0.233 and +0.043 ns) |
 | slew, capacitance, fanout | kit limits, lane transition 1 ns | within at both levels |
 | DRC, LVS, antenna, routing | clean | clean at both levels, the lane pins judged by their antenna areas |
