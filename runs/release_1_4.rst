@@ -612,7 +612,8 @@ run of both levels from zeros, ones and eight seeds (lane 90, top 100, all
 pass) and the function checks: top 26 of 30 and 15 of 20, lane 27 of 30 and
 20 of 20. The commits after bf97cf7 change only ``runs/``, ``doc/``,
 ``README.md`` and ``scripts/compare_releases.py``, which ``make test`` does
-not run. @@CI@@
+not run. Once more on a clean clone of 245558e, with the release's
+``--release`` runs beside it: exit 0 in 882 s.
 
 Failed or not run
 -----------------
