@@ -600,8 +600,8 @@ bf97cf7 (the release's RTL and bench), ``build/signoff/top_seed1`` and
 ``top_seed2`` of the clone that ran ``.ci/run``: ``--seed 1`` 25 of 30 (one
 short of the bar) and 16 of 20, ``--seed 2`` 27 of 30 and 19 of 20, as the
 gated trial of release 1.3 gave. Survivors and reasons are in Verification,
-section Seeded draws; one (``--seed 1``, 31) is a gap of the locked bench and
-one (``--seed 2``, 101) was not analysed.
+section Seeded draws; one (``--seed 1``, 31) is a gap of the locked bench, and
+the reason for the other new one (``--seed 2``, 101) was worked out by hand.
 
 CI
 --
@@ -638,8 +638,8 @@ Failed or not run
   2.981 ns against the top's 2.891 ns (+0.039 to +0.090), while the
   placement budgets' figure, which the README's target reads, is -0.022 to
   -0.001 ns. Both are within 0.1 ns; the first leaves 0.010 ns.
-- Survivor 31 of ``--seed 1`` was worked out by hand, not simulated, and 101
-  of ``--seed 2`` was not analysed.
+- Survivors 31 of ``--seed 1`` and 101 of ``--seed 2`` were worked out by
+  hand from the RTL, not simulated.
 - Release 1.3's seeded lane draws were not rerun, since the lane's RTL and
   bench are unchanged.
 - No reviewer was asked: the RTL change is the gates that release 1.2's review

@@ -95,8 +95,8 @@ corners in the modes `func`, `mbist` and `shift`.
   locked in this release: a BIST whose start comes in the one cycle in which
   the final repetition's last candidate is stored, after which the faulty
   orderer would merge the abandoned occasion (mutant 31, worked out by hand,
-  not simulated). Survivor 101 of `--seed 2` was not analysed. The other
-  survivors have reasons in Verification, worked out by hand, and the
+  not simulated). The other survivors, among them 101 of `--seed 2`, have
+  reasons in Verification, worked out by hand, and the
   sign-off's proof settled none. The saturating counters `SAMPLE_DROPS`,
   `DROP_COUNT` and `OVERRUNS` are tested below saturation only, since
   saturation takes at least 16.8 million cycles.
