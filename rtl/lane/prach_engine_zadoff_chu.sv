@@ -25,8 +25,43 @@ module prach_engine_zadoff_chu (
 
   assign reduced_root = (root >= 8'd139) ? root - 8'd139 : root;
 
+  // step -1/u mod 139 of the DFT of the root's sequence, 0 for root 0
+  function automatic logic [7:0] root_step(input int unsigned value);
+    for (int unsigned inverse = 1; inverse < 139; inverse++) begin
+      if ((value * inverse) % 139 == 1) begin
+        return 8'(139 - inverse);
+      end
+    end
+    return 8'd0;
+  endfunction
+
+  logic [7:0] steps [256];
+
+  for (genvar value = 0; value < 256; value++) begin : g_step
+    if (value < 139) begin : g_used
+      assign steps[value] = root_step(value);
+    end else begin : g_unused
+      assign steps[value] = '0;
+    end
+  end
+
+  // first phase difference (step - 1) / 2 mod 139, 0 for root 0
+  function automatic logic [7:0] first_delta(input logic [7:0] step_value);
+    if (step_value == 8'd0) begin
+      return 8'd0;
+    end else if (step_value[0]) begin
+      return {1'b0, step_value[7:1]};
+    end else begin
+      return 8'(({1'b0, step_value} + 9'd138) >> 1);
+    end
+  endfunction
+
+  logic [7:0] root_step_value;
+
+  assign root_step_value = steps[reduced_root];
+
   // phi and delta of the next subcarrier
-  logic [7:0] held_root;
+  logic [7:0] held_step;
   logic [7:0] phi;
   logic [7:0] delta;
   logic [6:0] lead;
@@ -47,7 +82,7 @@ module prach_engine_zadoff_chu (
   // the pass starts at subcarrier 69, so the first 69 steps are taken early
   always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_root <= '0;
+      held_step <= '0;
       phi       <= '0;
       delta     <= '0;
       lead      <= '0;
@@ -55,17 +90,17 @@ module prach_engine_zadoff_chu (
     end else if (clear) begin
       lead <= '0;
     end else if (start) begin
-      held_root <= reduced_root;
+      held_step <= root_step_value;
       phi       <= '0;
-      delta     <= reduced_root;
+      delta     <= first_delta(root_step_value);
       lead      <= 7'd69;
     end else begin
       if (lead != 7'd0 || step) begin
         phi   <= add_mod(phi, delta);
-        delta <= add_mod(delta, held_root);
+        delta <= add_mod(delta, held_step);
       end else if (restart) begin
         phi   <= '0;
-        delta <= held_root;
+        delta <= first_delta(held_step);
       end
       if (lead != 7'd0) begin
         lead <= lead - 7'd1;

@@ -23,10 +23,12 @@ module prach_ingest (
   output logic        overrun
 );
 
-  logic [9:0]       write_pointer;
-  logic [1:0]       entry_valid;
-  logic [1:0][9:0]  entry_addr;
-  logic [1:0][31:0] entry_data;
+  localparam int DEPTH = 4;
+
+  logic [9:0]             write_pointer;
+  logic [DEPTH-1:0]       entry_valid;
+  logic [DEPTH-1:0][9:0]  entry_addr;
+  logic [DEPTH-1:0][31:0] entry_data;
 
   // engine reads win the bank
   logic engine_bank0;
@@ -54,12 +56,12 @@ module prach_ingest (
   assign bank1_addr = engine_bank1 ? engine_word : head_word;
   assign bank1_din = entry_data[0];
 
-  // write buffer update
-  logic [9:0]       sample_addr;
-  logic [1:0]       next_valid;
-  logic [1:0][9:0]  next_addr;
-  logic [1:0][31:0] next_data;
-  logic             lost;
+  // write buffer update, entries filled from 0 without gaps
+  logic [9:0]             sample_addr;
+  logic [DEPTH-1:0]       next_valid;
+  logic [DEPTH-1:0][9:0]  next_addr;
+  logic [DEPTH-1:0][31:0] next_data;
+  logic                   lost;
 
   assign sample_addr = clear ? 10'd0 : write_pointer;
 
@@ -70,24 +72,30 @@ module prach_ingest (
     lost = 1'b0;
 
     if (clear) begin
-      next_valid = 2'b00;
+      next_valid = '0;
     end else if (drain) begin
-      next_valid = {1'b0, entry_valid[1]};
-      next_addr[0] = entry_addr[1];
-      next_data[0] = entry_data[1];
+      next_valid = entry_valid >> 1;
+      for (int entry = 0; entry < DEPTH - 1; entry++) begin
+        next_addr[entry] = entry_addr[entry + 1];
+        next_data[entry] = entry_data[entry + 1];
+      end
     end
 
     if (in_valid) begin
-      if (!next_valid[0]) begin
-        next_valid[0] = 1'b1;
-        next_addr[0] = sample_addr;
-        next_data[0] = in_data;
-      end else if (!next_valid[1]) begin
-        next_valid[1] = 1'b1;
-        next_addr[1] = sample_addr;
-        next_data[1] = in_data;
-      end else begin
+      if (next_valid[DEPTH-1]) begin
         lost = 1'b1;
+      end else begin
+        if (!next_valid[0]) begin
+          next_addr[0] = sample_addr;
+          next_data[0] = in_data;
+        end
+        for (int entry = 1; entry < DEPTH; entry++) begin
+          if (next_valid[entry - 1] && !next_valid[entry]) begin
+            next_addr[entry] = sample_addr;
+            next_data[entry] = in_data;
+          end
+        end
+        next_valid = {next_valid[DEPTH-2:0], 1'b1};
       end
     end
   end
