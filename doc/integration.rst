@@ -360,9 +360,9 @@ The two clocks have no phase or frequency relation. Only the register port's
 request and acknowledge cross between them, each through a two-stage
 synchronizer, and the held address, data and read data are stable by protocol
 while they are sampled. The crossing is timed as a maximum delay of one
-``clk`` period without clock latency. Paths between the two domains are not
-timed in any mode, so a scan capture cycle must pulse only one of the two
-clocks.
+``clk`` period without clock latency. No hold check or phase relation is timed
+between the two domains, so a scan capture cycle must pulse only one of the
+two clocks.
 
 Resets
 ------
@@ -371,7 +371,8 @@ Resets
 at any time. Each is released through a synchronizer in its own domain, so
 its clock must run for the release to take effect. The behaviour of each reset
 alone and its minimum length are given in Interface, section Resets.
-``rst_n`` must be asserted at power-up.
+``rst_n`` and ``reg_rst_n`` must both be asserted at power-up; ``reg_rst_n``
+acts without ``reg_clk``.
 
 In ``test_mode`` the synchronizers are bypassed and each reset pin acts on its
 flops directly. The tester must hold both reset pins high through shift and
@@ -417,8 +418,9 @@ register port with ``mbist_en`` low is covered by ``func``.
    * - ``test_mode``, ``scan_en``
      - 0
    * - ``reg_clk``, ``reg_rst_n``
-     - ``reg_clk`` running at 20 ns and ``reg_rst_n`` high, needed only for a
-       start through the register port and to read the results
+     - ``reg_rst_n`` asserted at power-up, then high. ``reg_clk`` running at
+       20 ns is needed only for a start through the register port and to read
+       the results
    * - ``mbist_done``, ``mbist_fail``
      - outputs, valid while ``mbist_done`` is high
    * - ``chn_*``, ``tim_*``, ``rpt_ready``
@@ -572,9 +574,9 @@ Traffic around a test
 ^^^^^^^^^^^^^^^^^^^^^
 
 From the start, no segment command is issued and no slot strobe starts an
-occasion. Samples are dropped and counted in ``SAMPLE_DROPS``
-(beam 0 only) until the data-path reset that ends the test, and are accepted
-again from the second cycle after ``mbist_done`` rises. Segments that are
+occasion. From the start until the first cycle after ``mbist_done`` rises,
+samples are dropped and counted in ``SAMPLE_DROPS`` (beam 0 only). They are
+accepted again from the second cycle after ``mbist_done`` rises. Segments that are
 running finish first. An occasion whose merge has started finishes it and
 sends its reports, and an occasion whose merge has not started is abandoned
 without a report.

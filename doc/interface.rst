@@ -118,10 +118,14 @@ high; there is no back pressure. The nominal rate is 3.84 Msps, one sample in
 of every beam must arrive within 64 cycles of the *n*-th sample of beam 0. The
 window placer counts the samples of beam 0 only.
 
+A beam may bring samples in consecutive cycles. Up to six samples of one beam
+in consecutive cycles are all written (see `Requests that meet`_). With beam
+0's samples 29 or 30 cycles apart, the alignment rule allows at most five.
+
 Samples are accepted while the core is out of reset and no memory BIST is
-running or being entered. Samples that arrive between an MBIST start and the
-end of the data-path reset that follows the test are dropped and counted in
-``SAMPLE_DROPS`` (beam 0 only).
+running or being entered. From an MBIST start until the first cycle after
+``mbist_done`` rises, samples are dropped and counted in ``SAMPLE_DROPS``
+(beam 0 only).
 
 Time base
 ---------
@@ -182,8 +186,11 @@ an accepted detection gives exactly one report with every field zero except
 which the merge accepted them (see the specification, "Peak ordering").
 
 The report queue holds ``4 * PEAKS`` reports, and the skid buffer two more.
-When an occasion's reports are ready, they enter the queue together if it has
-room for all of them. Otherwise all of them are dropped, ``DROP_COUNT`` is
+When an occasion's reports are ready, the queue takes them if it has room for
+all of them. The room is judged once for the whole occasion. Its reports then
+enter one at a time, in detection order, as the tracker updates are made, and
+the occasion ends after the last update, whether its reports entered or were
+dropped. When the room is short, all of them are dropped, ``DROP_COUNT`` is
 incremented, and the ``occasion`` numbers of later reports show the gap. The
 orderer and the tracker never wait for ``rpt_ready``. Words already in the
 queue or the skid buffer stay there and keep being offered through a memory
@@ -209,8 +216,9 @@ Only the request and the acknowledge cross between the clocks, each through a
 two-stage synchronizer. The held address, write enable, write data and read
 data have no reset and are loaded only while the handshake is idle on their
 own side: the front end loads the request registers only when ``reg_req`` is
-newly high, its internal request is low and the synchronized acknowledge is
-low. The core loads the read data only in the cycle in which it makes the
+high, its internal request is low and the synchronized acknowledge is low. A
+request held high through ``reg_rst_n`` is therefore taken after the
+release. The core loads the read data only in the cycle in which it makes the
 access. An access takes about 8 ``reg_clk`` cycles.
 
 Behind the two synchronizer stages the core makes the access at the third
@@ -279,7 +287,10 @@ data.
      - ``ROOTS``
      - RW
      - 0x0403_0201
-     - root index of beam *b* in bits 8\ *b*\ +7 to 8\ *b*, 1 to 138
+     - root index *u* of TS 38.211, section 6.3.3.1, of beam *b* in bits
+       8\ *b*\ +7 to 8\ *b*, 1 to 138. A value above 138 acts as *u* − 139.
+       Root 0 has no inverse modulo 139 and gives a constant reference
+       spectrum, which matches an impulse at lag 0
    * - 0x0020
      - ``OCC_COUNT``
      - RO
@@ -304,7 +315,9 @@ data.
      - ``OVERRUNS``
      - clear on write
      - 0
-     - [15:0] history overruns over all lanes, saturating
+     - [15:0] history overruns over all lanes, saturating: samples that
+       overwrite history still needed by the running segment, and samples
+       that find a lane's write buffer full and are not written
    * - 0x0034
      - ``SEG_CYCLES``
      - clear on write
@@ -320,7 +333,9 @@ data.
      - ``MBIST_CYCLES``
      - RO
      - 0
-     - [15:0] cycles from the latest BIST start to ``mbist_done``
+     - [15:0] cycles from the latest BIST start to ``mbist_done``; counts from
+       1 in the cycle of the start while a BIST runs, and holds the length
+       once ``mbist_done`` rises
 
 ``OCC_CFG``, ``OCC_OFFSET`` and ``ROOTS`` are copied when an occasion starts,
 so a write to them during an occasion takes effect from the next one.
@@ -392,8 +407,10 @@ Requests that meet
      - the whole occasion is dropped and counted in ``DROP_COUNT``. Its
        tracker updates are still made, because the tracker never waits
    * - sample write and engine read of one history bank in one cycle
-     - the engine reads; the sample waits in a two-entry buffer and is written
-       in a later cycle, within three cycles. The engine never stalls
+     - the engine reads; the sample waits in a four-entry buffer and is
+       written in a later cycle, within eight cycles. The engine never stalls.
+       A sample that arrives beyond the bound of `Sample streams`_ can find
+       the buffer full; it is not written, and ``OVERRUNS`` counts it
    * - sample that would overwrite history still needed by the running
        segment
      - the sample is written, the lane signals an overrun, and ``OVERRUNS``
@@ -411,9 +428,10 @@ Requests that meet
 Occasions
 ---------
 
-The occasion period counter counts slot strobes modulo ``period``; an occasion
-may start at a strobe that finds the counter at 0, and the counter is cleared
-by the data-path reset. When an occasion starts, the window placer latches the
+Each slot strobe advances the occasion period counter by one, and a strobe
+that finds it at ``period`` - 1 or above returns it to 0. The counter uses the
+live ``period`` field. An occasion may start at a strobe that finds the
+counter at 0, and the counter is cleared by the data-path reset. When an occasion starts, the window placer latches the
 sample count *S* (beam-0 samples accepted before the strobe's cycle) and
 places the 256-lag window at
 
@@ -424,8 +442,9 @@ The occasion has *R* = ``reps`` repetitions and 2\ *R* segments. Segment *j*
 starts at history address (*w* + 128\ *j*) mod 1024 and is issued to all four
 lanes in the same cycle, 72 cycles after the sample count has reached *w* +
 128\ *j* + 256, once every lane is idle. The 72 cycles cover the 64 cycles by
-which beams 1 to 3 may trail beam 0, so that their last samples are written
-before the segment reads them. The occasion ends when its reports are queued or
+which beams 1 to 3 may trail beam 0 and the eight cycles that a sample can wait
+in a lane's write buffer, so that their last samples are written before the
+segment reads them. The occasion ends when its reports are queued or
 dropped. The specification gives the processing.
 
 Memory BIST
@@ -451,8 +470,9 @@ A BIST starts on a rising edge of ``mbist_en`` or a write of 1 to
    cycles). The data path is then reset: the
    lanes, the sample count, the occasion period counter, the window placer,
    the scheduler, the orderer and the occasion number. The tracker memory is
-   cleared, so every record is invalid. The report queue, the skid buffer
-   and the registers are not reset.
+   cleared, so every record is invalid. ``OCC_COUNT`` then reads 0 and
+   ``WINDOW_START`` keeps the latest window. The other registers, the report
+   queue and the skid buffer are not reset.
 6. ``mbist_done`` rises and stays high until the next start, with
    ``mbist_fail`` the OR of ``MBIST_FAIL``.
 
@@ -500,6 +520,9 @@ Resets
        address and data. A new request is accepted only once the synchronized
        acknowledge is low
      - 4 ``reg_clk`` cycles
+
+``rst_n`` and ``reg_rst_n`` must both be asserted at power-up; ``reg_rst_n``
+acts without ``reg_clk``.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The internal reset therefore ends at the

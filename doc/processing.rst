@@ -105,22 +105,33 @@ Zadoff-Chu product
 ^^^^^^^^^^^^^^^^^^
 
 Pass 4 reads address digrev(*k*) for *k* = 0 ... 255, so bins arrive in
-natural order. Bin *k* carries subcarrier *u* = *k* + 69 for *k* ≤ 69 and *u*
+natural order. Bin *k* carries subcarrier *n* = *k* + 69 for *k* ≤ 69 and *n*
 = *k* − 187 for *k* ≥ 187; bins 70 to 186 are outside the 139 subcarriers
 and are written as 0.
 
-For root *r* (``cfg_root``, 1 to 138) the phase index of subcarrier *u* is
-φ(*u*) = *r* · *u*\ (*u* + 1)/2 mod 139, computed by the recursion φ(0) = 0,
-δ(0) = *r*, φ(*u* + 1) = (φ(*u*) + δ(*u*)) mod 139, δ(*u* + 1) = (δ(*u*) +
-*r*) mod 139. The table gives *C*\ :sub:`z` = floor(16384 cos(2πφ/139) +
-0.5) and *S*\ :sub:`z` = floor(16384 sin(2πφ/139) + 0.5). The reference
-spectrum is *Z*\ (*u*) = (*C*\ :sub:`z`, −*S*\ :sub:`z`), and the bin is
-multiplied by its conjugate:
+The preamble of root *u* (``cfg_root``, 1 to 138) is built as in TS 38.211,
+section 6.3.3.1: the sequence *x*\ :sub:`u`\ (*i*) = exp(−jπ *u* *i*\ (*i* +
+1)/139), *i* = 0 ... 138, is transformed by a 139-point DFT, and its value
+*y*\ :sub:`u`\ (*n*) is placed on subcarrier *n*. This spectrum is itself a
+quadratic-phase sequence, *y*\ :sub:`u`\ (*n*) = *y*\ :sub:`u`\ (0)
+exp(j2πψ(*n*)/139) with ψ(*n*) = 2\ :sup:`−1` *u*\ :sup:`−1` *n*\ (*n* +
+*u*) mod 139, the inverses taken modulo 139. The lane's phase index is φ(*n*) =
+−ψ(*n*) mod 139, computed with the step *t* = −*u*\ :sup:`−1` mod 139 by the
+recursion φ(0) = 0, δ(0) = (*t* − 1) · 70 mod 139, φ(*n* + 1) = (φ(*n*) +
+δ(*n*)) mod 139, δ(*n* + 1) = (δ(*n*) + *t*) mod 139 (70 is the inverse of 2).
+The step comes from a table of the 138 inverses. The cosine and sine table
+gives *C*\ :sub:`z` = floor(16384 cos(2πφ/139) + 0.5) and *S*\ :sub:`z` =
+floor(16384 sin(2πφ/139) + 0.5). The reference spectrum *Z*\ (*n*) =
+(*C*\ :sub:`z`, −*S*\ :sub:`z`) is *y*\ :sub:`u`\ (*n*) up to one constant
+factor, and the bin is multiplied by its conjugate:
 
     (sat16(round(*X*.re *C*\ :sub:`z` − *X*.im *S*\ :sub:`z`, 14)),
     sat16(round(*X*.im *C*\ :sub:`z` + *X*.re *S*\ :sub:`z`, 14)))
 
-A root of 0 or above 138 is used modulo 139 (0 gives a constant spectrum).
+A preamble of root *u* that starts at lag *L* of the window therefore gives
+its peak at lag *L*. A root above 138 is used modulo 139. Root 0 (and 139) has
+no inverse: its step and δ(0) are 0, so φ is 0 on every subcarrier and the
+reference is constant.
 
 Lag power and accumulation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -20,7 +20,7 @@ cycles on average. The samples of beam *b* cross the spine to lane *b* and are
 written into the lane's history of 1,024 samples. Every 128 samples the top
 sends all four lanes a segment command. For each segment a lane transforms 256
 history samples with a 256-point FFT, multiplies the spectrum by the conjugate
-Zadoff-Chu sequence of the beam's root, transforms back and adds the power of
+Zadoff-Chu spectrum of the beam's root, transforms back and adds the power of
 every lag into its accumulator. A preamble repetition is 256 samples long and
 spans two segments. After the second one the lane picks its ``PEAKS``
 strongest local maxima and holds them until the top has taken them.
@@ -89,13 +89,29 @@ Transform Processor Board" (sections 3.2 and 4.3.4). Consecutive blocks of 128
 samples alternate between the two 512x32 banks (see Processing, section
 History), so every segment spans both banks and the sample writer and the
 engine mostly use different banks. The engine's history reads have priority.
-A sample waits in a two-entry buffer until its bank has no engine read. Pass 0
-reads the inputs of each butterfly in the order *n*, *n* + 128, *n* + 64,
-*n* + 192, which alternates between the banks, so a waiting sample soon finds
-its bank free and the engine never stalls. The bank address and controls
+A sample waits in a four-entry buffer until its bank has no engine read, and
+the buffer writes its oldest sample in every cycle in which that sample's bank
+is free. Pass 0 reads the inputs of each butterfly in the order *n*, *n* + 128,
+*n* + 64, *n* + 192. The first two and the last two of these always lie in
+different banks, so the engine reads one bank in at most two consecutive
+cycles and leaves it free in at least two of every four. A run of samples in
+consecutive cycles therefore fills the buffer by about one entry every two
+cycles, and a search over every segment start, run placement and bank
+boundary (runs of one to seven samples against buffers of two to five
+entries) finds that four entries take any run of up to six samples and write
+each within eight cycles of entering the buffer. A seventh sample in
+consecutive cycles can find the buffer full. The sample rules allow at most
+five: beam 0's samples come 29 or 30 cycles apart, so a run of *k* + 1
+consecutive samples of another beam spans *k* cycles against beam 0's 29\ *k*
+or more, and both ends of the run lie within 64 cycles of beam 0's samples of
+the same numbers only while 28\ *k* ≤ 128. A trailing beam's last sample of a
+window is written at most 64 + 8 = 72 cycles after beam 0's, which is when the
+top issues the segment command (Interface, Occasions), and pass 0 reads the
+newest samples of its window last. The bank address and controls
 are selected ahead of the wrapper's input register, so every macro pin is
 driven straight from a flop. An overrun is flagged when a sample would
-overwrite history that the running segment still needs.
+overwrite history that the running segment still needs, and when a sample
+finds the buffer full, which loses that sample.
 
 Engine
 ^^^^^^
@@ -108,8 +124,9 @@ instead of the work memory. Every pass issues one read and one write per
 cycle. The radix-4 kernel needs no multiplier, and one pipelined complex
 multiplier forms the up to three twiddle products of a butterfly, the
 Zadoff-Chu product of pass 4 and the power of pass 8. The Zadoff-Chu spectrum
-is generated in natural bin order by a quadratic phase recursion modulo 139
-and a cosine and sine table. The Winograd kernels of the reference thesis are
+is generated in natural bin order by a quadratic phase recursion modulo 139,
+whose step is the negated inverse of the root modulo 139 from a table, and a
+cosine and sine table. The Winograd kernels of the reference thesis are
 not used.
 
 The inverse passes run with digit-reversed addresses, so pass 8 delivers the
