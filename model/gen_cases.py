@@ -546,7 +546,7 @@ def lane_bist(directory, peaks):
 
 # lane saturation: one full-scale window, accumulated with seg_offset alternating between two values,
 # so that the peak lag and its right-hand neighbour both reach the accumulator's limit
-SATURATION_ROOT = 70
+SATURATION_ROOT = 1
 SATURATION_LAG = 100
 SATURATION_OFFSET = 150
 SATURATION_EXTRA = 4

@@ -19,11 +19,21 @@ class Preamble:
     cyclic_prefix: int = CYCLIC_PREFIX
 
 
+def zadoff_chu(root):
+    """x_u(i) of TS 38.211, section 6.3.3.1, for i = 0 to 138."""
+    index = np.arange(ZC_LENGTH)
+    return np.exp(-1j * np.pi * root * index * (index + 1) / ZC_LENGTH)
+
+
 def reference_spectrum(root):
+    """y_u(n), the 139-point DFT of x_u, placed on the bins of its subcarriers."""
     spectrum = np.zeros(FFT_SIZE, dtype=complex)
     subcarriers = np.arange(ZC_LENGTH)
-    phases = -np.pi * root * subcarriers * (subcarriers + 1) / ZC_LENGTH
-    spectrum[bin_of_subcarrier(subcarriers)] = np.exp(1j * phases)
+    # root 0 has no Zadoff-Chu sequence, so its preamble takes the spectrum that its reference matches
+    if root % ZC_LENGTH == 0:
+        spectrum[bin_of_subcarrier(subcarriers)] = 1.0
+    else:
+        spectrum[bin_of_subcarrier(subcarriers)] = np.fft.fft(zadoff_chu(root))
     return spectrum
 
 

@@ -6,6 +6,7 @@ ZC_LENGTH = 139
 FFT_SIZE = 256
 FIRST_SUBCARRIER_BIN = 187
 LAST_SUBCARRIER_BIN = 69
+HALF = 70  # 1/2 mod 139
 
 
 def digrev(address):
@@ -59,17 +60,33 @@ def bin_of_subcarrier(subcarrier):
     return (subcarrier - 69) % FFT_SIZE
 
 
-def zc_phases(root):
+def zc_step(root):
+    """Second difference of the phase index, -1/u mod 139 (0 for root 0)."""
     root %= ZC_LENGTH
+    if root == 0:
+        return 0
+    return -pow(root, -1, ZC_LENGTH) % ZC_LENGTH
+
+
+def zc_first_delta(root):
+    step = zc_step(root)
+    return (step - 1) * HALF % ZC_LENGTH if step else 0
+
+
+def zc_phases(root):
+    step = zc_step(root)
+    delta = zc_first_delta(root)
     phases = []
     phase = 0
-    step = root
     for _subcarrier in range(ZC_LENGTH):
         phases.append(phase)
-        phase = (phase + step) % ZC_LENGTH
-        step = (step + root) % ZC_LENGTH
+        phase = (phase + delta) % ZC_LENGTH
+        delta = (delta + step) % ZC_LENGTH
     return phases
 
 
 def zc_phase_closed(root, subcarrier):
-    return (root % ZC_LENGTH) * subcarrier * (subcarrier + 1) // 2 % ZC_LENGTH
+    step = zc_step(root)
+    if step == 0:
+        return 0
+    return HALF * subcarrier * (step * subcarrier - 1) % ZC_LENGTH

@@ -2,7 +2,7 @@ import math
 
 from prach_model.lane import bank_location
 from prach_model.tables import (DIGREV, TWIDDLE_COS, TWIDDLE_SIN, ZC_COS, ZC_SIN, bin_of_subcarrier, digrev,
-                                rev3, subcarrier_of_bin, zc_phase_closed, zc_phases)
+                                rev3, subcarrier_of_bin, zc_first_delta, zc_phase_closed, zc_phases, zc_step)
 
 
 def test_twiddle_values():
@@ -26,11 +26,24 @@ def test_zadoff_chu_table():
         assert ZC_SIN[phase] == -ZC_SIN[139 - phase]
 
 
+def test_step_and_first_delta():
+    for root in range(1, 139):
+        assert zc_step(root) * root % 139 == 138
+        assert 2 * zc_first_delta(root) % 139 == (zc_step(root) - 1) % 139
+    assert (zc_step(1), zc_first_delta(1)) == (138, 138)
+    assert (zc_step(138), zc_first_delta(138)) == (1, 0)
+    assert (zc_step(2), zc_first_delta(2)) == (69, 34)
+    assert zc_step(0) == zc_first_delta(0) == 0
+    for root in range(139, 256):
+        assert zc_step(root) == zc_step(root - 139)
+
+
 def test_recursion_matches_closed_form():
     for root in range(0, 256):
         assert zc_phases(root) == [zc_phase_closed(root, subcarrier) for subcarrier in range(139)]
     assert zc_phases(0) == [0] * 139
     assert zc_phases(139) == zc_phases(0)
+    assert zc_phases(1)[:5] == [0, 138, 136, 133, 129]
 
 
 def test_bin_mapping():
