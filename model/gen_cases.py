@@ -75,6 +75,8 @@ class Scenario:
     preambles: list = field(default_factory=list)
     plan: dict = field(default_factory=dict)
     origin: int = 0
+    # verify(scenario, model, result) checks what the case is for
+    verify: object = None
 
     def config(self):
         roots = sum((root & 0xFF) << (8 * beam) for beam, root in enumerate(self.roots))
@@ -206,8 +208,8 @@ def tracking(peaks):
         if index == 8:
             ues += full_load(ues, peaks)
         scenario.strobe(position, delays[index], drifts[index], ues)
-    # a hard-limited tone over occasion 4 saturates lane 0's butterflies
-    scenario.tone(0, 5200, 800, 21 / 256, 1.374)
+    # a hard-limited tone over occasion 4 saturates lane 0's butterflies, and at this phase its pass 4 too
+    scenario.tone(0, 5200, 800, 21 / 256, 2.0)
     return scenario
 
 
@@ -301,9 +303,22 @@ def ties(peaks):
     # repetition 0 lag 128 ties with lag 130 for the second list entry and takes it by the lower lag,
     # so the noise peak at lag 130 that the last list reports has first_rep 3, not 0.
     scenario = Scenario("ties", peaks, 3_648, reps=4, roots=(11, 29, 47, 83), threshold=0, noise=30.0,
-                        seed=480444, quiet_beams=(1, 2, 3), listed_noise=True)
+                        seed=162168, quiet_beams=(1, 2, 3), listed_noise=True)
     scenario.strobe(100, 20.0, 0.0, [UE(0, 127, 800, late=2)])
+    scenario.verify = tie_for_second_entry
     return scenario
+
+
+def tie_for_second_entry(scenario, model, result):
+    picking = next(entry[5] for entry in model.segment_log if entry[:3] == (0, 1, 0))
+    values = picking.accumulator
+    maxima = sorted(local_maxima(values), key=lambda lag: (-int(values[lag]), int(lag)))
+    if [int(lag) for lag in maxima[1:3]] != [128, 130] or values[128] != values[130]:
+        raise CaseError(f"ties: repetition 0 has the maxima {[(int(lag), int(values[lag])) for lag in maxima[:4]]}")
+    detections = [(detection.lane, detection.lag, detection.first_repetition)
+                  for detection in result.occasions[0].detections]
+    if (0, 130, 3) not in detections:
+        raise CaseError(f"ties: the detections are {detections}")
 
 
 def regs(peaks):
@@ -389,11 +404,13 @@ def stimulus(scenario):
 
 def write_case(scenario, directory):
     real, imag = stimulus(scenario)
-    model = TopModel(scenario.peaks)
+    model = TopModel(scenario.peaks, keep_segments=scenario.verify is not None)
     result = model.run(real, imag,
                        [(position, delay, drift) for position, delay, drift in scenario.slots],
                        scenario.events, scenario.config())
     detections = check(scenario, result)
+    if scenario.verify is not None:
+        scenario.verify(scenario, model, result)
 
     directory.mkdir(parents=True, exist_ok=True)
     words = pack_complex(real, imag)
@@ -731,10 +748,10 @@ sample 256 and then one occasion whose window starts 204 samples before the new
 sample 0, so its first segment reads history words that the BIST has left at 0.
 A hard-limited tone on beam 2 saturates that lane's products. Beam 0 has root
 138 there, the one even root that lane 0 meets in the cases. In ``tracking``
-a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies,
-and the last occasion fills every lane's list with detections. In occasion 3
-beam 3 has a preamble at lag 128, on a quarter boundary, and another at lag 191,
-so that the last power of that quarter rises.
+a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies
+and its Zadoff-Chu products, and the last occasion fills every lane's list with
+detections. In occasion 3 beam 3 has a preamble at lag 128, on a quarter
+boundary, and another at lag 191, so that the last power of that quarter rises.
 
 ``ties`` is played at the end of ``regs``. It has weak noise on beam 0 alone and
 ``THRESHOLD`` 0, so that every candidate is listed and powers of noise peaks
