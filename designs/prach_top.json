@@ -51,7 +51,9 @@
       "+test=backpressure",
       "+test=resets",
       "+test=regs",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=preamble",
+      "+test=bunched"
     ]
   },
   "spec": "doc/interface.rst",

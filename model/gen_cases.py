@@ -15,10 +15,12 @@ from prach_model.hexfile import write_hex  # noqa: E402
 from prach_model.engine import ACCUMULATOR_MAX  # noqa: E402
 from prach_model.lane import Lane  # noqa: E402
 from prach_model.picker import local_maxima, word_lag  # noqa: E402
-from prach_model.signal import Preamble, add_preamble, noise, preamble_symbol, quantize  # noqa: E402
+from prach_model.reports import unpack_report  # noqa: E402
+from prach_model.signal import Preamble, add_preamble, noise, preamble_symbol, quantize, reference_spectrum  # noqa: E402
+from prach_model.tables import ZC_LENGTH  # noqa: E402
 from prach_model.vectors import dump_segment  # noqa: E402
-from prach_model.top import (CTRL, OCC_CFG, OCC_OFFSET, ROOTS, THRESHOLD, TopModel,  # noqa: E402
-                             effective_repetitions, window_start)
+from prach_model.top import (CTRL, GUARD, MERGE_DELAY, OCC_CFG, OCC_OFFSET, OCCASION_TAIL, ROOTS,  # noqa: E402
+                             THRESHOLD, TopModel, effective_repetitions, window_start)
 
 SLOT = 3840
 NOISE = 1000.0
@@ -75,6 +77,10 @@ class Scenario:
     preambles: list = field(default_factory=list)
     plan: dict = field(default_factory=dict)
     origin: int = 0
+    # signal(scenario) replaces the noise, preambles and tones
+    signal: object = None
+    # timing(scenario, result) gives each sample's cycle at the pins, else the bench's nominal pace
+    timing: object = None
     # verify(scenario, model, result) checks what the case is for
     verify: object = None
 
@@ -100,10 +106,10 @@ class Scenario:
         if not -32768 <= drift_word <= 32767:
             raise ValueError("drift out of range")
         self.slots.append((position, delay_word, drift_word & 0xFFFFFFFF))
-        if ues is None:
-            return None
         window = self.origin + window_start(position - self.origin, self.offset, delay_word,
                                             drift_word & 0xFFFF, self.lead)
+        if ues is None:
+            return window
         repetitions = effective_repetitions(self.reps)
         for ue in ues:
             root = self.roots[ue.beam] if ue.root is None else ue.root
@@ -327,7 +333,242 @@ def regs(peaks):
     return scenario
 
 
-CASES = [workload, mbist, mbist_mid, mbist_stall, mbist_queue, aligned, backpressure, resets, regs, tracking, ties]
+# sample timing at the west pins, in cycles from the start of the stream
+ALIGNMENT = 64
+LONGEST_RUN = 5
+# from the beam-0 sample that completes a segment's input to the segment command (Interface, Occasions)
+COMMAND_DELAY = 72
+
+
+def nominal_cycles(count):
+    return np.arange(count) * 2875 // 96
+
+
+def check_timing(name, cycles):
+    """Every beam in increasing cycles, within 64 cycles of beam 0, in runs of at most five."""
+    cycles = np.asarray(cycles)
+    if cycles.min() < 0 or np.any(np.diff(cycles, axis=0) <= 0):
+        raise CaseError(f"{name}: sample cycles out of order")
+    skew = np.abs(cycles[:, 1:] - cycles[:, :1]).max()
+    if skew > ALIGNMENT:
+        raise CaseError(f"{name}: a sample {skew} cycles from beam 0's")
+    for beam in range(cycles.shape[1]):
+        longest = max_run(cycles[:, beam])
+        if longest > LONGEST_RUN:
+            raise CaseError(f"{name}: beam {beam} has {longest} samples in consecutive cycles")
+
+
+def max_run(cycles):
+    longest = length = 1
+    for gap in np.diff(cycles):
+        length = length + 1 if gap == 1 else 1
+        longest = max(longest, length)
+    return longest
+
+
+def full_scale_random(scenario):
+    generator = np.random.default_rng(scenario.seed)
+    shape = (scenario.samples, 4)
+    return generator.integers(-32768, 32768, shape) + 1j * generator.integers(-32768, 32768, shape)
+
+
+# preambles of TS 38.211 on every beam, each of its own root, at known lags
+PREAMBLE_ROOTS = (1, 2, 25, 129)
+PREAMBLE_LAGS = (124, 169, 245, 20)
+PREAMBLE_SCALE = 90_000
+PREAMBLE_NOISE = 300.0
+PREAMBLE_SKEWS = (0, 64, 21, 42)
+
+
+def preamble(peaks):
+    scenario = Scenario("preamble", peaks, 1_340, reps=2, roots=PREAMBLE_ROOTS, threshold=0x200, lead=0,
+                        offset=0x100, seed=22)
+    window = scenario.strobe(100, 13.0, 0.0)
+    scenario.plan[100] = list(enumerate(PREAMBLE_LAGS))
+    scenario.signal = lambda case: periodic_preambles(case, window)
+    scenario.timing = lambda case, result: nominal_cycles(case.samples)[:, None] + np.array(PREAMBLE_SKEWS)
+    scenario.verify = reports_at_lags
+    return scenario
+
+
+def periodic_preambles(scenario, window):
+    """Each beam's preamble, repeated every 256 samples from its lag in the window, and noise."""
+    generator = np.random.default_rng(scenario.seed)
+    shape = (scenario.samples, 4)
+    signal = PREAMBLE_NOISE * (generator.standard_normal(shape) + 1j * generator.standard_normal(shape))
+    positions = np.arange(scenario.samples)
+    for beam, (root, lag) in enumerate(zip(scenario.roots, PREAMBLE_LAGS)):
+        symbol = PREAMBLE_SCALE * np.fft.ifft(reference_spectrum(root) / np.sqrt(ZC_LENGTH))
+        signal[:, beam] += symbol[(positions - window - lag) % 256]
+    return signal
+
+
+def reports_at_lags(scenario, model, result):
+    found = [(report.beam, report.lag) for report in map(unpack_report, result.reports)]
+    if sorted(found) != list(enumerate(PREAMBLE_LAGS)):
+        raise CaseError(f"preamble: reports at {found}, preambles at {list(enumerate(PREAMBLE_LAGS))}")
+
+
+# Samples of one beam in consecutive cycles while pass 0 reads the history. The window starts 64
+# samples into a 128-sample block. There every butterfly of pass 0 reads the banks in the order
+# A, B, B, A, so each bank is read in two consecutive cycles out of four, and the samples that
+# arrive meanwhile go to bank A.
+BUNCH_STROBE = 100
+BUNCH_DELAY = 92.0
+BUNCH_SPACING = 30
+BUNCH_AHEAD = 3
+
+
+def bunched(peaks):
+    scenario = Scenario("bunched", peaks, 1_030, reps=1, roots=(1, 2, 3, 4), threshold=0, lead=0, offset=128,
+                        seed=23, listed_noise=True)
+    scenario.strobe(BUNCH_STROBE, BUNCH_DELAY, 0.0, [])
+    scenario.signal = full_scale_random
+    scenario.timing = three_in_a_row
+    return scenario
+
+
+def three_in_a_row(scenario, result):
+    """Beam 2 sends three samples in consecutive cycles while the first segment's pass 0 runs, 3, 32 and
+    61 cycles ahead of beam 0's samples of the same numbers, and stays 61 cycles ahead."""
+    cycles = BUNCH_SPACING * np.repeat(np.arange(scenario.samples)[:, None], 4, axis=1)
+    first = result.occasions[0].due(0) + 2
+    cycles[first:first + 3, 2] = cycles[first, 0] - BUNCH_AHEAD + np.arange(3)
+    cycles[first + 3:, 2] -= BUNCH_AHEAD + 2 * (BUNCH_SPACING - 1)
+    return cycles
+
+
+# Runs of two to five samples on every beam, started in steps of three cycles over pass 0, beams 1
+# and 2 one and two cycles after beams 0 and 3. The lengths rotate with the start and between the
+# beams, so that each length meets every phase of the pass's four-cycle read pattern. The runs take
+# the segments of two occasions of 8 repetitions, whose windows also start 64 samples into a block.
+SWEEP_OCCASIONS = 2
+SWEEP_REPS = 8
+SWEEP_FIRST = -2
+SWEEP_STEP = 3
+SWEEP_PLACES = 89
+SWEEP_SHIFTS = (-10, 0, 10)
+SWEEP_SHIFTED = 40
+
+
+def bunched_sweep(peaks):
+    scenario = Scenario("bunched_sweep", peaks, 0, reps=SWEEP_REPS, roots=(7, 40, 77, 130), threshold=0, lead=0,
+                        offset=128, seed=24, listed_noise=True)
+    strobe = BUNCH_STROBE
+    for _ in range(SWEEP_OCCASIONS):
+        # the window starts delay samples after the strobe
+        delay = (BUNCH_STROBE + BUNCH_DELAY - strobe) % 128
+        window = scenario.strobe(strobe, delay, 0.0, [])
+        end = window + 128 * (2 * SWEEP_REPS - 1) + 256 + MERGE_DELAY + OCCASION_TAIL
+        strobe = end + GUARD
+    scenario.samples = strobe
+    scenario.signal = full_scale_random
+    scenario.timing = swept_runs
+    return scenario
+
+
+def swept_runs(scenario, result):
+    completing = [occasion.due(segment) - 1 for occasion in result.occasions for segment in range(occasion.segments)]
+    grid = nominal_cycles(scenario.samples)
+
+    # beam 0 moves by -10, 0 or 10 cycles after each segment's last sample, so that a run of five
+    # can start in any cycle of pass 0 against beam 0's samples
+    beam0_base = grid.copy()
+    for segment, sample in enumerate(completing):
+        beam0_base[sample + 1:sample + 1 + SWEEP_SHIFTED] += SWEEP_SHIFTS[segment % len(SWEEP_SHIFTS)]
+    commands = [int(grid[sample]) + COMMAND_DELAY for sample in completing]
+
+    cycles = np.zeros((scenario.samples, 4), dtype=np.int64)
+    for beam in range(4):
+        reference = beam0_base if beam == 0 else cycles[:, 0]
+        wanted = [(SWEEP_FIRST + SWEEP_STEP * place + beam % SWEEP_STEP, 2 + (place + place // 4 + beam) % 4)
+                  for place in range(SWEEP_PLACES)]
+        cycles[:, beam], placed = schedule_runs(reference, commands, wanted)
+        if len(placed) != len(wanted):
+            raise CaseError(f"bunched_sweep: beam {beam} has room for {len(placed)} of {len(wanted)} runs")
+    return cycles
+
+
+def schedule_runs(reference, commands, wanted):
+    """A beam's cycles with every wanted (offset, length) run after the command of some segment."""
+    count = len(reference)
+    cycles = np.zeros(count, dtype=np.int64)
+    pending = sorted(wanted)
+    placed = []
+    next_sample = 0
+    last = -2
+    for command in commands:
+        for offset, length in most_samples(reference, command, pending, next_sample, last):
+            first, before = fit_run(reference, next_sample, last, command + offset, length)
+            cycles[next_sample:first] = before
+            cycles[first:first + length] = command + offset + np.arange(length)
+            next_sample = first + length
+            last = command + offset + length - 1
+            pending.remove((offset, length))
+            placed.append((command, offset, length))
+    ahead = place_between(reference, next_sample, count, last, None)
+    if ahead is None:
+        raise CaseError("bunched_sweep: no room after the last run")
+    cycles[next_sample:] = ahead
+    return cycles, placed
+
+
+def most_samples(reference, command, pending, next_sample, last):
+    """The chain of runs of pending that fit after one command with the largest sum of squared lengths.
+
+    Long runs fit fewer to a segment than short ones, so they go first."""
+    # each state is (score, runs, next sample, last cycle, chain), and a state that is behind
+    # another in every respect is dropped
+    states = [(0, 0, next_sample, last, ())]
+    for offset, length in pending:
+        grown = []
+        for score, runs, sample, previous, chain in states:
+            fit = fit_run(reference, sample, previous, command + offset, length)
+            if fit is not None:
+                grown.append((score + length * length, runs + 1, fit[0] + length, command + offset + length - 1,
+                              chain + ((offset, length),)))
+        states = [state for state in states + grown
+                  if not any(other is not state and other[0] >= state[0] and other[1] >= state[1]
+                             and other[2] <= state[2] and other[3] <= state[3] and other[:4] != state[:4]
+                             for other in states + grown)]
+    return max(states, key=lambda state: (state[0], state[1]))[4]
+
+
+def fit_run(reference, next_sample, last, start, length):
+    """The first sample of a run at start and the cycles of the samples before it, or None."""
+    if start < last + 2:
+        return None
+    for first in range(next_sample, len(reference) - length):
+        skew = start + np.arange(length) - reference[first:first + length]
+        if skew.max() > ALIGNMENT:
+            continue
+        if skew.min() < -ALIGNMENT:
+            return None
+        before = place_between(reference, next_sample, first, last, start)
+        if before is not None:
+            return first, before
+    return None
+
+
+def place_between(reference, first, stop, last, run_start):
+    """Samples first to stop - 1 as near to the reference as they can be, apart from each other and
+    from the runs on either side by at least one idle cycle."""
+    cycles = []
+    previous = last
+    for sample in range(first, stop):
+        lower = max(previous + 2, reference[sample] - ALIGNMENT)
+        upper = reference[sample] + ALIGNMENT
+        if run_start is not None:
+            upper = min(upper, run_start - 2 - 2 * (stop - 1 - sample))
+        if lower > upper:
+            return None
+        previous = min(max(int(reference[sample]), lower), upper)
+        cycles.append(previous)
+    return cycles
+
+
+CASES = [workload, mbist, mbist_mid, mbist_stall, mbist_queue, aligned, backpressure, resets, regs, tracking, ties,
+         preamble, bunched, bunched_sweep]
 PEAKS_CASES = [workload, aligned]
 NO_DETECTIONS = ("regs",)
 
@@ -389,6 +630,8 @@ def check(scenario, result):
 # output
 def stimulus(scenario):
     beams = 4
+    if scenario.signal is not None:
+        return quantize(scenario.signal(scenario))
     if scenario.noise:
         signal = noise(scenario.samples, beams, scenario.noise, scenario.seed)
         signal[:, list(scenario.quiet_beams)] = 0
@@ -411,6 +654,10 @@ def write_case(scenario, directory):
     detections = check(scenario, result)
     if scenario.verify is not None:
         scenario.verify(scenario, model, result)
+    cycles = None
+    if scenario.timing is not None:
+        cycles = scenario.timing(scenario, result)
+        check_timing(scenario.name, cycles)
 
     directory.mkdir(parents=True, exist_ok=True)
     words = pack_complex(real, imag)
@@ -420,6 +667,11 @@ def write_case(scenario, directory):
     write_hex(directory / "events.hex", scenario.events, 2)
     write_hex(directory / "reports.hex", [(word >> 32, word & 0xFFFFFFFF) for word in result.reports], 2)
     write_hex(directory / "drops.hex", [result.drop_count])
+    timing_file = directory / "timing.hex"
+    if cycles is not None:
+        write_hex(timing_file, [tuple(row) for row in cycles], 4)
+    elif timing_file.exists():
+        timing_file.unlink()
 
     occasions = sum(1 for occasion in result.occasions if occasion.merged)
     summary = {"name": scenario.name, "samples": scenario.samples, "occasions": occasions,
@@ -759,6 +1011,27 @@ can be equal. In repetition 0 lags 128 and 130 tie for the second list entry,
 which lag 128 takes by the lower lag, so the detection at lag 130 has
 ``first_rep`` 3. A preamble at lag 127 is present from repetition 2 on.
 
+``preamble`` gives each beam the preamble of TS 38.211, section 6.3.3.1, of its
+own root ({preamble_roots}), repeated every 256 samples from lags {preamble_lags}
+of the occasion's window, at about 2,900 rms on each part with noise of 300 rms.
+The model reports each of them at its lag and nothing else.
+
+``bunched`` and ``bunched_sweep`` carry full-scale random samples and a
+``timing.hex`` with the cycle of every sample, in which a beam sends several
+samples in consecutive cycles while pass 0 reads the history. Every sample
+arrives within 64 cycles of beam 0's sample of the same number. The windows
+start 64 samples into a 128-sample block, where pass 0 reads the bank of these
+samples in two consecutive cycles out of every four. In ``bunched`` beam 2
+sends three samples in consecutive cycles during the first segment's pass 0,
+3, 32 and 61 cycles ahead of beam 0's, and stays 61 cycles ahead after them.
+``bunched_sweep`` is played at the end of ``bunched``. Over the {sweep_segments}
+segments of its two occasions, each beam starts {sweep_places} runs of two to
+five samples, one every three cycles from {sweep_first} to {sweep_last} cycles
+after beam 0's sample that completes a segment's input, those of beams 1 and 2
+one and two cycles later than those of beams 0 and 3. The lengths rotate so
+that every length meets all four phases of the pass's read pattern on every
+beam.
+
 Cases for another ``PEAKS`` are written with ``python3 model/gen_cases.py
 --peaks N --out DIR``, which gives ``workload`` and ``aligned`` only.
 """
@@ -845,7 +1118,12 @@ def write_readme(directory, peaks, summaries, segments, saturation_segments=0):
         names = ", ".join(f"seg{number:02d}" for number in range(index, index + count))
         descriptions.append(f"{names} ({description}, start {start % 1024}, root {root})")
         index += count
-    text = README.format(peaks=peaks, rows="\n".join(rows))
+    text = README.format(peaks=peaks, rows="\n".join(rows),
+                         preamble_roots=", ".join(str(root) for root in PREAMBLE_ROOTS),
+                         preamble_lags=", ".join(str(lag) for lag in PREAMBLE_LAGS),
+                         sweep_segments=2 * SWEEP_OCCASIONS * SWEEP_REPS, sweep_places=SWEEP_PLACES,
+                         sweep_first=COMMAND_DELAY + SWEEP_FIRST,
+                         sweep_last=COMMAND_DELAY + SWEEP_FIRST + SWEEP_STEP * (SWEEP_PLACES - 1) + 2)
     if segments:
         lower = (SATURATION_LAG + SATURATION_OFFSET) % 256
         text += LANE_README.format(peaks=peaks, segments=segments, descriptions="; ".join(descriptions),

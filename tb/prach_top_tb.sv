@@ -301,6 +301,8 @@ module prach_top_tb;
   logic [31:0] slot_mem [0:3*MAX_SLOTS];
   logic [31:0] event_mem [0:2*MAX_EVENTS];
   logic [31:0] report_mem [0:2*MAX_REPORTS];
+  logic [31:0] timing_mem [0:4*MAX_SAMPLES];
+  bit timed;
   int config_count;
   int sample_count;
   int slot_count;
@@ -900,6 +902,9 @@ module prach_top_tb;
     if (!readable({base, "reports.hex"})) fail({"cannot read ", base, "reports.hex"});
     if (!readable({base, "drops.hex"})) fail({"cannot read ", base, "drops.hex"});
     if (failed) return;
+    // a case with timing.hex gives the cycle of every sample, else the nominal pace applies
+    timed = readable({base, "timing.hex"});
+    if (timed) $readmemh({base, "timing.hex"}, timing_mem);
     $readmemh({base, "config.hex"}, config_mem);
     $readmemh({base, "samples.hex"}, sample_mem);
     $readmemh({base, "slots.hex"}, slot_mem);
@@ -920,6 +925,8 @@ module prach_top_tb;
     for (int i = 0; i < event_count; i++)
       if (event_sample(i) > sample_count || (i > 0 && event_sample(i) < event_sample(i - 1)))
         fail($sformatf("event %0d of case %s is out of order or beyond the samples", i, name));
+    if (timed && (timing_mem[0] != 32'(sample_count) || event_count != 0))
+      fail($sformatf("case %s has events or a timing entry count other than its sample count", name));
     $display("case %s: %0d samples, %0d slots, %0d events, %0d reports", name, sample_count, slot_count,
              event_count, report_count);
   endtask
@@ -943,6 +950,13 @@ module prach_top_tb;
 
   int skew [4];
   bit paired;
+
+  function automatic longint sample_due(int b, longint index, longint origin, longint base);
+    if (timed) return origin + longint'(timing_mem[1 + 4 * index + b]);
+    if (paired && index > base && (index - base) % 2 == 1)
+      return origin + nominal_cycle(index - base - 1) + skew[b] + 1;
+    return origin + nominal_cycle(index - base) + skew[b];
+  endfunction
 
   task automatic play_case();
     longint origin;
@@ -986,7 +1000,7 @@ module prach_top_tb;
       slot_now = 1'b0;
       if (slot_index < slot_count && slot_sample(slot_index) == next[0] &&
           !(event_index < event_count && event_sample(event_index) <= slot_sample(slot_index)) &&
-          cycle >= origin + nominal_cycle(next[0] - base) - 15) begin
+          cycle >= sample_due(0, next[0], origin, base) - 15) begin
         tim_slot = 1'b1;
         tim_delay = 24'(slot_mem[2 + 3 * slot_index]);
         tim_drift = 16'(slot_mem[3 + 3 * slot_index]);
@@ -1001,9 +1015,7 @@ module prach_top_tb;
         if (b == 0)
           blocked |= slot_now || (event_index < event_count && event_sample(event_index) == next[0]) ||
                      (slot_index < slot_count && slot_sample(slot_index) == next[0]);
-        due = origin + nominal_cycle(next[b] - base) + skew[b];
-        if (paired && next[b] > base && (next[b] - base) % 2 == 1)
-          due = origin + nominal_cycle(next[b] - base - 1) + skew[b] + 1;
+        due = sample_due(b, next[b], origin, base);
         if (!blocked && cycle >= due) begin
           chn_valid[b] = 1'b1;
           case (b)
@@ -1049,7 +1061,9 @@ module prach_top_tb;
     stream_end = cycle;
     $display("%0d: stream done, %0d of %0d reports", cycle, reports_seen, reports_expected);
     progress_note = $sformatf("waiting for reports, %0d expected", reports_expected);
-    while (reports_seen < reports_expected || cycle < stream_end + 12000 || cycle < last_report_cycle + 2000) begin
+    // a timed case streams 450 samples past its last segment, so a short watch for late reports is enough
+    while (reports_seen < reports_expected || cycle < stream_end + (timed ? 2000 : 12000) ||
+           cycle < last_report_cycle + 2000) begin
       tick();
       if (reports_seen >= reports_expected) note_progress();
     end
@@ -2057,7 +2071,7 @@ module prach_top_tb;
 
     case (test_name)
       "workload", "aligned", "tracking", "backpressure", "mbist_mid", "mbist_stall", "mbist_queue", "mbist", "regs",
-      "resets": ;
+      "resets", "preamble", "bunched": ;
       default: fail({"unknown test '", test_name, "'"});
     endcase
     load_case(test_name);
@@ -2087,6 +2101,13 @@ module prach_top_tb;
       core_reset_pulse();
     end
     run_case();
+
+    // bunched goes on with runs of samples swept over pass 0
+    if (test_name == "bunched") begin
+      load_case("bunched_sweep");
+      core_reset_pulse();
+      run_case();
+    end
 
     if (!failed) begin
       $display("%0d: %0d reports checked", cycle, reports_seen);

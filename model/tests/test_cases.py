@@ -4,6 +4,8 @@ from pathlib import Path
 import numpy as np
 import pytest
 
+import gen_cases
+
 from prach_model.arithmetic import unpack_complex
 from prach_model.hexfile import read_hex
 from prach_model.lane import run_segment
@@ -11,7 +13,7 @@ from prach_model.reports import unpack_report
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 RUNS = ["workload", "mbist", "mbist_mid", "mbist_stall", "mbist_queue", "aligned", "backpressure", "resets",
-        "regs", "tracking"]
+        "regs", "tracking", "ties", "preamble", "bunched", "bunched_sweep"]
 WIDTHS = {"config.hex": 2, "samples.hex": 4, "slots.hex": 3, "events.hex": 2, "reports.hex": 2}
 
 
@@ -47,3 +49,26 @@ def test_lane_vectors_match_the_model():
         assert read_hex(folder / "outputs.hex", 2) == result.outputs
         assert read_hex(folder / "acc_out.hex") == list(result.accumulator)
         assert read_hex(folder / "peaks.hex") == (result.candidates or [])
+
+
+@pytest.mark.parametrize("run", ["preamble", "bunched", "bunched_sweep"])
+def test_sample_timing(run):
+    cycles = np.array(read_hex(CASES / run / "timing.hex", 4))
+    assert len(cycles) == len(read_hex(CASES / run / "samples.hex", 4))
+    gen_cases.check_timing(run, cycles)
+    assert max(gen_cases.max_run(cycles[:, beam]) for beam in range(4)) == {"preamble": 1, "bunched": 3}.get(run, 5)
+
+
+def test_timing_rules_are_checked():
+    cycles = 30 * np.repeat(np.arange(20)[:, None], 4, axis=1)
+    gen_cases.check_timing("aligned", cycles)
+    late = cycles.copy()
+    late[7:, 3] += 65
+    # six in a row on every beam keeps the alignment
+    bunch = cycles.copy()
+    bunch[5:11] = 155 + np.arange(6)[:, None]
+    backwards = cycles.copy()
+    backwards[4, 2] = backwards[3, 2]
+    for bad, message in ((late, "65 cycles"), (bunch, "6 samples"), (backwards, "out of order")):
+        with pytest.raises(gen_cases.CaseError, match=message):
+            gen_cases.check_timing("bad", bad)
