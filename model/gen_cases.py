@@ -16,6 +16,7 @@ from prach_model.engine import ACCUMULATOR_MAX  # noqa: E402
 from prach_model.lane import Lane  # noqa: E402
 from prach_model.picker import local_maxima, word_lag  # noqa: E402
 from prach_model.signal import Preamble, add_preamble, noise, preamble_symbol, quantize  # noqa: E402
+from prach_model.tables import zc_first_delta, zc_step  # noqa: E402
 from prach_model.vectors import dump_segment  # noqa: E402
 from prach_model.top import (CTRL, OCC_CFG, OCC_OFFSET, ROOTS, THRESHOLD, TopModel,  # noqa: E402
                              effective_repetitions, window_start)
@@ -589,8 +590,9 @@ def lane_saturation(directory, peaks):
 
 
 
-# lane roots: one window per root, so that every bit of the root as given and as reduced is seen at 0 and at 1
-ROOTS_AT_PINS = [32, 96, 127, 129, 138, 200, 255, 139, 63, 64]
+# lane roots: one window per root, so that every bit of the root as given and as reduced, and of its phase
+# step and first phase difference, is seen at 0 and at 1
+ROOTS_AT_PINS = [32, 96, 127, 129, 138, 200, 255, 139, 63, 64, 192]
 ROOTS_AMPLITUDE = 1500
 ROOTS_NOISE = 600
 
@@ -616,15 +618,22 @@ def lane_roots(directory, peaks):
     real, imag = real[:, 0], imag[:, 0]
     lists = run_lane_commands(Lane(peaks), real, imag, commands)
 
-    # the preamble leads every list, and a root with any one bit inverted gives another list
+    # the preamble leads every list at its own lag, and a root with any one bit inverted gives another list
+    reduced = [reduced_root(root) for root in ROOTS_AT_PINS]
     for bit in range(8):
-        values = {(reduced_root(root) >> bit) & 1 for root in ROOTS_AT_PINS}
+        values = {(root >> bit) & 1 for root in reduced}
         if bit < 7 and values != {0, 1}:
             raise CaseError(f"lane_roots: bit {bit} of the reduced root is always {values}")
         if {(root >> bit) & 1 for root in ROOTS_AT_PINS} != {0, 1}:
             raise CaseError(f"lane_roots: bit {bit} of cfg_root is constant")
+        if {(zc_step(root) >> bit) & 1 for root in reduced} != {0, 1}:
+            raise CaseError(f"lane_roots: bit {bit} of the phase step is constant")
+        if {(zc_first_delta(root) >> bit) & 1 for root in reduced} != {0, 1}:
+            raise CaseError(f"lane_roots: bit {bit} of the first phase difference is constant")
+    if 0 not in reduced or {zc_step(root) % 2 for root in reduced if root} != {0, 1}:
+        raise CaseError("lane_roots: root 0, an odd step or an even step is missing")
     for index, ((due, start, offset, root, first, picking), words) in enumerate(zip(commands, lists)):
-        if circular_distance(word_lag(words[0]), (lags[index] + offset) % 256) > 1:
+        if word_lag(words[0]) != (lags[index] + offset) % 256:
             raise CaseError(f"lane_roots: root {root} leads with {words[0]:08x}")
         lane = Lane(peaks)
         lane.write(real[:due], imag[:due])
@@ -800,12 +809,14 @@ alternates between {saturation_offset} and {saturation_next}, so the peak falls 
 reaches its limit after about half the segments. The list then leads with
 lag {saturation_upper} until the tie at the accumulator's limit puts lag {saturation_lower} first.
 
-``lane_roots`` holds ten windows of 256 samples, each with a preamble of its
-own root and one segment with ``seg_first`` and ``seg_pick``. The values of
-``cfg_root`` are {roots}.
-They set every bit of the root as given and as reduced modulo 139 to 0 in
-some window and to 1 in another. The generator checks that the preamble leads
-every list and that a root with any one bit inverted gives another list.
+``lane_roots`` holds {root_windows} windows of 256 samples, each with a preamble of its
+own root, built as TS 38.211, section 6.3.3.1 builds it, and one segment with
+``seg_first`` and ``seg_pick``. The values of ``cfg_root`` are {roots}.
+They set every bit of the root as given and as reduced modulo 139, and of
+its phase step and first phase difference, to 0 in some window and to 1 in
+another, and they include root 0 (as 139) and steps both odd and even. The
+generator checks that the preamble leads every list at its own lag and that
+a root with any one bit inverted gives another list.
 
 ``lane_ties`` holds sixteen such windows with root 1. In the first twelve a
 preamble is split over the two lags of one quarter boundary (63 and 64, 127
@@ -835,7 +846,8 @@ def write_readme(directory, peaks, summaries, segments, saturation_segments=0):
                                    saturation_root=SATURATION_ROOT, saturation_segments=saturation_segments,
                                    saturation_offset=SATURATION_OFFSET, saturation_next=SATURATION_OFFSET + 1,
                                    saturation_lower=lower, saturation_upper=(lower + 1) % 256,
-                                   roots=", ".join(str(root) for root in ROOTS_AT_PINS))
+                                   roots=", ".join(str(root) for root in ROOTS_AT_PINS),
+                                   root_windows=len(ROOTS_AT_PINS))
     (directory / "README.rst").write_text(text)
 
 

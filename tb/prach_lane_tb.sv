@@ -423,7 +423,7 @@ module prach_lane_tb;
   localparam int CLEAR_LEAD [CLEARS] = '{3, 4, 5, 6, 7, 8, 11, 23, 60, 100, 150, 200};
 
   // window of the vectors whose strongest lag is 254
-  localparam int LATE_START = 261;
+  localparam int LATE_START = 326;
   localparam int LATE_ROOT = 25;
 
   task automatic run_clears();
