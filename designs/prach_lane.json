@@ -39,7 +39,9 @@
       "+test=resets",
       "+test=saturation",
       "+test=roots",
-      "+test=ties"
+      "+test=ties",
+      "+test=bunched",
+      "+test=lost"
     ]
   },
   "spec": "doc/interface.rst",

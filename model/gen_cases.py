@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from prach_model.arithmetic import circular_distance, pack_complex  # noqa: E402
 from prach_model.hexfile import write_hex  # noqa: E402
 from prach_model.engine import ACCUMULATOR_MAX  # noqa: E402
-from prach_model.lane import Lane  # noqa: E402
+from prach_model.lane import Lane, run_segment  # noqa: E402
 from prach_model.picker import local_maxima, word_lag  # noqa: E402
 from prach_model.signal import Preamble, add_preamble, noise, preamble_symbol, quantize  # noqa: E402
 from prach_model.tables import zc_first_delta, zc_step  # noqa: E402
@@ -709,6 +709,303 @@ def lane_ties(directory, peaks):
                 raise CaseError(f"lane_ties: quiet window at {start} has maxima {strongest}")
     write_lane_case(directory, real, imag, commands, lists)
 
+
+# lane bunched samples: runs of samples in consecutive cycles at the pins against the history reads of
+# pass 0, which reads the elements n, n + 128, n + 64 and n + 192 of butterfly n in consecutive cycles.
+# A sample driven BUNCH_LEAD cycles after the command meets the first read.
+BUNCH_LEAD = 3
+BUNCH_DEPTH = 4
+BUNCH_SPACING = 16
+BUNCH_FIRST = -5
+BUNCH_FILL_FIRST = 280
+BUNCH_FILL_SPACING = 8
+# the last filler comes before the shortest segment ends
+BUNCH_FILL_MAX = 250
+BUNCH_ROOT = 25
+BUNCH_LAG = 90
+BUNCH_AMPLITUDE = 8000
+BUNCH_NOISE = 4000
+# segment starts modulo 128 that read each bank in every other cycle, or twice in a row, all through pass 0
+BUNCH_PATTERNS = (0, 64)
+# every first cycle for runs of 6 and 3 samples, every third for 2, 4 and 5
+BUNCH_LENGTHS = (6, 3, None)
+BUNCH_COARSE = (2, 4, 5)
+
+
+def pass0_banks(start):
+    """Bank of the history read in each cycle of pass 0."""
+    banks = []
+    for count in range(256):
+        element = (count & 1) << 1 | (count >> 1) & 1
+        address = (start + 64 * element + (count >> 2)) % 1024
+        banks.append(address >> 7 & 1)
+    return banks
+
+
+def write_buffer(start, arrivals, depth=BUNCH_DEPTH):
+    """Lost samples and the cycle in which the buffer is empty again, for (index, address, cycle of pass 0)."""
+    banks = pass0_banks(start)
+    arriving = {cycle: (index, address) for index, address, cycle in arrivals}
+    cycle = min(arriving)
+    pending = []
+    lost = []
+    while cycle <= max(arriving) or pending:
+        read = banks[cycle] if 0 <= cycle < 256 else None
+        if pending and (pending[0][1] >> 7 & 1) != read:
+            pending.pop(0)
+        if cycle in arriving:
+            if len(pending) == depth:
+                lost.append(arriving[cycle][0])
+            else:
+                pending.append(arriving[cycle])
+        cycle += 1
+    return lost, cycle
+
+
+def bunch_tasks():
+    """Slots (first cycle of pass 0, samples) of one segment each, by pattern."""
+    tasks = {}
+    for pattern in BUNCH_PATTERNS:
+        tasks[pattern] = []
+        for phase in range(BUNCH_FIRST, BUNCH_FIRST + BUNCH_SPACING):
+            for length in BUNCH_LENGTHS:
+                firsts = range(phase, 256, BUNCH_SPACING)
+                tasks[pattern].append([(first, length or BUNCH_COARSE[first % 3]) for first in firsts])
+    return tasks
+
+
+def spaced(slots):
+    """The slots, in order, that keep BUNCH_SPACING cycles from the one before."""
+    kept = []
+    for slot in sorted(slots):
+        if not kept or slot[0] - kept[-1][0] >= BUNCH_SPACING:
+            kept.append(slot)
+    return kept
+
+
+def bunch_options(pattern, slots, written, previous_runs, straddling):
+    """(fillers, window excess, straddle) that put this segment's boundary and keep the last runs in its window.
+
+    The fillers follow the previous segment's pass 0 and set the write pointer at this command. The window
+    ends excess samples before the pointer, so that its start is congruent to pattern modulo 128."""
+    total = sum(length for _, length in slots)
+    straddles = [None]
+    if straddling:
+        straddles += [(slot, split) for slot in range(len(slots)) for split in range(1, slots[slot][1])]
+    options = []
+    for straddle in straddles:
+        if straddle is None:
+            residues = range(0, 128 - total + 1)
+        else:
+            slot, split = straddle
+            residues = [-(sum(length for _, length in slots[:slot]) + split) % 128]
+        for residue in residues:
+            excess = (residue - pattern) % 128
+            fill = (residue - written) % 128
+            if written == 0:
+                while fill < 256 + excess:
+                    fill += 128
+                options.append((fill, excess, straddle))
+                continue
+            for count in (fill, fill + 128):
+                if excess <= count <= BUNCH_FILL_MAX and previous_runs + count <= 256 + excess:
+                    options.append((count, excess, straddle))
+    return options
+
+
+def bunch_signal(count, seed):
+    symbol = preamble_symbol(BUNCH_ROOT)
+    signal = noise(count, 1, BUNCH_NOISE, seed)[:, 0]
+    signal += BUNCH_AMPLITUDE * symbol[(np.arange(count) - BUNCH_LAG) % 256]
+    return quantize(signal)
+
+
+def play_timed(lane, real, imag, plan, lost=()):
+    """Lists of the segments and the history at each command, with the lost samples never written."""
+    lists = []
+    histories = []
+    written = 0
+    for pointer, start, offset in plan:
+        for index in range(written, pointer):
+            if index not in lost:
+                lane.history_real[index % 1024] = real[index]
+                lane.history_imag[index % 1024] = imag[index]
+        written = pointer
+        histories.append((lane.history_real.copy(), lane.history_imag.copy()))
+        lists.append(lane.segment(start, offset, BUNCH_ROOT, True, True).candidates)
+    return lists, histories
+
+
+def write_timed_case(directory, real, imag, plan, timing, lists, lost):
+    directory.mkdir(parents=True, exist_ok=True)
+    commands = [(pointer, start, offset, BUNCH_ROOT, 1, 1) for pointer, start, offset in plan]
+    write_lane_case(directory, real, imag, commands, lists)
+    write_hex(directory / "timing.hex", timing, 4)
+    write_hex(directory / "lost.hex", list(lost))
+
+
+def bunch_plan():
+    """Segments as (pointer at the command, start, slots, straddle, pattern) and the fillers after each."""
+    tasks = bunch_tasks()
+    leftovers = {pattern: [] for pattern in BUNCH_PATTERNS}
+    straddled = {}
+    segments = []
+    fills = []
+    written = 0
+    previous_runs = 0
+    while True:
+        pending = [pattern for pattern in BUNCH_PATTERNS if tasks[pattern] or leftovers[pattern]]
+        pending.sort(key=lambda pattern: -len(tasks[pattern]) - len(leftovers[pattern]) / 16)
+        chosen = None
+        for pattern in pending or [0]:
+            if not pending:
+                slots = []
+            elif tasks[pattern]:
+                slots = tasks[pattern][0]
+            else:
+                slots = spaced(leftovers[pattern])
+            options = bunch_options(pattern, slots, written, previous_runs, bool(pending and tasks[pattern]))
+
+            # a straddle where the fewest have been, spread over the slots, lengths and splits
+            def cost(option):
+                fill, _, straddle = option
+                if straddle is None:
+                    return (1, 0, 0, fill)
+                first, length = slots[straddle[0]]
+                return (0, straddled.get((pattern, first // BUNCH_SPACING), 0),
+                        straddled.get((pattern, length, straddle[1]), 0), fill)
+
+            if options:
+                chosen = (pattern, slots, min(options, key=cost))
+                break
+        if chosen is None:
+            raise CaseError(f"lane_bunched: no segment fits after {len(segments)}")
+
+        pattern, slots, (fill, excess, straddle) = chosen
+        if pending and tasks[pattern]:
+            tasks[pattern].pop(0)
+        else:
+            for slot in slots:
+                leftovers[pattern].remove(slot)
+        if straddle is not None:
+            first, length = slots[straddle[0]]
+            for key in ((pattern, first // BUNCH_SPACING), (pattern, length, straddle[1])):
+                straddled[key] = straddled.get(key, 0) + 1
+            leftovers[pattern].append((first, length))
+        if segments:
+            fills.append(fill)
+        pointer = written + fill
+        segments.append((pointer, (pointer - 256 - excess) % 1024, slots, straddle, pattern))
+        if not pending:
+            return segments, fills
+        previous_runs = sum(length for _, length in slots)
+        written = pointer + previous_runs
+
+
+def unwritten_list(real, imag, history, command, sample, peaks):
+    """The list of a first segment when one sample was never written over the word before it."""
+    history_real, history_imag = (values.copy() for values in history)
+    # a word not yet written since power-up is taken as 0
+    history_real[sample % 1024] = real[sample - 1024] if sample >= 1024 else 0
+    history_imag[sample % 1024] = imag[sample - 1024] if sample >= 1024 else 0
+    _, start, offset = command
+    return run_segment(history_real, history_imag, np.zeros(256, dtype=np.int64), start, offset, BUNCH_ROOT,
+                       True, True, peaks).candidates
+
+
+def lane_bunched(directory, peaks):
+    """Runs of 2 to 6 samples in consecutive cycles at every cycle of pass 0, in one bank or over a boundary."""
+    segments, fills = bunch_plan()
+    count = segments[-1][0]
+    real, imag = bunch_signal(count, 51)
+    plan = [(pointer, start, (37 * index) % 256) for index, (pointer, start, _, _, _) in enumerate(segments)]
+    timing = []
+    runs = []
+    one_bank = set()
+    for index, (pointer, start, slots, straddle, pattern) in enumerate(segments):
+        if start % 128 != pattern:
+            raise CaseError(f"lane_bunched: segment {index} starts at {start}")
+        sample = pointer
+        arrivals = []
+        for slot, (first, length) in enumerate(slots):
+            addresses = [(sample + offset) % 1024 for offset in range(length)]
+            crossing = [offset for offset in range(1, length) if addresses[offset] % 128 == 0]
+            expected = [straddle[1]] if straddle is not None and straddle[0] == slot else []
+            if crossing != expected:
+                raise CaseError(f"lane_bunched: run at {first} of segment {index} crosses a block at {crossing}")
+            if not crossing:
+                one_bank.add((pattern, first, length))
+            timing.append((index, first + BUNCH_LEAD, length, 1))
+            runs.append((index, sample + length - 1))
+            arrivals += [(sample + offset, addresses[offset], first + offset) for offset in range(length)]
+            sample += length
+        if index < len(fills) and fills[index]:
+            timing.append((index, BUNCH_FILL_FIRST, fills[index], BUNCH_FILL_SPACING))
+
+        # every run is taken whole, and the buffer is empty before the next one
+        for slot, (first, length) in enumerate(slots):
+            lost, empty = write_buffer(start, [arrival for arrival in arrivals if first <= arrival[2] < first + length])
+            if lost or (slot + 1 < len(slots) and empty > slots[slot + 1][0]):
+                raise CaseError(f"lane_bunched: run at {first} of segment {index} loses {lost}, empty at {empty}")
+
+    for pattern in BUNCH_PATTERNS:
+        for first in range(BUNCH_FIRST, 256):
+            for length in (6, 3, BUNCH_COARSE[first % 3]):
+                if (pattern, first, length) not in one_bank:
+                    raise CaseError(f"lane_bunched: no run of {length} at {first} in one bank, start {pattern}")
+
+    # The last sample of every run, left out, must change the list of the next segment, which reads it.
+    # A sample whose change lies across both peaks is turned by a quarter and the lists are run again.
+    readers = {}
+    for index, sample in runs:
+        if (sample - plan[index + 1][1]) % 1024 >= 256:
+            raise CaseError(f"lane_bunched: sample {sample} of segment {index} is not read by the next")
+        readers[sample] = index + 1
+    for _ in range(8):
+        lists, histories = play_timed(Lane(peaks), real, imag, plan)
+        unseen = [sample for sample, number in readers.items()
+                  if unwritten_list(real, imag, histories[number], plan[number], sample, peaks) == lists[number]]
+        if not unseen:
+            break
+        for sample in unseen:
+            real[sample], imag[sample] = -imag[sample], real[sample]
+    else:
+        raise CaseError(f"lane_bunched: samples {unseen} do not change the lists that read them")
+    write_timed_case(directory, real, imag, plan, timing, lists, [])
+    return len(plan), sum(1 for segment in segments if segment[3] is not None)
+
+
+# lane lost sample: seven samples in consecutive cycles, the seventh of which finds the buffer full
+LOST_POINTER = 1344
+LOST_LENGTH = 7
+
+
+def lane_lost(directory, peaks):
+    """A run of seven in one bank, placed in pass 0 where the buffer is full at the seventh."""
+    start = (LOST_POINTER - 256) % 1024
+    samples = list(range(LOST_POINTER, LOST_POINTER + LOST_LENGTH))
+    for first in range(128, 256):
+        arrivals = [(sample, sample % 1024, first + offset) for offset, sample in enumerate(samples)]
+        if write_buffer(start, arrivals)[0] == samples[-1:]:
+            break
+    else:
+        raise CaseError("lane_lost: no place in pass 0 where a run of seven loses its last sample")
+    lost = samples[-1]
+
+    # the next segment's window ends with the run, and its list must show the word left unwritten
+    count = LOST_POINTER + LOST_LENGTH
+    plan = [(LOST_POINTER, start, 0), (count, (count - 256) % 1024, 37)]
+    real, imag = bunch_signal(count, 52)
+    for _ in range(4):
+        lists, _ = play_timed(Lane(peaks), real, imag, plan, {lost})
+        written, _ = play_timed(Lane(peaks), real, imag, plan)
+        if written[1] != lists[1]:
+            break
+        real[lost], imag[lost] = -imag[lost], real[lost]
+    else:
+        raise CaseError("lane_lost: the lost sample does not change the list")
+    write_timed_case(directory, real, imag, plan, [(0, first + BUNCH_LEAD, LOST_LENGTH, 1)], lists, [lost])
+
 README = """\
 Test cases
 ==========
@@ -825,10 +1122,37 @@ sums differ by exactly one with the lower sum even, on either side, or are
 equal. The last four are quiet noise, whose strongest maxima have sums below
 128 that differ by at most two, so their words carry power 0 and the lists
 order them by sum and lag alone.
+
+``lane_bunched`` and ``lane_lost`` also hold ``timing.hex``, which gives the
+cycle of every sample after the first command as entries of four words: the
+segment, the cycle after its command at which a run starts, the samples in
+the run and the cycles from one sample to the next. The samples before the
+first command come one every fourth cycle. ``lost.hex`` lists the samples
+that the lane must lose, each with one ``seg_overrun`` pulse, and the model
+leaves their history words unwritten. Every segment has ``seg_first`` and
+``seg_pick`` and root {bunch_root}, over a preamble repeated through the stream
+and strong noise.
+
+``lane_bunched`` has {bunch_segments} segments. Pass 0 of each meets runs of 2 to 6
+samples in consecutive cycles, one run every {bunch_spacing} cycles. The segment starts
+are 0 or 64 modulo 128, so pass 0 reads each history bank either in every
+other cycle or twice in a row. Over the segments of each kind, a run of 6
+and a run of 3 in one bank start in every cycle from {bunch_lead} cycles before the first
+read of pass 0 to its last read, and runs of 2, 4 and 5 in every third cycle. In {bunch_straddles} segments one of the runs
+straddles a 128-sample block boundary instead, at places spread over pass 0,
+the run lengths and the sample before which the boundary falls. Single samples every {fill_spacing} cycles
+after pass 0 set the write pointer for the next segment's boundary. The
+window of each segment holds the runs of the one before, and the generator
+checks that the last sample of every run, left unwritten, changes the list
+that reads it.
+
+``lane_lost`` has a run of seven samples in pass 0 of its first segment, at
+the cycle where the write buffer is full when the seventh arrives, and a
+second segment whose window ends with that run.
 """
 
 
-def write_readme(directory, peaks, summaries, segments, saturation_segments=0):
+def write_readme(directory, peaks, summaries, segments, saturation_segments=0, bunched=(0, 0)):
     rows = []
     for summary in summaries:
         rows.append(f"   * - ``{summary['name']}``\n     - {summary['samples']}\n     - {summary['occasions']}\n"
@@ -847,7 +1171,9 @@ def write_readme(directory, peaks, summaries, segments, saturation_segments=0):
                                    saturation_offset=SATURATION_OFFSET, saturation_next=SATURATION_OFFSET + 1,
                                    saturation_lower=lower, saturation_upper=(lower + 1) % 256,
                                    roots=", ".join(str(root) for root in ROOTS_AT_PINS),
-                                   root_windows=len(ROOTS_AT_PINS))
+                                   root_windows=len(ROOTS_AT_PINS), bunch_root=BUNCH_ROOT,
+                                   bunch_segments=bunched[0], bunch_straddles=bunched[1], bunch_spacing=BUNCH_SPACING,
+                                   bunch_lead=-BUNCH_FIRST, fill_spacing=BUNCH_FILL_SPACING)
     (directory / "README.rst").write_text(text)
 
 
@@ -877,6 +1203,7 @@ def main():
         summaries.append(write_case(builder(peaks), output / builder.__name__))
     segments = 0
     saturation_segments = 0
+    bunched = (0, 0)
     if arguments.peaks is None and not arguments.only:
         segments = write_lane_vectors(output / "lane_vectors", peaks)
         lane_workload(output / "lane_workload", peaks)
@@ -884,7 +1211,9 @@ def main():
         saturation_segments = lane_saturation(output / "lane_saturation", peaks)
         lane_roots(output / "lane_roots", peaks)
         lane_ties(output / "lane_ties", peaks)
-    write_readme(output, peaks, summaries, segments, saturation_segments)
+        bunched = lane_bunched(output / "lane_bunched", peaks)
+        lane_lost(output / "lane_lost", peaks)
+    write_readme(output, peaks, summaries, segments, saturation_segments, bunched)
 
 
 if __name__ == "__main__":

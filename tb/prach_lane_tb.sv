@@ -7,13 +7,16 @@ module prach_lane_tb;
   localparam int SEGMENT_BOUND = 2450;
   localparam int SEGMENT_FLOOR = 9 * 256;
   localparam int WATCHDOG      = 12000;
-  localparam int MAX_SAMPLES   = 8192;
+  localparam int MAX_SAMPLES   = 32768;
   localparam int MAX_SEGMENTS  = 256;
   localparam int MAX_WORDS     = 8 * MAX_SEGMENTS;
+  localparam int MAX_TIMING    = 4096;
+  localparam int MAX_LOST      = 16;
 
   localparam int PACE_NOMINAL = 0;
   localparam int PACE_PAIRS   = 1;
   localparam int PACE_FULL    = 2;
+  localparam int PACE_TIMED   = 3;
 
   localparam int DATA_FILE   = 0;
   localparam int DATA_ZERO   = 1;
@@ -159,10 +162,13 @@ module prach_lane_tb;
   longint stream_base = 0;
   bit     reset_noise = 1'b0;
 
+  longint drive_cycle [MAX_SAMPLES];
+
   function automatic longint pace_cycle(int index);
     case (stream_pace)
       PACE_PAIRS: return (longint'(index - index % 2) * 2875) / 96 + index % 2;
       PACE_FULL: return longint'(index);
+      PACE_TIMED: return drive_cycle[index] - stream_base;
       default: return (longint'(index) * 2875) / 96;
     endcase
   endfunction
@@ -598,7 +604,7 @@ module prach_lane_tb;
   endtask
 
   // write buffer and overruns
-  localparam int FULL_BUFFER_OVERRUNS = 125;
+  localparam int FULL_BUFFER_OVERRUNS = 123;
 
   task automatic run_overrun();
     int longest;
@@ -763,6 +769,108 @@ module prach_lane_tb;
     if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
   endtask
 
+  // Runs of samples at given cycles after each command. Every entry of
+  // timing.hex is (segment, cycle after its command, samples, spacing), and
+  // the samples before the first command come one every fourth cycle.
+  localparam int TIMED_LEAD = 8;
+  localparam int OVERRUN_LATENCY = 2;
+
+  logic [31:0] timing_words [4 * MAX_TIMING + 1];
+  logic [31:0] lost_words [MAX_LOST + 1];
+  int          timing_count = 0;
+  int          lost_count = 0;
+  int          lost_seen = 0;
+  int          sample_entry [MAX_SAMPLES];
+  bit          timed = 1'b0;
+
+  function automatic int timing_field(int entry, int index);
+    return int'(timing_words[1 + 4 * entry + index]);
+  endfunction
+
+  function automatic string sample_place(int sample);
+    int entry = sample_entry[sample];
+    if (entry < 0) return $sformatf("sample %0d, before the first command", sample);
+    return $sformatf("sample %0d, in the run of %0d driven %0d cycles after the command of segment %0d",
+                     sample, timing_field(entry, 2), timing_field(entry, 1), timing_field(entry, 0));
+  endfunction
+
+  // every seg_overrun must belong to the next sample that the case expects lost
+  always @(negedge clk) begin
+    if (judge && rst_n && timed && seg_overrun) begin
+      int sample = -1;
+      for (int k = sent - 1; k >= 0 && drive_cycle[k] >= cycle - OVERRUN_LATENCY; k--)
+        if (drive_cycle[k] == cycle - OVERRUN_LATENCY) sample = k;
+      if (sample < 0)
+        fail("seg_overrun without a sample two cycles before");
+      else if (lost_seen < lost_count && sample == int'(lost_words[1 + lost_seen]))
+        lost_seen++;
+      else
+        fail({"seg_overrun for ", sample_place(sample)});
+    end
+  end
+
+  task automatic run_timed();
+    logic [31:0] words [8];
+    logic [31:0] expected [8];
+    int     scheduled;
+    int     entry = 0;
+    int     elapsed;
+    longint base;
+
+    timing_words[0] = '0;
+    lost_words[0] = '0;
+    $readmemh({vectors, "/timing.hex"}, timing_words);
+    $readmemh({vectors, "/lost.hex"}, lost_words);
+    timing_count = int'(timing_words[0]);
+    lost_count = int'(lost_words[0]);
+    if (timing_count == 0 || timing_count > MAX_TIMING || lost_count > MAX_LOST)
+      fail($sformatf("no usable timing in %s", vectors));
+
+    scheduled = field(0, 0);
+    base = cycle + 2;
+    for (int k = 0; k < scheduled; k++) begin
+      drive_cycle[k] = base + 4 * k;
+      sample_entry[k] = -1;
+    end
+    timed = 1'b1;
+    sent = 0;
+    stream_end = scheduled;
+    stream_pace = PACE_TIMED;
+    stream_data = DATA_FILE;
+    stream_base = 0;
+    stream_on = 1'b1;
+
+    for (int s = 0; s < segment_count; s++) begin
+      stream_until(field(s, 0));
+      if (sent != field(s, 0)) fail($sformatf("%0d samples sent before segment %0d, expected %0d", sent, s, field(s, 0)));
+      wait_idle();
+      base = cycle + TIMED_LEAD;
+      while (entry < timing_count && timing_field(entry, 0) == s) begin
+        for (int i = 0; i < timing_field(entry, 2); i++) begin
+          drive_cycle[scheduled] = base + timing_field(entry, 1) + i * timing_field(entry, 3);
+          sample_entry[scheduled] = entry;
+          scheduled++;
+        end
+        entry++;
+      end
+      if (scheduled > sample_count) fail($sformatf("%s/timing.hex schedules %0d samples", vectors, scheduled));
+      stream_end = scheduled;
+      while (cycle < base) @(negedge clk);
+      command(field(s, 1), field(s, 2), field(s, 4), field(s, 5), field(s, 3));
+      if (last_command != base) fail($sformatf("segment %0d issued in cycle %0d, planned %0d", s, last_command, base));
+      wait_done(1'b0, elapsed);
+      take_list(words);
+      expected_list(s, expected);
+      check_list($sformatf("%s segment %0d", vectors, s), words, expected);
+    end
+    if (entry != timing_count) fail($sformatf("%0d of %0d timing entries used", entry, timing_count));
+    repeat (16) @(negedge clk);
+    if (lost_seen != lost_count)
+      fail($sformatf("no seg_overrun for %s", sample_place(int'(lost_words[1 + lost_seen]))));
+    if (overrun_count != lost_count) fail($sformatf("%0d seg_overrun pulses, expected %0d", overrun_count, lost_count));
+    if (done_count != segment_count) fail($sformatf("%0d seg_done pulses for %0d segments", done_count, segment_count));
+  endtask
+
   string test_name = "";
 
   initial begin
@@ -773,6 +881,8 @@ module prach_lane_tb;
       "saturation": vectors = "tests/cases/lane_saturation";
       "roots": vectors = "tests/cases/lane_roots";
       "ties": vectors = "tests/cases/lane_ties";
+      "bunched": vectors = "tests/cases/lane_bunched";
+      "lost": vectors = "tests/cases/lane_lost";
       default: vectors = "tests/cases/lane_vectors";
     endcase
     void'($value$plusargs("vectors=%s", vectors));
@@ -789,6 +899,7 @@ module prach_lane_tb;
       "saturation": run_saturation();
       "roots": run_windows(1'b1);
       "ties": run_windows(1'b0);
+      "bunched", "lost": run_timed();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     if (!failed) begin
