@@ -554,6 +554,28 @@ module prach_lane_tb;
     @(negedge clk);
   endtask
 
+  // A read element over the banks alone compares words that the ingest wrote,
+  // so the background bit must reach the compare as it is given.
+  task automatic read_banks(bit value, logic [3:0] expected);
+    fail_settled = 1'b0;
+    @(negedge clk);
+    bist_clear <= 1'b1;
+    @(negedge clk);
+    bist_clear <= 1'b0;
+    repeat (2) @(negedge clk);
+    bist_en_512 <= 1'b1;
+    repeat (2) @(negedge clk);
+    for (int n = 0; n < 512; n++) march_operation(1'b1, n, value);
+    bist_read <= 1'b0;
+    repeat (2) @(negedge clk);
+    bist_en_512 <= 1'b0;
+    repeat (16) @(negedge clk);
+    fail_expected = expected;
+    fail_settled = 1'b1;
+    @(negedge clk);
+    last_progress = cycle;
+  endtask
+
   // BIST at the lane pins
   task automatic run_bist();
     int ignored;
@@ -601,6 +623,23 @@ module prach_lane_tb;
     stream(sample_count, PACE_NOMINAL, DATA_FILE);
     play_segments(segment_count, 1'b0, longest);
     if (overrun_count != 0) fail($sformatf("%0d overruns", overrun_count));
+
+    // zero samples in every history word, read back with both backgrounds
+    clear_pulse();
+    wait_seg_idle("seg_clear");
+    stream(1024, PACE_FULL, DATA_ZERO);
+    stream_until(1024);
+    repeat (8) @(negedge clk);
+    read_banks(1'b0, 4'b0000);
+    read_banks(1'b1, 4'b0011);
+    fail_settled = 1'b0;
+    bist_clear <= 1'b1;
+    @(negedge clk);
+    bist_clear <= 1'b0;
+    repeat (8) @(negedge clk);
+    fail_expected = 4'b0000;
+    fail_settled = 1'b1;
+    $display("%0d: history written by the ingest reads as zeros through the BIST ports", cycle);
   endtask
 
   // write buffer and overruns
