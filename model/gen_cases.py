@@ -649,7 +649,7 @@ TIES_BOUNDARIES = [63, 127, 191, 255]
 TIES_KINDS = ["right by one", "left by one", "equal"]
 TIES_AMPLITUDE = 300
 TIES_NOISE = 100
-TIES_QUIET = [(0, 13), (2, 207), (6, 83), (16, 29)]
+TIES_QUIET = [(13, 13), (2, 207), (6, 83), (16, 29)]
 TIES_QUIET_NOISE = 200
 
 
@@ -676,6 +676,26 @@ def boundary_window(left, kind, offset, peaks):
     raise CaseError(f"lane_ties: no window with lags {left} and {right} {kind}")
 
 
+def picker_list(values, offset, peaks, raised=False):
+    """Addresses of the list in the order in which the picker decides and inserts the maxima.
+
+    With raised, a sum inserted into entry 1 is kept with bit 1 set, as a faulty list would read it."""
+    maxima = {int(address) for address in local_maxima(values)}
+    order = [64 * quarter + position for position in range(1, 63) for quarter in (0, 2, 1, 3)]
+    order += [63, 64, 127, 128, 191, 192, 255, 0]
+    entries = []
+    for lag in order:
+        address = (lag + offset) % 256
+        if address not in maxima:
+            continue
+        value = int(values[address])
+        index = next((number for number, (stored, other) in enumerate(entries)
+                      if value > stored or (value == stored and address < other)), len(entries))
+        entries.insert(index, (value | 2 if raised and index == 1 else value, address))
+        del entries[peaks:]
+    return [address for _, address in entries]
+
+
 def lane_ties(directory, peaks):
     """First and picking segments over windows whose strongest sums differ by at most two."""
     windows = []
@@ -699,14 +719,23 @@ def lane_ties(directory, peaks):
         lead = (left + (1 if kind == "right by one" else 0) + offset) % 256
         if word_lag(words[0]) != lead:
             raise CaseError(f"lane_ties: lags {left} and {left + 1} ({kind}) give {words[0]:08x}")
+    # In the quiet windows the strongest maxima lie within two, and in one of them a sum read two higher
+    # in entry 1 keeps a later and greater candidate out of its place.
     lane = Lane(peaks)
-    for (due, start, offset, _, _, _), window in zip(commands, windows):
+    raised_differs = False
+    for (due, start, offset, _, _, _), window, words in zip(commands, windows, lists):
         lane.write(real[due - 256:due], imag[due - 256:due])
         values = lane.segment(start, offset, 1, True, False).accumulator
+        listed = picker_list(values, offset, peaks)
+        if listed != [word_lag(word) for word in words][:len(listed)]:
+            raise CaseError(f"lane_ties: the picker's order gives {listed} at {start}")
         if window[3] is None:
             strongest = sorted((int(values[lag]) for lag in local_maxima(values)), reverse=True)[:3]
             if min(strongest[0] - strongest[1], strongest[1] - strongest[2]) > 2:
                 raise CaseError(f"lane_ties: quiet window at {start} has maxima {strongest}")
+            raised_differs |= picker_list(values, offset, peaks, raised=True) != listed
+    if peaks > 1 and not raised_differs:
+        raise CaseError("lane_ties: no quiet window where a sum read two higher in entry 1 changes the list")
     write_lane_case(directory, real, imag, commands, lists)
 
 
@@ -1121,7 +1150,9 @@ and 128, 191 and 192, 255 and 0), and the weaker copy is scaled until the two
 sums differ by exactly one with the lower sum even, on either side, or are
 equal. The last four are quiet noise, whose strongest maxima have sums below
 128 that differ by at most two, so their words carry power 0 and the lists
-order them by sum and lag alone.
+order them by sum and lag alone. Stepping the maxima in the order in which
+the picker decides them, the generator checks that in one of these windows a
+sum kept two too high in entry 1 of the list would change the list.
 
 ``lane_bunched`` and ``lane_lost`` also hold ``timing.hex``, which gives the
 cycle of every sample after the first command as entries of four words: the
