@@ -21,30 +21,6 @@ module prach_engine_zadoff_chu (
     end
   endfunction
 
-  logic [7:0] reduced_root;
-
-  assign reduced_root = (root >= 8'd139) ? root - 8'd139 : root;
-
-  // step -1/u mod 139 of the DFT of the root's sequence, 0 for root 0
-  function automatic logic [7:0] root_step(input int unsigned value);
-    for (int unsigned inverse = 1; inverse < 139; inverse++) begin
-      if ((value * inverse) % 139 == 1) begin
-        return 8'(139 - inverse);
-      end
-    end
-    return 8'd0;
-  endfunction
-
-  logic [7:0] steps [256];
-
-  for (genvar value = 0; value < 256; value++) begin : g_step
-    if (value < 139) begin : g_used
-      assign steps[value] = root_step(value);
-    end else begin : g_unused
-      assign steps[value] = '0;
-    end
-  end
-
   // first phase difference (step - 1) / 2 mod 139, 0 for root 0
   function automatic logic [7:0] first_delta(input logic [7:0] step_value);
     if (step_value == 8'd0) begin
@@ -56,21 +32,22 @@ module prach_engine_zadoff_chu (
     end
   endfunction
 
-  logic [7:0] root_step_value;
+  logic [7:0] reduced_root;
 
-  assign root_step_value = steps[reduced_root];
+  assign reduced_root = (root >= 8'd139) ? root - 8'd139 : root;
 
-  // phi and delta of the next subcarrier
+  // phi and delta of the next subcarrier, step -1/u mod 139
   logic [7:0] held_step;
   logic [7:0] phi;
   logic [7:0] delta;
   logic [6:0] lead;
+  logic       search;
 
-  // generator clocked only while it starts, leads or steps, from the free-running clock
+  // generator clocked only while it starts, searches, leads or steps, from the free-running clock
   logic generator_enable;
   logic generator_clk;
 
-  assign generator_enable = engine_enable & (clear | start | (lead != 7'd0) | step | restart);
+  assign generator_enable = engine_enable & (clear | start | search | (lead != 7'd0) | step | restart);
 
   prach_clock_gate u_generator_gate (
     .clk         (clk),
@@ -79,21 +56,35 @@ module prach_engine_zadoff_chu (
     .gated_clk   (generator_clk)
   );
 
-  // the pass starts at subcarrier 69, so the first 69 steps are taken early
+  // the step is found by counting up until step x root = -1 mod 139, at most 138 cycles, then the
+  // pass's start at subcarrier 69 is reached by taking the first 69 steps early
   always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_step <= '0;
       phi       <= '0;
       delta     <= '0;
       lead      <= '0;
+      search    <= 1'b0;
       phase     <= '0;
     end else if (clear) begin
-      lead <= '0;
+      lead   <= '0;
+      search <= 1'b0;
     end else if (start) begin
-      held_step <= root_step_value;
-      phi       <= '0;
-      delta     <= first_delta(root_step_value);
-      lead      <= 7'd69;
+      held_step <= (reduced_root == 8'd0) ? 8'd0 : 8'd1;
+      phi       <= reduced_root;
+      search    <= (reduced_root != 8'd0);
+      lead      <= (reduced_root == 8'd0) ? 7'd69 : 7'd0;
+      delta     <= '0;
+    end else if (search) begin
+      if (phi == 8'd138) begin
+        search <= 1'b0;
+        phi    <= '0;
+        delta  <= first_delta(held_step);
+        lead   <= 7'd69;
+      end else begin
+        held_step <= held_step + 8'd1;
+        phi       <= add_mod(phi, reduced_root);
+      end
     end else begin
       if (lead != 7'd0 || step) begin
         phi   <= add_mod(phi, delta);

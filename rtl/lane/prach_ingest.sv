@@ -25,105 +25,106 @@ module prach_ingest (
 
   localparam int DEPTH = 4;
 
+  // write buffer, a ring of entries each loaded only by its own sample
   logic [9:0]             write_pointer;
-  logic [DEPTH-1:0]       entry_valid;
+  logic [2:0]             count;
+  logic [1:0]             head;
+  logic [1:0]             tail;
   logic [DEPTH-1:0][9:0]  entry_addr;
   logic [DEPTH-1:0][31:0] entry_data;
 
   // engine reads win the bank
-  logic engine_bank0;
-  logic engine_bank1;
-  logic head_bank;
-  logic drain;
+  logic       engine_bank0;
+  logic       engine_bank1;
+  logic [9:0] head_addr;
+  logic       head_bank;
+  logic       drain;
   logic [8:0] engine_word;
   logic [8:0] head_word;
 
+  assign head_addr = entry_addr[head];
   assign engine_bank0 = hist_rd & ~hist_addr[7];
   assign engine_bank1 = hist_rd & hist_addr[7];
-  assign head_bank = entry_addr[0][7];
-  assign drain = entry_valid[0] & ~clear & ~(head_bank ? engine_bank1 : engine_bank0);
+  assign head_bank = head_addr[7];
+  assign drain = (count != 3'd0) & ~clear & ~(head_bank ? engine_bank1 : engine_bank0);
   assign engine_word = {hist_addr[9:8], hist_addr[6:0]};
-  assign head_word = {entry_addr[0][9:8], entry_addr[0][6:0]};
+  assign head_word = {head_addr[9:8], head_addr[6:0]};
 
   // bank requests, registered inside the wrappers
   assign bank0_men = engine_bank0 | (drain & ~head_bank);
   assign bank0_wen = ~engine_bank0;
   assign bank0_addr = engine_bank0 ? engine_word : head_word;
-  assign bank0_din = entry_data[0];
+  assign bank0_din = entry_data[head];
 
   assign bank1_men = engine_bank1 | (drain & head_bank);
   assign bank1_wen = ~engine_bank1;
   assign bank1_addr = engine_bank1 ? engine_word : head_word;
-  assign bank1_din = entry_data[0];
+  assign bank1_din = entry_data[head];
 
-  // write buffer update, entries filled from 0 without gaps
-  logic [9:0]             sample_addr;
-  logic [DEPTH-1:0]       next_valid;
-  logic [DEPTH-1:0][9:0]  next_addr;
-  logic [DEPTH-1:0][31:0] next_data;
-  logic                   lost;
+  // a sample that finds every entry full and none leaving is lost
+  logic [9:0] sample_addr;
+  logic       store;
+  logic       lost;
 
   assign sample_addr = clear ? 10'd0 : write_pointer;
+  assign store = in_valid & (clear | drain | (count != 3'd4));
+  assign lost = in_valid & ~store;
 
-  always_comb begin
-    next_valid = entry_valid;
-    next_addr = entry_addr;
-    next_data = entry_data;
-    lost = 1'b0;
+  // pointers change only on a sample, a write or a clear
+  logic pointer_enable;
+  logic pointer_clk;
 
-    if (clear) begin
-      next_valid = '0;
-    end else if (drain) begin
-      next_valid = entry_valid >> 1;
-      for (int entry = 0; entry < DEPTH - 1; entry++) begin
-        next_addr[entry] = entry_addr[entry + 1];
-        next_data[entry] = entry_data[entry + 1];
-      end
-    end
+  assign pointer_enable = in_valid | drain | clear;
 
-    if (in_valid) begin
-      if (next_valid[DEPTH-1]) begin
-        lost = 1'b1;
+  prach_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      count <= '0;
+      head <= '0;
+      tail <= '0;
+    end else begin
+      write_pointer <= sample_addr + {9'd0, in_valid};
+      if (clear) begin
+        count <= {2'b00, in_valid};
+        head <= '0;
+        tail <= {1'b0, in_valid};
       end else begin
-        if (!next_valid[0]) begin
-          next_addr[0] = sample_addr;
-          next_data[0] = in_data;
-        end
-        for (int entry = 1; entry < DEPTH; entry++) begin
-          if (next_valid[entry - 1] && !next_valid[entry]) begin
-            next_addr[entry] = sample_addr;
-            next_data[entry] = in_data;
-          end
-        end
-        next_valid = {next_valid[DEPTH-2:0], 1'b1};
+        count <= count + {2'b00, store} - {2'b00, drain};
+        head <= head + {1'b0, drain};
+        tail <= tail + {1'b0, store};
       end
     end
   end
 
-  // buffer and pointer change only on a sample, a write or a clear
-  logic buffer_enable;
-  logic buffer_clk;
+  // each entry clocked only by the sample that it takes
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
 
-  assign buffer_enable = in_valid | drain | clear;
+    assign entry_enable = store & ((clear ? 2'd0 : tail) == 2'(entry));
 
-  prach_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (buffer_enable),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
+    prach_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge buffer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      entry_valid <= '0;
-      entry_addr <= '0;
-      entry_data <= '0;
-    end else begin
-      write_pointer <= sample_addr + {9'd0, in_valid};
-      entry_valid <= next_valid;
-      entry_addr <= next_addr;
-      entry_data <= next_data;
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_addr[entry] <= '0;
+        entry_data[entry] <= '0;
+      end else begin
+        entry_addr[entry] <= sample_addr;
+        entry_data[entry] <= in_data;
+      end
     end
   end
 
