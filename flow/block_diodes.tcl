@@ -8,8 +8,9 @@
 # top of release 1.3, two inside lanes behind their input pins and two ECO delay cells on lane
 # outputs (run record "Release 1.4"). So every block input pin, and every top gate that a block
 # output drives, gets a diode beside it, unless one on the same net stands within block_diode_reach
-# of the gate, or within block_pin_diode_reach of the block pin. A pin's diode goes on the pin's
-# track: a diode one track aside was joined to the pin's Metal4 wire only through Metal5.
+# of the gate, or within block_pin_diode_reach of the block pin on the pin's own track. A pin's diode
+# goes on the pin's track: a diode one track aside was joined to the pin's Metal4 wire only through
+# Metal5, and so was the diode of a neighbouring pin of the same net.
 # Nets driven by a tie cell are left out, since a tie joins them on Metal1. Returns the count added;
 # the caller connects supplies, legalizes and reroutes.
 proc block_boundary_diodes {prefix} {
@@ -59,6 +60,8 @@ proc block_boundary_diodes {prefix} {
         foreach other [$net getITerms] {
           if {[[$other getInst] getMaster] ne $master} continue
           lassign [[$other getInst] getLocation] dx dy
+          # a pin's diode must stand on that pin's own track: another pin's diode on the net does not serve
+          if {$on_track && $dx != $x} continue
           if {abs($dx - $x) + abs($dy - $y) <= $distance} {
             set near 1
             break

@@ -14,7 +14,7 @@ set sdc_file constraints/prach_lane.sdc
 
 # outline
 set die_width 1360.32
-set die_height 661.50
+set die_height 665.28
 set core_margin_x 4.80
 set core_margin_y 3.78
 
