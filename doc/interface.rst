@@ -118,9 +118,9 @@ high; there is no back pressure. The nominal rate is 3.84 Msps, one sample in
 of every beam must arrive within 64 cycles of the *n*-th sample of beam 0. The
 window placer counts the samples of beam 0 only.
 
-A beam may bring samples in consecutive cycles. Up to six samples of one beam
-in consecutive cycles are all written (see `Requests that meet`_). With beam
-0's samples 29 or 30 cycles apart, the alignment rule allows at most five.
+Beam 0's samples come 29 or 30 cycles apart. Another beam may bring samples in
+consecutive cycles, at most five under the alignment rule, and every one of
+them is written (see `Requests that meet`_).
 
 Samples are accepted while the core is out of reset and no memory BIST is
 running or being entered. From an MBIST start until the first cycle after
@@ -407,8 +407,8 @@ Requests that meet
      - the whole occasion is dropped and counted in ``DROP_COUNT``. Its
        tracker updates are still made, because the tracker never waits
    * - sample write and engine read of one history bank in one cycle
-     - the engine reads; the sample waits in a four-entry buffer and is
-       written in a later cycle, within eight cycles. The engine never stalls.
+     - the engine reads; the sample waits in a three-entry buffer and is
+       written in a later cycle, within six cycles. The engine never stalls.
        A sample that arrives beyond the bound of `Sample streams`_ can find
        the buffer full; it is not written, and ``OVERRUNS`` counts it
    * - sample that would overwrite history still needed by the running
@@ -442,7 +442,7 @@ The occasion has *R* = ``reps`` repetitions and 2\ *R* segments. Segment *j*
 starts at history address (*w* + 128\ *j*) mod 1024 and is issued to all four
 lanes in the same cycle, 72 cycles after the sample count has reached *w* +
 128\ *j* + 256, once every lane is idle. The 72 cycles cover the 64 cycles by
-which beams 1 to 3 may trail beam 0 and the eight cycles that a sample can wait
+which beams 1 to 3 may trail beam 0 and the six cycles that a sample can wait
 in a lane's write buffer, so that their last samples are written before the
 segment reads them. The occasion ends when its reports are queued or
 dropped. The specification gives the processing.

@@ -119,8 +119,9 @@ exp(j2πψ(*n*)/139) with ψ(*n*) = 2\ :sup:`−1` *u*\ :sup:`−1` *n*\ (*n* +
 −ψ(*n*) mod 139, computed with the step *t* = −*u*\ :sup:`−1` mod 139 by the
 recursion φ(0) = 0, δ(0) = (*t* − 1) · 70 mod 139, φ(*n* + 1) = (φ(*n*) +
 δ(*n*)) mod 139, δ(*n* + 1) = (δ(*n*) + *t*) mod 139 (70 is the inverse of 2).
-The step comes from a table of the 138 inverses. The cosine and sine table
-gives *C*\ :sub:`z` = floor(16384 cos(2πφ/139) + 0.5) and *S*\ :sub:`z` =
+At the segment start the lane finds the step by counting: *t* is the smallest
+value from 1 up for which *t* · *u* mod 139 = 138, at most 138 cycles, long
+before pass 4. The cosine and sine table gives *C*\ :sub:`z` = floor(16384 cos(2πφ/139) + 0.5) and *S*\ :sub:`z` =
 floor(16384 sin(2πφ/139) + 0.5). The reference spectrum *Z*\ (*n*) =
 (*C*\ :sub:`z`, −*S*\ :sub:`z`) is *y*\ :sub:`u`\ (*n*) up to one constant
 factor, and the bin is multiplied by its conjugate:

@@ -89,25 +89,28 @@ Transform Processor Board" (sections 3.2 and 4.3.4). Consecutive blocks of 128
 samples alternate between the two 512x32 banks (see Processing, section
 History), so every segment spans both banks and the sample writer and the
 engine mostly use different banks. The engine's history reads have priority.
-A sample waits in a four-entry buffer until its bank has no engine read, and
-the buffer writes its oldest sample in every cycle in which that sample's bank
-is free. Pass 0 reads the inputs of each butterfly in the order *n*, *n* + 128,
+A sample that finds the write buffer empty and its bank free is written in
+the cycle in which it arrives. Otherwise it waits in a three-entry buffer, a
+ring in which each entry is loaded only by its own sample, and the buffer
+writes its oldest sample in every cycle in which that sample's bank is free.
+Pass 0 reads the inputs of each butterfly in the order *n*, *n* + 128,
 *n* + 64, *n* + 192. The first two and the last two of these always lie in
 different banks, so the engine reads one bank in at most two consecutive
 cycles and leaves it free in at least two of every four. A run of samples in
 consecutive cycles therefore fills the buffer by about one entry every two
-cycles, and a search over every segment start, run placement and bank
-boundary (runs of one to seven samples against buffers of two to five
-entries) finds that four entries take any run of up to six samples and write
-each within eight cycles of entering the buffer. A seventh sample in
-consecutive cycles can find the buffer full. The sample rules allow at most
-five: beam 0's samples come 29 or 30 cycles apart, so a run of *k* + 1
-consecutive samples of another beam spans *k* cycles against beam 0's 29\ *k*
-or more, and both ends of the run lie within 64 cycles of beam 0's samples of
-the same numbers only while 28\ *k* ≤ 128. A trailing beam's last sample of a
-window is written at most 64 + 8 = 72 cycles after beam 0's, which is when the
-top issues the segment command (Interface, Occasions), and pass 0 reads the
-newest samples of its window last. The bank address and controls
+cycles. A cycle model of the buffer against every read pattern of pass 0
+(``scripts/write_buffer_bound.py --direct``, every segment start, run
+placement and bank boundary) finds that three entries take any run of up to
+five samples, and any five samples within 16 cycles, and write each within
+six cycles of its arrival. A sixth sample in consecutive cycles can find the
+buffer full. The sample rules allow at most five: beam 0's samples come 29 or
+30 cycles apart, so a run of *k* + 1 consecutive samples of another beam spans
+*k* cycles against beam 0's 29\ *k* or more, and both ends of the run lie
+within 64 cycles of beam 0's samples of the same numbers only while
+28\ *k* ≤ 128. A trailing beam's last sample of a window is written at most
+64 + 6 = 70 cycles after beam 0's, before the top issues the segment command
+72 cycles after it (Interface, Occasions), and pass 0 reads the newest samples
+of its window last. The bank address and controls
 are selected ahead of the wrapper's input register, so every macro pin is
 driven straight from a flop. An overrun is flagged when a sample would
 overwrite history that the running segment still needs, and when a sample
@@ -124,9 +127,11 @@ instead of the work memory. Every pass issues one read and one write per
 cycle. The radix-4 kernel needs no multiplier, and one pipelined complex
 multiplier forms the up to three twiddle products of a butterfly, the
 Zadoff-Chu product of pass 4 and the power of pass 8. The Zadoff-Chu spectrum
-is generated in natural bin order by a quadratic phase recursion modulo 139,
-whose step is the negated inverse of the root modulo 139 from a table, and a
-cosine and sine table. The Winograd kernels of the reference thesis are
+is generated in natural bin order by a quadratic phase recursion modulo 139
+and a cosine and sine table. The recursion's step, the negated inverse of the
+root modulo 139, is found by counting in the first cycles of the segment. The
+table holds the phases 0 to 69, and a phase above 69 reads 139 minus the phase
+with the sine negated. The Winograd kernels of the reference thesis are
 not used.
 
 The inverse passes run with digit-reversed addresses, so pass 8 delivers the
@@ -304,9 +309,9 @@ each collar keeps one flop for its 32 data-background bits.
      - 14.3%
    * - ``u_generator_gate``
      - Zadoff-Chu generator
-     - 39
-     - engine enable and ``clear | start | lead != 0 | step | restart``
-     - 5.2%
+     - 40
+     - engine enable and ``clear | start | search | lead != 0 | step | restart``
+     - XXGEN
    * - ``u_base_gate``
      - ``base_address``
      - 10
@@ -327,11 +332,16 @@ each collar keeps one flop for its 32 data-background bits.
      - 32
      - ``in_valid``
      - 3.3%
-   * - ``u_ingest.u_buffer_gate``
-     - write buffer and pointer
-     - 96
+   * - ``u_ingest.u_pointer_gate``
+     - write pointer and the buffer's count, head and tail
+     - 16
      - ``in_valid | drain | clear``
-     - 6.6%
+     - XXPTR
+   * - ``u_ingest.g_entry[0..2].u_entry_gate``
+     - write buffer entries, address and sample
+     - 3 x 42
+     - a sample stored into that entry
+     - XXENT
    * - ``u_accumulate.u_control_gate``
      - accumulator control
      - 18

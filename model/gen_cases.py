@@ -336,6 +336,7 @@ def regs(peaks):
 # sample timing at the west pins, in cycles from the start of the stream
 ALIGNMENT = 64
 LONGEST_RUN = 5
+NOMINAL_GAPS = (29, 30)
 # from the beam-0 sample that completes a segment's input to the segment command (Interface, Occasions)
 COMMAND_DELAY = 72
 
@@ -345,10 +346,13 @@ def nominal_cycles(count):
 
 
 def check_timing(name, cycles):
-    """Every beam in increasing cycles, within 64 cycles of beam 0, in runs of at most five."""
+    """Beam 0 at the nominal pace, every beam in increasing cycles within 64 cycles of beam 0's, in runs of at most five."""
     cycles = np.asarray(cycles)
     if cycles.min() < 0 or np.any(np.diff(cycles, axis=0) <= 0):
         raise CaseError(f"{name}: sample cycles out of order")
+    gaps = np.diff(cycles[:, 0])
+    if gaps.size and (gaps.min() < NOMINAL_GAPS[0] or gaps.max() > NOMINAL_GAPS[1]):
+        raise CaseError(f"{name}: beam 0's samples {gaps.min()} to {gaps.max()} cycles apart")
     skew = np.abs(cycles[:, 1:] - cycles[:, :1]).max()
     if skew > ALIGNMENT:
         raise CaseError(f"{name}: a sample {skew} cycles from beam 0's")
@@ -438,17 +442,17 @@ def three_in_a_row(scenario, result):
     return cycles
 
 
-# Runs of two to five samples on every beam, started in steps of three cycles over pass 0, beams 1
-# and 2 one and two cycles after beams 0 and 3. The lengths rotate with the start and between the
-# beams, so that each length meets every phase of the pass's four-cycle read pattern. The runs take
-# the segments of two occasions of 8 repetitions, whose windows also start 64 samples into a block.
+# Runs of two to five samples on beams 1 to 3, started in steps of three cycles over pass 0, each
+# beam one cycle after the one before. Beam 0 keeps the nominal pace, one sample in 29 or 30 cycles,
+# as the sample rules ask; the lane bench sweeps lane 0's pins. The lengths rotate with the start and
+# between the beams, so that each length meets every phase of the pass's four-cycle read pattern. The
+# runs take the segments of two occasions of 8 repetitions, whose windows also start 64 samples into
+# a block.
 SWEEP_OCCASIONS = 2
 SWEEP_REPS = 8
 SWEEP_FIRST = -2
 SWEEP_STEP = 3
 SWEEP_PLACES = 89
-SWEEP_SHIFTS = (-10, 0, 10)
-SWEEP_SHIFTED = 40
 
 
 def bunched_sweep(peaks):
@@ -470,22 +474,25 @@ def bunched_sweep(peaks):
 def swept_runs(scenario, result):
     completing = [occasion.due(segment) - 1 for occasion in result.occasions for segment in range(occasion.segments)]
     grid = nominal_cycles(scenario.samples)
-
-    # beam 0 moves by -10, 0 or 10 cycles after each segment's last sample, so that a run of five
-    # can start in any cycle of pass 0 against beam 0's samples
-    beam0_base = grid.copy()
-    for segment, sample in enumerate(completing):
-        beam0_base[sample + 1:sample + 1 + SWEEP_SHIFTED] += SWEEP_SHIFTS[segment % len(SWEEP_SHIFTS)]
     commands = [int(grid[sample]) + COMMAND_DELAY for sample in completing]
 
     cycles = np.zeros((scenario.samples, 4), dtype=np.int64)
-    for beam in range(4):
-        reference = beam0_base if beam == 0 else cycles[:, 0]
+    cycles[:, 0] = grid
+    # A run of k + 1 needs its first sample 29k - 64 cycles or more after beam 0's of the same number,
+    # and the commands keep to beam 0's pace, so a long run fits only some cycles of pass 0. A run that
+    # does not fit its place is shortened until it does.
+    for beam in range(1, 4):
         wanted = [(SWEEP_FIRST + SWEEP_STEP * place + beam % SWEEP_STEP, 2 + (place + place // 4 + beam) % 4)
                   for place in range(SWEEP_PLACES)]
-        cycles[:, beam], placed = schedule_runs(reference, commands, wanted)
-        if len(placed) != len(wanted):
-            raise CaseError(f"bunched_sweep: beam {beam} has room for {len(placed)} of {len(wanted)} runs")
+        while True:
+            cycles[:, beam], placed = schedule_runs(grid, commands, wanted)
+            missing = sorted(set(wanted) - {(offset, length) for _, offset, length in placed})
+            if not missing:
+                break
+            if any(length == 2 for _, length in missing):
+                raise CaseError(f"bunched_sweep: beam {beam} has no room for runs at {missing}")
+            wanted = [(offset, length - 1) if (offset, length) in missing else (offset, length)
+                      for offset, length in wanted]
     return cycles
 
 
@@ -1011,7 +1018,7 @@ def lane_ties(directory, peaks):
 # pass 0, which reads the elements n, n + 128, n + 64 and n + 192 of butterfly n in consecutive cycles.
 # A sample driven LANE_BUNCH_LEAD cycles after the command meets the first read.
 LANE_BUNCH_LEAD = 3
-LANE_BUNCH_DEPTH = 4
+LANE_BUNCH_DEPTH = 3
 LANE_BUNCH_SPACING = 16
 LANE_BUNCH_FIRST = -5
 LANE_BUNCH_FILL_FIRST = 280
@@ -1024,9 +1031,9 @@ LANE_BUNCH_AMPLITUDE = 8000
 LANE_BUNCH_NOISE = 4000
 # segment starts modulo 128 that read each bank in every other cycle, or twice in a row, all through pass 0
 LANE_BUNCH_PATTERNS = (0, 64)
-# every first cycle for runs of 6 and 3 samples, every third for 2, 4 and 5
-LANE_BUNCH_LENGTHS = (6, 3, None)
-LANE_BUNCH_COARSE = (2, 4, 5)
+# every first cycle for runs of 5 and 3 samples, every third for 1, 2 and 4
+LANE_BUNCH_LENGTHS = (5, 3, None)
+LANE_BUNCH_COARSE = (2, 4, 1)
 
 
 def pass0_banks(start):
@@ -1040,7 +1047,9 @@ def pass0_banks(start):
 
 
 def write_buffer(start, arrivals, depth=LANE_BUNCH_DEPTH):
-    """Lost samples and the cycle in which the buffer is empty again, for (index, address, cycle of pass 0)."""
+    """Lost samples and the cycle in which the buffer is empty again, for (index, address, cycle of pass 0).
+
+    A sample that finds the buffer empty and its bank free is written at once."""
     banks = pass0_banks(start)
     arriving = {cycle: (index, address) for index, address, cycle in arrivals}
     cycle = min(arriving)
@@ -1048,10 +1057,13 @@ def write_buffer(start, arrivals, depth=LANE_BUNCH_DEPTH):
     lost = []
     while cycle <= max(arriving) or pending:
         read = banks[cycle] if 0 <= cycle < 256 else None
+        empty = not pending
         if pending and (pending[0][1] >> 7 & 1) != read:
             pending.pop(0)
         if cycle in arriving:
-            if len(pending) == depth:
+            if empty and (arriving[cycle][1] >> 7 & 1) != read:
+                pass
+            elif len(pending) == depth:
                 lost.append(arriving[cycle][0])
             else:
                 pending.append(arriving[cycle])
@@ -1247,7 +1259,7 @@ def lane_bunched(directory, peaks):
 
     for pattern in LANE_BUNCH_PATTERNS:
         for first in range(LANE_BUNCH_FIRST, 256):
-            for length in (6, 3, LANE_BUNCH_COARSE[first % 3]):
+            for length in (5, 3, LANE_BUNCH_COARSE[first % 3]):
                 if (pattern, first, length) not in one_bank:
                     raise CaseError(f"lane_bunched: no run of {length} at {first} in one bank, start {pattern}")
 
@@ -1272,13 +1284,13 @@ def lane_bunched(directory, peaks):
     return len(plan), sum(1 for segment in segments if segment[3] is not None)
 
 
-# lane lost sample: seven samples in consecutive cycles, the seventh of which finds the buffer full
+# lane lost sample: six samples in consecutive cycles, the sixth of which finds the buffer full
 LOST_POINTER = 1344
-LOST_LENGTH = 7
+LOST_LENGTH = 6
 
 
 def lane_lost(directory, peaks):
-    """A run of seven in one bank, placed in pass 0 where the buffer is full at the seventh."""
+    """A run of six in one bank, placed in pass 0 where the buffer is full at the sixth."""
     start = (LOST_POINTER - 256) % 1024
     samples = list(range(LOST_POINTER, LOST_POINTER + LOST_LENGTH))
     for first in range(128, 256):
@@ -1286,7 +1298,7 @@ def lane_lost(directory, peaks):
         if write_buffer(start, arrivals)[0] == samples[-1:]:
             break
     else:
-        raise CaseError("lane_lost: no place in pass 0 where a run of seven loses its last sample")
+        raise CaseError("lane_lost: no place in pass 0 where a run of six loses its last sample")
     lost = samples[-1]
 
     # the next segment's window ends with the run, and its list must show the word left unwritten
@@ -1453,12 +1465,12 @@ leaves their history words unwritten. Every segment has ``seg_first`` and
 ``seg_pick`` and root {bunch_root}, over a preamble repeated through the stream
 and strong noise.
 
-``lane_bunched`` has {bunch_segments} segments. Pass 0 of each meets runs of 2 to 6
+``lane_bunched`` has {bunch_segments} segments. Pass 0 of each meets runs of 1 to 5
 samples in consecutive cycles, one run every {bunch_spacing} cycles. The segment starts
 are 0 or 64 modulo 128, so pass 0 reads each history bank either in every
-other cycle or twice in a row. Over the segments of each kind, a run of 6
+other cycle or twice in a row. Over the segments of each kind, a run of 5
 and a run of 3 in one bank start in every cycle from {bunch_lead} cycles before the first
-read of pass 0 to its last read, and runs of 2, 4 and 5 in every third cycle. In {bunch_straddles} segments one of the runs
+read of pass 0 to its last read, and runs of 1, 2 and 4 in every third cycle. In {bunch_straddles} segments one of the runs
 straddles a 128-sample block boundary instead, at places spread over pass 0,
 the run lengths and the sample before which the boundary falls. Single samples every {fill_spacing} cycles
 after pass 0 set the write pointer for the next segment's boundary. The
@@ -1466,8 +1478,8 @@ window of each segment holds the runs of the one before, and the generator
 checks that the last sample of every run, left unwritten, changes the list
 that reads it.
 
-``lane_lost`` has a run of seven samples in pass 0 of its first segment, at
-the cycle where the write buffer is full when the seventh arrives, and a
+``lane_lost`` has a run of six samples in pass 0 of its first segment, at
+the cycle where the write buffer is full when the sixth arrives, and a
 second segment whose window ends with that run.
 """
 

@@ -3,6 +3,8 @@
 
 The head entry is written in each cycle in which the engine does not read its
 bank, as in prach_ingest, and a sample that finds every entry full is lost.
+With --direct, a sample that finds the buffer empty and its bank free is
+written in the cycle in which it arrives, as prach_ingest does.
 """
 import argparse
 import itertools
@@ -29,16 +31,19 @@ def read_windows(length):
     return windows
 
 
-def simulate(window, arrivals, banks, depth):
+def simulate(window, arrivals, banks, depth, direct):
     buffer = []
     lost = 0
     longest = 0
     pending = dict(zip(arrivals, banks))
     for cycle, engine_bank in enumerate(window):
+        empty = not buffer
         if buffer and engine_bank != buffer[0][0]:
             _, entered = buffer.pop(0)
             longest = max(longest, cycle - entered)
         if cycle in pending:
+            if direct and empty and engine_bank != pending[cycle]:
+                continue
             if len(buffer) < depth:
                 buffer.append((pending[cycle], cycle))
             else:
@@ -48,7 +53,7 @@ def simulate(window, arrivals, banks, depth):
     return lost, longest
 
 
-def search(depth, count, consecutive, windows):
+def search(depth, count, consecutive, windows, direct):
     if consecutive:
         placements = [tuple(range(count))]
     else:
@@ -60,7 +65,7 @@ def search(depth, count, consecutive, windows):
             for bank in (0, 1):
                 banks = [bank if index < boundary else 1 - bank for index in range(count)]
                 for window in windows:
-                    lost, wait = simulate(window, arrivals, banks, depth)
+                    lost, wait = simulate(window, arrivals, banks, depth, direct)
                     worst_lost = max(worst_lost, lost)
                     worst_wait = max(worst_wait, wait)
     return worst_lost, worst_wait
@@ -71,13 +76,15 @@ def main():
     parser.add_argument("--depths", default="2,3,4,5")
     parser.add_argument("--runs", default="1,2,3,4,5,6,7")
     parser.add_argument("--spread", action="store_true", help="any placement within 16 cycles")
+    parser.add_argument("--direct", action="store_true", help="a sample meeting an empty buffer and a free bank is written at once")
     args = parser.parse_args()
     windows = read_windows(SPAN + 24)
-    print(f"{len(windows)} distinct read windows, {'spread' if args.spread else 'consecutive'} runs")
+    print(f"{len(windows)} distinct read windows, {'spread' if args.spread else 'consecutive'} runs, "
+          f"{'with' if args.direct else 'without'} direct writes")
     print("depth run lost longest_wait")
     for depth in (int(value) for value in args.depths.split(",")):
         for count in (int(value) for value in args.runs.split(",")):
-            lost, wait = search(depth, count, not args.spread, windows)
+            lost, wait = search(depth, count, not args.spread, windows, args.direct)
             print(f"{depth} {count} {lost} {wait}", flush=True)
     return 0
 

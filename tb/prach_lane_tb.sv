@@ -643,7 +643,7 @@ module prach_lane_tb;
   endtask
 
   // write buffer and overruns
-  localparam int FULL_BUFFER_OVERRUNS = 123;
+  localparam int FULL_BUFFER_OVERRUNS = 125;
 
   task automatic run_overrun();
     int longest;

@@ -23,15 +23,19 @@ module prach_ingest (
   output logic        overrun
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
   // write buffer, a ring of entries each loaded only by its own sample
   logic [9:0]             write_pointer;
-  logic [2:0]             count;
+  logic [1:0]             count;
   logic [1:0]             head;
   logic [1:0]             tail;
-  logic [DEPTH-1:0][9:0]  entry_addr;
-  logic [DEPTH-1:0][31:0] entry_data;
+  logic [9:0]             entry_addr [DEPTH];
+  logic [31:0]            entry_data [DEPTH];
+
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'(DEPTH - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
 
   // engine reads win the bank
   logic       engine_bank0;
@@ -39,36 +43,48 @@ module prach_ingest (
   logic [9:0] head_addr;
   logic       head_bank;
   logic       drain;
-  logic [8:0] engine_word;
-  logic [8:0] head_word;
+  logic [9:0] sample_addr;
+  logic       sample_bank;
+  logic       direct;
 
-  assign head_addr = entry_addr[head];
   assign engine_bank0 = hist_rd & ~hist_addr[7];
   assign engine_bank1 = hist_rd & hist_addr[7];
+  assign head_addr = entry_addr[head];
   assign head_bank = head_addr[7];
-  assign drain = (count != 3'd0) & ~clear & ~(head_bank ? engine_bank1 : engine_bank0);
-  assign engine_word = {hist_addr[9:8], hist_addr[6:0]};
-  assign head_word = {head_addr[9:8], head_addr[6:0]};
+  assign drain = (count != 2'd0) & ~clear & ~(head_bank ? engine_bank1 : engine_bank0);
+
+  // a sample that finds the buffer empty and its bank free is written at once
+  assign sample_addr = clear ? 10'd0 : write_pointer;
+  assign sample_bank = sample_addr[7];
+  assign direct = in_valid & ((count == 2'd0) | clear) & ~(sample_bank ? engine_bank1 : engine_bank0);
 
   // bank requests, registered inside the wrappers
-  assign bank0_men = engine_bank0 | (drain & ~head_bank);
-  assign bank0_wen = ~engine_bank0;
-  assign bank0_addr = engine_bank0 ? engine_word : head_word;
-  assign bank0_din = entry_data[head];
+  logic [9:0]  write_addr;
+  logic [31:0] write_data;
+  logic [8:0]  engine_word;
+  logic [8:0]  write_word;
 
-  assign bank1_men = engine_bank1 | (drain & head_bank);
+  assign write_addr = drain ? head_addr : sample_addr;
+  assign write_data = drain ? entry_data[head] : in_data;
+  assign engine_word = {hist_addr[9:8], hist_addr[6:0]};
+  assign write_word = {write_addr[9:8], write_addr[6:0]};
+
+  assign bank0_men = engine_bank0 | ((drain | direct) & ~write_addr[7]);
+  assign bank0_wen = ~engine_bank0;
+  assign bank0_addr = engine_bank0 ? engine_word : write_word;
+  assign bank0_din = write_data;
+
+  assign bank1_men = engine_bank1 | ((drain | direct) & write_addr[7]);
   assign bank1_wen = ~engine_bank1;
-  assign bank1_addr = engine_bank1 ? engine_word : head_word;
-  assign bank1_din = entry_data[head];
+  assign bank1_addr = engine_bank1 ? engine_word : write_word;
+  assign bank1_din = write_data;
 
   // a sample that finds every entry full and none leaving is lost
-  logic [9:0] sample_addr;
-  logic       store;
-  logic       lost;
+  logic store;
+  logic lost;
 
-  assign sample_addr = clear ? 10'd0 : write_pointer;
-  assign store = in_valid & (clear | drain | (count != 3'd4));
-  assign lost = in_valid & ~store;
+  assign store = in_valid & ~direct & (clear | drain | (count != 2'(DEPTH)));
+  assign lost = in_valid & ~direct & ~store;
 
   // pointers change only on a sample, a write or a clear
   logic pointer_enable;
@@ -92,13 +108,17 @@ module prach_ingest (
     end else begin
       write_pointer <= sample_addr + {9'd0, in_valid};
       if (clear) begin
-        count <= {2'b00, in_valid};
+        count <= {1'b0, store};
         head <= '0;
-        tail <= {1'b0, in_valid};
+        tail <= {1'b0, store};
       end else begin
-        count <= count + {2'b00, store} - {2'b00, drain};
-        head <= head + {1'b0, drain};
-        tail <= tail + {1'b0, store};
+        count <= count + {1'b0, store} - {1'b0, drain};
+        if (drain) begin
+          head <= next_entry(head);
+        end
+        if (store) begin
+          tail <= next_entry(tail);
+        end
       end
     end
   end
@@ -117,15 +137,21 @@ module prach_ingest (
       .gated_clk   (entry_clk)
     );
 
+    logic [9:0]  held_addr;
+    logic [31:0] held_data;
+
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_addr[entry] <= '0;
-        entry_data[entry] <= '0;
+        held_addr <= '0;
+        held_data <= '0;
       end else begin
-        entry_addr[entry] <= sample_addr;
-        entry_data[entry] <= in_data;
+        held_addr <= sample_addr;
+        held_data <= in_data;
       end
     end
+
+    assign entry_addr[entry] = held_addr;
+    assign entry_data[entry] = held_data;
   end
 
   // overrun when a sample lands in the running segment's input or finds the buffer full
