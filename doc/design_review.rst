@@ -12,6 +12,8 @@ review of release 1.1, and G1 to G4 from a review of the clock gates and the
 reset and scan-enable trees of release 1.2, made with the requirements and the
 change alone; G4 was found by the first full run of that change. Q1 to Q3
 come from a review of release 1.2, and Q4 and Q5 were found on release 1.3.
+Z1 and B1 are faults of release 1.4 shown by a failing case each; their
+changes (release 1.5) had no separate review.
 Every finding is fixed in the design, except C6, which is accepted with its reason, P1, whose cause was not shown, and P3, which is reported. Runs are those of Verification, section
 Runs, and flow checks that do not exist yet are marked planned.
 
@@ -487,3 +489,27 @@ Runs, and flow checks that do not exist yet are marked planned.
        release GDS.
      - the stricter deck on the release run's GDS of both levels (run record
        "Release 1.4"), the sign-off's ``antenna``
+   * - Z1
+     - high
+     - A preamble built as TS 38.211, section 6.3.3.1, builds it (roots 1,
+       2, 25 and 129 on beams 0 to 3, starting at lags 124, 169, 245 and 20)
+       gave no report: the reference stepped by the root, which is the
+       time-domain sequence placed on the subcarriers, and matched only root
+       −*u*\ :sup:`−1` mod 139, at another lag.
+     - The generator steps by −*u*\ :sup:`−1` mod 139, found by counting at
+       the segment start, with the first difference (step − 1)/2 (Processing,
+       section Zadoff-Chu product). The model's reference is checked against
+       a DFT of the TS 38.211 sequence computed on its own.
+     - top run ``preamble``, lane run ``roots``, ``model/tests``
+   * - B1
+     - high
+     - Beam 2 brought three samples in consecutive cycles while pass 0 read
+       their bank in two consecutive cycles: the third found the two-entry
+       write buffer full, was lost and counted in ``OVERRUNS``, and lane 2's
+       report was wrong.
+     - A three-entry buffer with a direct write takes every run of five,
+       the most that the sample rules allow with beam 0 at its nominal pace,
+       which the Interface now states with the bound (Specification, section
+       History and ingest).
+     - top run ``bunched``, lane runs ``bunched`` and ``lost``,
+       ``scripts/write_buffer_bound.py``

@@ -1134,3 +1134,30 @@ which the gated RTL passes. Synthesis gives 9,930 cells for the top (release
 four lanes and 6.425 mW in its own cells (run record "Release 1.4"). The review of the gates
 and their trees in release 1.2 (Design review, G1 to G4) covers this change;
 nothing beyond the gates was added.
+
+Release 1.5 changes three lane units, with no change at any port, each for a
+test that fails on release 1.4's RTL:
+
+* ``prach_engine_zadoff_chu``: the recursion's step is −*u*\ :sup:`−1` mod
+  139 and its first difference (step − 1)/2 mod 139, so that the reference is
+  the spectrum of the TS 38.211 preamble (Processing, section Zadoff-Chu
+  product). Release 1.4 stepped by the root itself, which places the
+  time-domain sequence on the subcarriers, and the top's run ``preamble``
+  finds none of its four preambles with it (``report 1 mismatch``, no report
+  at lag 20 on beam 3). The step is found by counting at the segment start,
+  since a table of the 138 inverses took 2,800 um2 of cells, and the lead of
+  69 steps follows the count.
+* ``prach_engine_zadoff_chu_table``: the table holds phases 0 to 69 and
+  reflects the others, which gives the same values for every phase and saves
+  2,100 um2 of cells.
+* ``prach_ingest``: the write buffer has three entries and a direct write in
+  place of two entries (section `History and ingest`_). With two, a third
+  sample in consecutive cycles was lost whenever pass 0 read its bank in two
+  consecutive cycles: the top's run ``bunched`` (``report 3 mismatch`` on
+  beam 2, ``OVERRUNS`` 1) and the lane's runs ``bunched`` and ``lost`` fail
+  with that buffer. A ring of four entries without the direct write, which
+  takes runs of six, placed the lane at 52.25% on the taller outline below.
+
+The added flops need room: the lane is one row taller, 1,360.32 x 665.28 um,
+the outline that its die-area goal allows, and the spine of the die is 7.56 um
+lower. XXOUTLINE
