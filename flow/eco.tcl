@@ -373,12 +373,41 @@ foreach lane [[block] getInsts] {
 }
 puts "eco: $boundary_delays delay cells at the lanes' output registers, $boundary_held behind a hold cell already"
 
+# a leaf buffer beside a register whose clock edge arrives too slow
+set sink_buffers 0
+if {[info exists eco_clock_sink_slew]} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] getType] ne "CORE" || [get_property $pin slew_max] <= $eco_clock_sink_slew} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $clock_leaf_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_clock_sink_$sink_buffers -net_name eco_clock_sink_net_$sink_buffers
+    incr sink_buffers
+  }
+}
+puts "eco: $sink_buffers leaf buffers beside registers with a slow clock edge"
+
 unset_case_analysis $test_ports
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_repair_moves
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin
+
+# repair_timing can leave an endpoint short of hold (RSZ-0064); a delay cell at that pin alone mends
+# it where setup has room for it
+set hold_pins 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+  if {[llength $setup] && [get_property [lindex $setup 0] slack] < 1.0} continue
+  insert_buffer -buffer_cell [lindex $hold_cells end] -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name eco_hold_pin_$hold_pins -net_name eco_hold_pin_net_$hold_pins
+  incr hold_pins
+}
+puts "eco: $hold_pins delay cells at endpoints that hold repair left"
 set_case_analysis 0 $test_ports
 report_eco repaired
 

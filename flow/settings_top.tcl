@@ -160,3 +160,7 @@ set eco_hold_spare 0.4
 set hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set lane_registered_outputs {seg_idle seg_done seg_overrun pk_valid pk_data* bist_fail*}
 set boundary_delay_cell sg13g2_dlygate4sd2_1
+# A register hung on a tree net far from its driver saw 0.222 ns of clock slew at slow and 0.165 ns at
+# typical, over the sign-off's 0.150 ns (run record "Release 1.5"). Typical read at most 0.743 of slow
+# on the slowest sinks, so a register over 0.19 ns at slow gets a leaf buffer beside it.
+set eco_clock_sink_slew 0.19
