@@ -159,7 +159,10 @@ set eco_setup_margin 0.3
 set eco_hold_spare 0.4
 set hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set lane_registered_outputs {seg_idle seg_done seg_overrun pk_valid pk_data* bist_fail*}
-set boundary_delay_cell sg13g2_dlygate4sd2_1
+# The longest delay cell: with the middle one the top's side of u_lane2/pk_data[0] to
+# u_orderer.data_pin[67]_reg held by only 0.009 ns at fast, and missed by 0.013 ns with the kit's
+# Liberty (run record "Release 1.5").
+set boundary_delay_cell sg13g2_dlygate4sd3_1
 # A register hung on a tree net far from its driver saw 0.222 ns of clock slew at slow and 0.165 ns at
 # typical, over the sign-off's 0.150 ns (run record "Release 1.5"). Typical read at most 0.743 of slow
 # on the slowest sinks, so a register over 0.19 ns at slow gets a leaf buffer beside it.

@@ -247,14 +247,15 @@ proc account {key end boundary check launch capture} {
   }
 }
 
-# leaf pins of a lane port on the lane's side, loads of an input and the driver of an output
+# leaf pins of a lane port on the lane's side, loads of an input and the driver of an output; an
+# antenna diode on the port's net has no timing arc, so no path crosses it
 proc leaves {hierarchical} {
   set direction [get_property $hierarchical direction]
   set found {}
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $hierarchical]]] {
-    if {![$pin is_hierarchical] && [get_property $pin direction] eq $direction} {
-      lappend found $pin
-    }
+    if {[$pin is_hierarchical] || [get_property $pin direction] ne $direction} continue
+    if {[string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend found $pin
   }
   return $found
 }
