@@ -616,12 +616,12 @@ lanes.
      - lane_place
    * - lane height
      - 812.70 um
-     - 661.50 um
-     - lane_outline, Release 1.0, Release 1.1
+     - 665.28 um
+     - lane_outline, Release 1.1, Release 1.5
    * - lane utilization
      - 52%
-     - 49.0% placed, 51.2% after the clock-tree trial
-     - lane_place, lane_cts_trial
+     - 51.4% as routed
+     - Release 1.5
    * - die width
      - 2,800 um
      - 2,800.80 um
@@ -632,17 +632,16 @@ lanes.
      - top_floorplan
    * - spine height
      - 285 um
-     - 567.00 um
-     - top_floorplan, Release 1.1
+     - 559.44 um
+     - top_floorplan, Release 1.5
    * - channel width
      - 40 um
      - 39.84 um (x), 37.80 um (y)
      - top_floorplan
 
-The lane came out 662 um tall instead of 810, because synthesis gave fewer
-cells than planned, and fewer again at ``PEAKS`` = 2, and release 1.1
-recovered another row. The die keeps the
-required 1.4:1 aspect ratio, so the spine grows to 567 um and the top's own
+The lane came out 665 um tall instead of 810, because synthesis gave fewer
+cells than planned, and fewer again at ``PEAKS`` = 2. The die keeps the
+required 1.4:1 aspect ratio, so the spine grows to 559 um and the top's own
 cells fill only about a quarter of it. A 285 um spine would give 1.62:1. The run records named in
 the table hold the derivations.
 
@@ -1043,10 +1042,10 @@ only change to ``rtl/`` between the first freeze at 9feecfb and release 1.1 is
 that constant. Both levels are built from it to GDS by ``make signoff``. A later change to
 ``rtl/`` must give in its commit message the report, review finding or
 failing test that calls for it. The outlines that the 52% lane utilization
-gives are 1,360.32 x 661.50 um for the lane and 2,800.80 x 2,003.40 um for
-the die (run record "Release 1.1"). Release 1.0 had a lane one row taller,
-665.28 um, before its area was recovered. The first outline at ``PEAKS`` = 2,
-653.94 um, came to 52.9% once the lane's transition limit and ECO had added
+gives are 1,360.32 x 665.28 um for the lane (release 1.5, below) and
+2,800.80 x 2,003.40 um for the die. Releases 1.1 to 1.4 had a lane one row
+lower, 661.50 um (run record "Release 1.1"). The first outline at ``PEAKS`` =
+2, 653.94 um, came to 52.9% once the lane's transition limit and ECO had added
 their buffers.
 
 After release 1.1 the lane's clock gating was extended to cut its power, with
@@ -1160,4 +1159,5 @@ test that fails on release 1.4's RTL:
 
 The added flops need room: the lane is one row taller, 1,360.32 x 665.28 um,
 the outline that its die-area goal allows, and the spine of the die is 7.56 um
-lower. XXOUTLINE
+lower. Synthesis gives 219,702 um2 of lane cells (release 1.4: 218,678 um2),
+and the routed lane is at 51.4% (run record "Release 1.5").
