@@ -268,13 +268,21 @@ def mbist(peaks):
 
 def mbist_mid(peaks):
     scenario = Scenario("mbist_mid", peaks, 7_600, reps=4, roots=(3, 44, 85, 126), threshold=250, seed=17)
-    positions = occasion_positions(100, 1920, 4)
+    positions = occasion_positions(100, 1920, 5)
     scenario.strobe(positions[0], 16.0, 0.0, per_beam((2, 1, 1, 2), 70))
     window = scenario.strobe(positions[1], 16.0, 0.0, per_beam((2, 1, 1, 2), 71), abandoned=True)
     # about 40 samples after segment 3 is due, so the segment is running
     scenario.event(window + 128 * 3 + 256 + 40, 1)
     scenario.strobe(positions[2], 16.0, 0.0, per_beam((2, 1, 1, 2), 72))
     scenario.strobe(positions[3], 16.0, 0.0, per_beam((2, 1, 1, 2), 73))
+
+    # A BIST by the pin while the last segment runs, after its candidates are due at the orderer,
+    # must still abandon the occasion. Its data-path reset has to clear the pending merge, which would
+    # otherwise start after the BIST and report the occasion.
+    window = scenario.strobe(positions[4], 16.0, 0.0, per_beam((2, 1, 1, 2), 74), abandoned=True)
+    bist = window + 128 * 7 + 256 + LAST_SEGMENT_BIST
+    scenario.event(bist, 2)
+    scenario.samples = bist + GUARD
     return scenario
 
 
@@ -372,16 +380,19 @@ def full_scale_random(scenario):
     return generator.integers(-32768, 32768, shape) + 1j * generator.integers(-32768, 32768, shape)
 
 
-# preambles of TS 38.211 on every beam, each of its own root, at known lags
+# preambles of TS 38.211 on every beam, each of its own root, at known lags, strong enough that a
+# segment's power at the preamble's lag lies between 2^19 and 2^20, where an adder bit that the
+# accumulator loses changes the report
 PREAMBLE_ROOTS = (1, 2, 25, 129)
 PREAMBLE_LAGS = (124, 169, 245, 20)
-PREAMBLE_SCALE = 90_000
+PREAMBLE_SCALE = 135_000
+PREAMBLE_POWER_BIT = 19
 PREAMBLE_NOISE = 300.0
 PREAMBLE_SKEWS = (0, 64, 21, 42)
 
 
 def preamble(peaks):
-    scenario = Scenario("preamble", peaks, 1_340, reps=2, roots=PREAMBLE_ROOTS, threshold=0x200, lead=0,
+    scenario = Scenario("preamble", peaks, 1_340, reps=2, roots=PREAMBLE_ROOTS, threshold=0x400, lead=0,
                         offset=0x100, seed=22)
     window = scenario.strobe(100, 13.0, 0.0)
     scenario.plan[100] = list(enumerate(PREAMBLE_LAGS))
@@ -407,6 +418,11 @@ def reports_at_lags(scenario, model, result):
     found = [(report.beam, report.lag) for report in map(unpack_report, result.reports)]
     if sorted(found) != list(enumerate(PREAMBLE_LAGS)):
         raise CaseError(f"preamble: reports at {found}, preambles at {list(enumerate(PREAMBLE_LAGS))}")
+    for _number, segment, lane, _start, _offset, segment_result in model.segment_log:
+        strongest = max(power for _lag, power in segment_result.outputs)
+        if strongest >> PREAMBLE_POWER_BIT != 1:
+            raise CaseError(f"preamble: lane {lane} segment {segment} has power {strongest:#x}, "
+                            f"not between 2^{PREAMBLE_POWER_BIT} and 2^{PREAMBLE_POWER_BIT + 1}")
 
 
 # Samples of one beam in consecutive cycles while pass 0 reads the history. The window starts 64
@@ -420,7 +436,8 @@ BUNCH_AHEAD = 3
 
 
 def bunched(peaks):
-    scenario = Scenario("bunched", peaks, 1_030, reps=1, roots=(1, 2, 3, 4), threshold=0, lead=0, offset=128,
+    # root 139 reduces to 0, which no other case of the top gives a lane
+    scenario = Scenario("bunched", peaks, 1_030, reps=1, roots=(1, 2, 3, 139), threshold=0, lead=0, offset=128,
                         seed=23, listed_noise=True)
     scenario.strobe(BUNCH_STROBE, BUNCH_DELAY, 0.0, [])
     scenario.signal = full_scale_random
@@ -627,6 +644,25 @@ def check(scenario, result):
     return detections
 
 
+# A BIST that meets an occasion's last segment while it runs abandons the occasion, because the merge
+# waits for that segment's lists. The model keeps every event further from the segment's command,
+# whose cycle it does not know, so the cases allow this one window of samples after the last segment
+# is due: the command has been issued then, and the segment (about 78 samples) has not finished.
+LAST_SEGMENT_BIST = 40
+LAST_SEGMENT_RUNNING = (20, 60)
+
+
+class CaseModel(TopModel):
+    def abandon(self, position, reason):
+        occasion = self.occasion
+        if occasion is not None and not occasion.merged and \
+                LAST_SEGMENT_RUNNING[0] <= position - occasion.last_due <= LAST_SEGMENT_RUNNING[1]:
+            occasion.abandoned = True
+            self.occasion = None
+            return
+        super().abandon(position, reason)
+
+
 # output
 def stimulus(scenario):
     beams = 4
@@ -647,7 +683,7 @@ def stimulus(scenario):
 
 def write_case(scenario, directory):
     real, imag = stimulus(scenario)
-    model = TopModel(scenario.peaks, keep_segments=scenario.verify is not None)
+    model = CaseModel(scenario.peaks, keep_segments=scenario.verify is not None)
     result = model.run(real, imag,
                        [(position, delay, drift) for position, delay, drift in scenario.slots],
                        scenario.events, scenario.config())
