@@ -1374,6 +1374,13 @@ a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies
 and its Zadoff-Chu products, and the last occasion fills every lane's list with
 detections. In occasion 3 beam 3 has a preamble at lag 128, on a quarter
 boundary, and another at lag 191, so that the last power of that quarter rises.
+``mbist_mid`` starts a BIST by ``CTRL.mbist_start`` 40 samples after segment 3
+of its second occasion is due, and one by ``mbist_en`` 40 samples after the
+last segment of its fifth occasion is due, while that segment runs. Both
+occasions are abandoned. The generator allows the second BIST only 20 to 60
+samples after the last segment is due, where the command has been issued and
+the segment (about 78 samples) is still running, because the model does not
+know the cycle of each command.
 
 ``ties`` is played at the end of ``regs``. It has weak noise on beam 0 alone and
 ``THRESHOLD`` 0, so that every candidate is listed and powers of noise peaks
@@ -1383,15 +1390,20 @@ which lag 128 takes by the lower lag, so the detection at lag 130 has
 
 ``preamble`` gives each beam the preamble of TS 38.211, section 6.3.3.1, of its
 own root ({preamble_roots}), repeated every 256 samples from lags {preamble_lags}
-of the occasion's window, at about 2,900 rms on each part with noise of 300 rms.
-The model reports each of them at its lag and nothing else.
+of the occasion's window, at about 4,400 rms on each part with noise of 300 rms.
+Each segment's power at the preamble's lag lies between 2\\ :sup:`19` and
+2\\ :sup:`20`, which the generator checks, so that bit 19 of a lag power is set
+where the accumulator adds it. The model reports each preamble at its lag and
+nothing else.
 
 ``bunched`` and ``bunched_sweep`` carry full-scale random samples and a
 ``timing.hex`` with the cycle of every sample, in which a beam sends several
 samples in consecutive cycles while pass 0 reads the history. Every sample
 arrives within 64 cycles of beam 0's sample of the same number. The windows
 start 64 samples into a 128-sample block, where pass 0 reads the bank of these
-samples in two consecutive cycles out of every four. In ``bunched`` beam 2
+samples in two consecutive cycles out of every four. Beam 3 of ``bunched``
+has root 139, which acts as root 0, the only such root in the top's cases.
+In ``bunched`` beam 2
 sends three samples in consecutive cycles during the first segment's pass 0,
 3, 32 and 61 cycles ahead of beam 0's, and stays 61 cycles ahead after them.
 ``bunched_sweep`` is played at the end of ``bunched``. Over the {sweep_segments}
