@@ -268,13 +268,21 @@ def mbist(peaks):
 
 def mbist_mid(peaks):
     scenario = Scenario("mbist_mid", peaks, 7_600, reps=4, roots=(3, 44, 85, 126), threshold=250, seed=17)
-    positions = occasion_positions(100, 1920, 4)
+    positions = occasion_positions(100, 1920, 5)
     scenario.strobe(positions[0], 16.0, 0.0, per_beam((2, 1, 1, 2), 70))
     window = scenario.strobe(positions[1], 16.0, 0.0, per_beam((2, 1, 1, 2), 71), abandoned=True)
     # about 40 samples after segment 3 is due, so the segment is running
     scenario.event(window + 128 * 3 + 256 + 40, 1)
     scenario.strobe(positions[2], 16.0, 0.0, per_beam((2, 1, 1, 2), 72))
     scenario.strobe(positions[3], 16.0, 0.0, per_beam((2, 1, 1, 2), 73))
+
+    # A BIST by the pin while the last segment runs, after its candidates are due at the orderer,
+    # must still abandon the occasion. Its data-path reset has to clear the pending merge, which would
+    # otherwise start after the BIST and report the occasion.
+    window = scenario.strobe(positions[4], 16.0, 0.0, per_beam((2, 1, 1, 2), 74), abandoned=True)
+    bist = window + 128 * 7 + 256 + LAST_SEGMENT_BIST
+    scenario.event(bist, 2)
+    scenario.samples = bist + GUARD
     return scenario
 
 
@@ -376,16 +384,19 @@ def full_scale_random(scenario):
     return generator.integers(-32768, 32768, shape) + 1j * generator.integers(-32768, 32768, shape)
 
 
-# preambles of TS 38.211 on every beam, each of its own root, at known lags
+# preambles of TS 38.211 on every beam, each of its own root, at known lags, strong enough that a
+# segment's power at the preamble's lag lies between 2^19 and 2^20, where an adder bit that the
+# accumulator loses changes the report
 PREAMBLE_ROOTS = (1, 2, 25, 129)
 PREAMBLE_LAGS = (124, 169, 245, 20)
-PREAMBLE_SCALE = 90_000
+PREAMBLE_SCALE = 135_000
+PREAMBLE_POWER_BIT = 19
 PREAMBLE_NOISE = 300.0
 PREAMBLE_SKEWS = (0, 64, 21, 42)
 
 
 def preamble(peaks):
-    scenario = Scenario("preamble", peaks, 1_340, reps=2, roots=PREAMBLE_ROOTS, threshold=0x200, lead=0,
+    scenario = Scenario("preamble", peaks, 1_340, reps=2, roots=PREAMBLE_ROOTS, threshold=0x400, lead=0,
                         offset=0x100, seed=22)
     window = scenario.strobe(100, 13.0, 0.0)
     scenario.plan[100] = list(enumerate(PREAMBLE_LAGS))
@@ -411,6 +422,11 @@ def reports_at_lags(scenario, model, result):
     found = [(report.beam, report.lag) for report in map(unpack_report, result.reports)]
     if sorted(found) != list(enumerate(PREAMBLE_LAGS)):
         raise CaseError(f"preamble: reports at {found}, preambles at {list(enumerate(PREAMBLE_LAGS))}")
+    for _number, segment, lane, _start, _offset, segment_result in model.segment_log:
+        strongest = max(power for _lag, power in segment_result.outputs)
+        if strongest >> PREAMBLE_POWER_BIT != 1:
+            raise CaseError(f"preamble: lane {lane} segment {segment} has power {strongest:#x}, "
+                            f"not between 2^{PREAMBLE_POWER_BIT} and 2^{PREAMBLE_POWER_BIT + 1}")
 
 
 # Samples of one beam in consecutive cycles while pass 0 reads the history. The window starts 64
@@ -424,7 +440,8 @@ BUNCH_AHEAD = 3
 
 
 def bunched(peaks):
-    scenario = Scenario("bunched", peaks, 1_030, reps=1, roots=(1, 2, 3, 4), threshold=0, lead=0, offset=128,
+    # root 139 reduces to 0, which no other case of the top gives a lane
+    scenario = Scenario("bunched", peaks, 1_030, reps=1, roots=(1, 2, 3, 139), threshold=0, lead=0, offset=128,
                         seed=23, listed_noise=True)
     scenario.strobe(BUNCH_STROBE, BUNCH_DELAY, 0.0, [])
     scenario.signal = full_scale_random
@@ -634,6 +651,25 @@ def check(scenario, result):
     return detections
 
 
+# A BIST that meets an occasion's last segment while it runs abandons the occasion, because the merge
+# waits for that segment's lists. The model keeps every event further from the segment's command,
+# whose cycle it does not know, so the cases allow this one window of samples after the last segment
+# is due: the command has been issued then, and the segment (about 78 samples) has not finished.
+LAST_SEGMENT_BIST = 40
+LAST_SEGMENT_RUNNING = (20, 60)
+
+
+class CaseModel(TopModel):
+    def abandon(self, position, reason):
+        occasion = self.occasion
+        if occasion is not None and not occasion.merged and \
+                LAST_SEGMENT_RUNNING[0] <= position - occasion.last_due <= LAST_SEGMENT_RUNNING[1]:
+            occasion.abandoned = True
+            self.occasion = None
+            return
+        super().abandon(position, reason)
+
+
 # output
 def stimulus(scenario):
     beams = 4
@@ -654,7 +690,7 @@ def stimulus(scenario):
 
 def write_case(scenario, directory):
     real, imag = stimulus(scenario)
-    model = TopModel(scenario.peaks, keep_segments=scenario.verify is not None)
+    model = CaseModel(scenario.peaks, keep_segments=scenario.verify is not None)
     result = model.run(real, imag,
                        [(position, delay, drift) for position, delay, drift in scenario.slots],
                        scenario.events, scenario.config())
@@ -1350,6 +1386,13 @@ a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies
 and its Zadoff-Chu products, and the last occasion fills every lane's list with
 detections. In occasion 3 beam 3 has a preamble at lag 128, on a quarter
 boundary, and another at lag 191, so that the last power of that quarter rises.
+``mbist_mid`` starts a BIST by ``CTRL.mbist_start`` 40 samples after segment 3
+of its second occasion is due, and one by ``mbist_en`` 40 samples after the
+last segment of its fifth occasion is due, while that segment runs. Both
+occasions are abandoned. The generator allows the second BIST only 20 to 60
+samples after the last segment is due, where the command has been issued and
+the segment (about 78 samples) is still running, because the model does not
+know the cycle of each command.
 
 ``ties`` is played at the end of ``regs``. It has weak noise on beam 0 alone and
 ``THRESHOLD`` 0, so that every candidate is listed and powers of noise peaks
@@ -1359,15 +1402,20 @@ which lag 128 takes by the lower lag, so the detection at lag 130 has
 
 ``preamble`` gives each beam the preamble of TS 38.211, section 6.3.3.1, of its
 own root ({preamble_roots}), repeated every 256 samples from lags {preamble_lags}
-of the occasion's window, at about 2,900 rms on each part with noise of 300 rms.
-The model reports each of them at its lag and nothing else.
+of the occasion's window, at about 4,400 rms on each part with noise of 300 rms.
+Each segment's power at the preamble's lag lies between 2\\ :sup:`19` and
+2\\ :sup:`20`, which the generator checks, so that bit 19 of a lag power is set
+where the accumulator adds it. The model reports each preamble at its lag and
+nothing else.
 
 ``bunched`` and ``bunched_sweep`` carry full-scale random samples and a
 ``timing.hex`` with the cycle of every sample, in which a beam sends several
 samples in consecutive cycles while pass 0 reads the history. Every sample
 arrives within 64 cycles of beam 0's sample of the same number. The windows
 start 64 samples into a 128-sample block, where pass 0 reads the bank of these
-samples in two consecutive cycles out of every four. In ``bunched`` beam 2
+samples in two consecutive cycles out of every four. Beam 3 of ``bunched``
+has root 139, which acts as root 0, the only such root in the top's cases.
+In ``bunched`` beam 2
 sends three samples in consecutive cycles during the first segment's pass 0,
 3, 32 and 61 cycles ahead of beam 0's, and stays 61 cycles ahead after them.
 ``bunched_sweep`` is played at the end of ``bunched``. Over the {sweep_segments}
