@@ -61,12 +61,14 @@ CLOCK_NAMES = [
     ("clock_split_*", r"clock_split_\d+$"),
     ("lane_clock_*", r"lane_clock_(root|west|east)$"),
     ("tree_delay_*", r"tree_delay_\d+$"),
+    ("eco_clock_sink_*", r"eco_clock_sink_\d+$"),
 ]
 CLOCK_GATES = r"sg13g2_s?lgcp_\d+$"
 
 DELAY_NAMES = [
     ("hold*", r"hold\d+$"),
     ("eco_boundary*", r"eco_boundary\d+$"),
+    ("eco_hold_pin_*", r"eco_hold_pin_\d+$"),
 ]
 DELAY_MASTERS = r"sg13g2_dlygate\w+$"
 
