@@ -141,27 +141,24 @@ recovery at slow and hold and removal at both corners, and fails on a miss
 with either (run records "Two copies of the standard-cell Liberty", "Top
 setup after release 1.2" and "Release 1.4").
 
-.. list-table:: Flat worst slack in release 1.4 by cell Liberty (ns)
+.. list-table:: Flat worst slack in release 1.5 by cell Liberty (ns)
    :header-rows: 1
 
    * - check
      - platform copy
      - kit's files
    * - setup, slow
-     - +0.477
-     - +0.198
+     - XXF1
+     - XXF2
    * - recovery, slow
-     - +2.534
-     - +2.464
+     - XXF3
+     - XXF4
    * - hold, slow and fast
-     - +0.155, +0.049
-     - +0.110, +0.023
+     - XXF5
+     - XXF6
    * - removal, slow and fast
-     - +0.504, +0.150
-     - +0.464, +0.126
-
-In release 1.2 and 1.3 four endpoints of the orderer missed setup at 8.70 ns
-by up to 0.041 ns with the kit's files; release 1.4 repairs that cone.
+     - XXF7
+     - XXF8
 
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and
@@ -350,11 +347,11 @@ jitter of the chip's clocks. Both clocks enter at the north edge. From the
 a chain of buffers, the top's register tree at the centre of the spine, so
 that the lanes' registers and the top's arrive together (Specification,
 section Clocks, resets and modes). The chip's clock tree sees ``clk`` as one
-sink and must allow for the top's insertion delay, the mean register arrival
-that the sign-off reports as ``clock_latency_ns``: 2.83 ns at slow, 1.76 ns
-at typical and 1.18 ns at fast in release 1.2 (release 1.1: 2.53, 1.57 and
-1.06 ns), later than before because the lane's gated branches delay the
-lanes' registers and the top's tree waits for them.
+sink and must allow for the top's insertion delay, the mean arrival of the
+top's registers after the ``clk`` port: 2.658 ns at slow, 1.656 ns at typical
+and 1.093 ns at fast in release 1.5 (``scripts/check_layout.py`` on the
+release run). The lanes' registers arrive 0.06 to 0.08 ns after the top's at
+slow, 0.05 to 0.07 ns at typical and 0.04 to 0.06 ns at fast.
 
 The two clocks have no phase or frequency relation. Only the register port's
 request and acknowledge cross between them, each through a two-stage

@@ -96,3 +96,15 @@ release_1_4_trial3,prach_top,global route,0.145,0.000,0.028,0,not run,273982
 release_1_4_trial3,prach_top,routed,0.316,0.000,0.040,0,0,278650
 release_1_4,prach_lane,signoff,0.477,0.000,0.046,0,0,273548
 release_1_4,prach_top,signoff,0.484,0.000,0.070,0,0,278650
+release_1_5_trial1,prach_lane,global route,0.063,0.000,0.052,0,not run,283582
+release_1_5_trial1,prach_lane,routed,0.587,0.000,0.045,0,0,287220
+release_1_5_trial1,prach_top,global route,0.101,0.000,0.044,0,not run,273499
+release_1_5_trial1,prach_top,routed,0.335,0.000,0.036,0,0,278668
+release_1_5_trial2,prach_lane,global route,-0.502,-0.502,0.053,0,not run,277630
+release_1_5_trial2,prach_lane,routed,0.034,0.000,0.054,0,0,280272
+release_1_5_trial2,prach_top,global route,0.153,0.000,0.050,0,not run,275638
+release_1_5_trial3,prach_lane,global route,0.078,0.000,0.051,0,not run,272815
+release_1_5_trial3,prach_lane,routed,0.452,0.000,0.050,0,0,275736
+release_1_5_trial3,prach_top,global route,0.146,0.000,0.029,0,not run,277035
+release_1_5_trial3,prach_top,routed,0.342,0.000,-0.039,0,0,285372
+release_1_5_trial4,prach_top,routed,0.332,0.000,0.022,0,0,285641
