@@ -358,16 +358,16 @@ def check_timing(name, cycles):
     cycles = np.asarray(cycles)
     if cycles.min() < 0 or np.any(np.diff(cycles, axis=0) <= 0):
         raise CaseError(f"{name}: sample cycles out of order")
+    for beam in range(cycles.shape[1]):
+        longest = max_run(cycles[:, beam])
+        if longest > LONGEST_RUN:
+            raise CaseError(f"{name}: beam {beam} has {longest} samples in consecutive cycles")
     gaps = np.diff(cycles[:, 0])
     if gaps.size and (gaps.min() < NOMINAL_GAPS[0] or gaps.max() > NOMINAL_GAPS[1]):
         raise CaseError(f"{name}: beam 0's samples {gaps.min()} to {gaps.max()} cycles apart")
     skew = np.abs(cycles[:, 1:] - cycles[:, :1]).max()
     if skew > ALIGNMENT:
         raise CaseError(f"{name}: a sample {skew} cycles from beam 0's")
-    for beam in range(cycles.shape[1]):
-        longest = max_run(cycles[:, beam])
-        if longest > LONGEST_RUN:
-            raise CaseError(f"{name}: beam {beam} has {longest} samples in consecutive cycles")
 
 
 def max_run(cycles):
@@ -1418,13 +1418,14 @@ has root 139, which acts as root 0, the only such root in the top's cases.
 In ``bunched`` beam 2
 sends three samples in consecutive cycles during the first segment's pass 0,
 3, 32 and 61 cycles ahead of beam 0's, and stays 61 cycles ahead after them.
-``bunched_sweep`` is played at the end of ``bunched``. Over the {sweep_segments}
-segments of its two occasions, each beam starts {sweep_places} runs of two to
-five samples, one every three cycles from {sweep_first} to {sweep_last} cycles
-after beam 0's sample that completes a segment's input, those of beams 1 and 2
-one and two cycles later than those of beams 0 and 3. The lengths rotate so
-that every length meets all four phases of the pass's read pattern on every
-beam.
+``bunched_sweep`` is played at the end of ``bunched``. Beam 0 keeps its
+nominal pace of 29 or 30 cycles. Over the {sweep_segments} segments of its two
+occasions, beams 1 to 3 each start {sweep_places} runs of two to five samples,
+one every three cycles from {sweep_first} to {sweep_last} cycles after beam 0's
+sample that completes a segment's input, each beam one cycle after the one
+before, so that together they start a run in every cycle. The lengths rotate
+with the start and between the beams, and a run that the alignment rule does
+not allow at its place is shortened until it fits.
 
 Cases for another ``PEAKS`` are written with ``python3 model/gen_cases.py
 --peaks N --out DIR``, which gives ``workload`` and ``aligned`` only.

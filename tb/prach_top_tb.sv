@@ -1258,7 +1258,7 @@ module prach_top_tb;
 
     // Samples at one a cycle and then at 0.45 a cycle overwrite history that the delayed segments
     // still need. The first segment reads its history while samples arrive in every cycle, so the
-    // two-entry write buffer overflows as well.
+    // write buffer overflows as well.
     reg_write(ADDR_OCC_CFG, 32'h1);
     reg_write(ADDR_OCC_OFFSET, 32'h80);
     strobe(window);

@@ -69,6 +69,10 @@ def test_timing_rules_are_checked():
     bunch[5:11] = 155 + np.arange(6)[:, None]
     backwards = cycles.copy()
     backwards[4, 2] = backwards[3, 2]
-    for bad, message in ((late, "65 cycles"), (bunch, "6 samples"), (backwards, "out of order")):
+    # beam 0 off its pace of 29 or 30 cycles
+    slow = cycles.copy()
+    slow[9:, 0] += 2
+    for bad, message in ((late, "65 cycles"), (bunch, "6 samples"), (backwards, "out of order"),
+                         (slow, "beam 0's samples 30 to 32 cycles apart")):
         with pytest.raises(gen_cases.CaseError, match=message):
             gen_cases.check_timing("bad", bad)
