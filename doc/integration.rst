@@ -148,17 +148,17 @@ setup after release 1.2" and "Release 1.4").
      - platform copy
      - kit's files
    * - setup, slow
-     - XXF1
-     - XXF2
+     - +0.452
+     - +0.169
    * - recovery, slow
-     - XXF3
-     - XXF4
+     - +2.520
+     - +2.465
    * - hold, slow and fast
-     - XXF5
-     - XXF6
+     - +0.185, +0.054
+     - +0.138, +0.022
    * - removal, slow and fast
-     - XXF7
-     - XXF8
+     - +0.587, +0.179
+     - +0.549, +0.154
 
 Timing of the top against the lane's Liberty leaves out the paths inside the
 lanes. Flat timing across both levels, with every lane's netlist and

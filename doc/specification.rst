@@ -311,7 +311,7 @@ each collar keeps one flop for its 32 data-background bits.
      - Zadoff-Chu generator
      - 40
      - engine enable and ``clear | start | search | lead != 0 | step | restart``
-     - XXGEN
+     - 7.5% open
    * - ``u_base_gate``
      - ``base_address``
      - 10
@@ -336,12 +336,12 @@ each collar keeps one flop for its 32 data-background bits.
      - write pointer and the buffer's count, head and tail
      - 16
      - ``in_valid | drain | clear``
-     - XXPTR
+     - 3.4% open
    * - ``u_ingest.g_entry[0..2].u_entry_gate``
      - write buffer entries, address and sample
      - 3 x 42
      - a sample stored into that entry
-     - XXENT
+     - 0.04% open each
    * - ``u_accumulate.u_control_gate``
      - accumulator control
      - 18
@@ -1152,7 +1152,7 @@ test that fails on release 1.4's RTL:
 * ``prach_ingest``: the write buffer has three entries and a direct write in
   place of two entries (section `History and ingest`_). With two, a third
   sample in consecutive cycles was lost whenever pass 0 read its bank in two
-  consecutive cycles: the top's run ``bunched`` (``report 3 mismatch`` on
+  consecutive cycles: the top's run ``bunched`` (``report 4 mismatch`` on
   beam 2, ``OVERRUNS`` 1) and the lane's runs ``bunched`` and ``lost`` fail
   with that buffer. A ring of four entries without the direct write, which
   takes runs of six, placed the lane at 52.25% on the taller outline below.

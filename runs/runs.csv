@@ -108,3 +108,5 @@ release_1_5_trial3,prach_lane,routed,0.452,0.000,0.050,0,0,275736
 release_1_5_trial3,prach_top,global route,0.146,0.000,0.029,0,not run,277035
 release_1_5_trial3,prach_top,routed,0.342,0.000,-0.039,0,0,285372
 release_1_5_trial4,prach_top,routed,0.332,0.000,0.022,0,0,285641
+release_1_5,prach_lane,signoff,0.452,0.000,0.052,0,0,275736
+release_1_5,prach_top,signoff,0.706,0.000,0.054,0,0,285641

@@ -9,48 +9,50 @@ from the time base, orders the lanes' candidates, tracks every detected window
 and sends 64-bit reports to the MAC scheduler. The design has 18 SRAM macros
 and keeps `PEAKS` = 2 candidates per lane and repetition.
 
-![prach_top of release 1.4, with four lanes](runs/top_final.png)
+![prach_top of release 1.5, with four lanes](runs/top_final.png)
 
 ## State
 
-Release 1.4 is commit ede1e87, which holds its own record in
+Release 1.5 is commit 9620b86, which holds its own record in
 `runs/signoff.csv`. Its release run, one plain `make signoff` from a fresh
-clone with an empty `build/` (run record "Release 1.4", 80 minutes on
-15 cores), built both levels to GDS and ended SIGNOFF PASS for `prach_lane`
+clone with an empty `build/` (run record "Release 1.5", 49 minutes on 15
+cores), built both levels to GDS and ended SIGNOFF PASS for `prach_lane`
 (30 checks) and for `prach_top` (31 checks), with the lock present, the
 `die_area_um2` goals met and `record` passed against the recorded figures.
 Every project script passed on it: flat timing with the lane budgets in all
 four placements, every check judged with both cell Liberty files, the lane
 model comparison, scan shift, X after reset, the layout targets, the
-floorplan, pin order and tie cells, the collar distances, the netlist MBIST
-and the stricter antenna deck on both levels' GDS. `signoff run --release`
-passed on both levels of that run. `signoff/pending` is empty, and `tb/`
-equals the locked testbench.
+floorplan, pin order and tie cells, the collar distances, the netlist MBIST,
+the cell classes, the power by unit, the stricter antenna deck on both
+levels' GDS and the ECO's setup loss. `signoff run --release` passed on both
+levels of that run. `signoff/pending` is empty. One model test of the case
+generator's timing rules fails at 9620b86 and passes from 830345c, which
+changes no input of `make signoff`; `.ci/run` passes on main.
 
-Release 1.4 puts the clock gates of the top's idle register groups back on
-the top (the RTL of d258143), which meets the top's power targets: 54.969 mW
-with its four lanes against 60.0 mW, and 6.425 mW in the top's own cells
-against 10.0 mW (release 1.3: 64.595 and 16.051 mW). The locked testbench of
-release 1.3 catches 26 of 30 and 15 of 20 of the sign-off's draw on it. The
-top's flow now synthesizes, repairs and balances with the kit's own cell
-Liberty, which closes the top's setup with both Liberty files, and keeps
-0.3 ns of setup margin in its ECO for the rerouting that follows the repair.
-A diode at every lane input and beside every gate that a lane output drives
-leaves no gate over 200 with the stricter antenna deck (release 1.3: 231.6).
-The lane's RTL, flow results and layout are those of release 1.3. The record
-answers findings Q2 to Q5 (Design review).
+Release 1.5 repairs two faults of the lane. The lane's Zadoff-Chu reference
+is now the spectrum of the TS 38.211 preamble, so a preamble of root *u* is
+reported at its lag when `ROOTS` holds *u* (release 1.4 missed it). The
+lane's history write buffer now takes every run of samples that the sample
+rules allow, five of one beam in consecutive cycles, and writes each within
+six cycles (release 1.4 lost the third of a run that met two reads of its
+bank). The testbenches carry both cases and sweeps of such runs, and fail on
+release 1.4's RTL. The added flops need the lane one row taller (665.28 um,
+the outline of its die-area goal), which leaves the die unchanged. The top's
+ECO gained a leaf buffer beside a register with a slow clock edge and a delay
+cell where hold repair gives up, and the longest delay cell at the lanes'
+output registers.
 
-Release 1.3 (00dab8f), release 1.2 (a0c9108, whose record a `make signoff` of
-f4ea002 passed), release 1.1 (ec81c9f) and release 1.0 (bc99f28) stay
-buildable from their commits.
+Release 1.4 (ede1e87), release 1.3 (00dab8f), release 1.2 (a0c9108, whose
+record a `make signoff` of f4ea002 passed), release 1.1 (ec81c9f) and release
+1.0 (bc99f28) stay buildable from their commits.
 
 The RTL is frozen, and every change since the freeze is listed with its
 reason in the specification, section Design freeze.
 
 ## Targets and results
 
-Figures are from the release 1.4 run (run record "Release 1.4") unless another
-run is named; the comparison with release 1.3 is in that record. Sign-off
+Figures are from the release 1.5 run (run record "Release 1.5") unless another
+run is named; the comparison with release 1.4 is in that record. Sign-off
 figures come from the installed `signoff` command on the routed layout, with
 extracted parasitics, 5% OCV and 3% setup uncertainty at the slow and fast
 corners in the modes `func`, `mbist` and `shift`.
@@ -59,47 +61,58 @@ corners in the modes `func`, `mbist` and `shift`.
 |---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock and `record` in the release run; 30 with `--release` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock and `record` in the release run; 31 with `--release` |
-| setup and hold slack, every mode and corner | 0 ns | lane +0.477 and +0.046 ns, top +0.484 and +0.070 ns (release 1.3: +0.233 and +0.043 ns) |
-| slew, capacitance, fanout | kit limits, lane transition 1 ns | within at both levels |
+| TS 38.211 preambles of roots 1, 2, 25 and 129 at lags 124, 169, 245 and 20 | one report each, at its lag | one report each, at its lag (top run `preamble`) |
+| samples of one beam in consecutive cycles, all written | five (the sample rules' most) | five; six and more can lose a sample (`scripts/write_buffer_bound.py --direct`), top run `bunched`, lane runs `bunched` and `lost` |
+| setup and hold slack, every mode and corner | 0 ns | lane +0.452 and +0.052 ns, top +0.706 and +0.054 ns |
+| slew, capacitance, fanout, clock-pin slew at typical | kit limits, lane transition 1 ns, 150 ps | within at both levels |
 | DRC, LVS, antenna, routing | clean | clean at both levels, the lane pins judged by their antenna areas |
-| antenna ratio with the stricter deck of the sign-off's help | at most 220 | no gate over 200 in either level's GDS (`scripts/strict_antenna.py`; release 1.3: 231.6 in the top) |
-| static IR drop | 2.0% lane, 1.0% top | 0.132% lane, 0.113% top |
-| power, sustained workload at typical | lane 12.5 mW, top with four lanes 60.0 mW, the top's own cells 10.0 mW | lane 12.136 mW; top 54.969 mW, its own cells 6.425 mW (release 1.3: 64.595 and 16.051 mW) |
-| flat timing across both levels, every mode, slow and fast, with each cell Liberty | at least 0 ns | platform copy: setup +0.477 ns, hold +0.049 ns, recovery +2.534 ns, removal +0.150 ns; kit's files: setup +0.198 ns, hold +0.023 ns, recovery +2.464 ns, removal +0.126 ns (release 1.3: setup -0.041 ns with the kit's files) |
-| lane budgets in all four placements | each side within its half period, hold sides at least 0 ns | worst slack +0.232 ns, setup side at most 3.289 of 4.35 ns (3.313 with the kit's files), hold side at least +0.071 ns (`doc/placement_budgets.rst`) |
-| lanes' registers against the top's, flat | within 0.1 ns at slow | -0.022 to -0.001 ns at slow, +0.001 to +0.022 ns at fast |
-| clock insertion and skew at slow | | lane 2.148 ns and 0.459 ns, top 2.891 ns and 0.352 ns, both levels flat 0.510 ns; the top's tree is delayed by 4 buffers (release 1.3: 8) |
-| lane timing model against the layout | at most 5 ps optimistic | 0.001 ns setup, 0.000 ns hold, the late and early pair and the combined file (the lane's views are release 1.3's) |
-| cells as placed (`placed_cells`) | about 83,000 | 80,371; lane 16,880, top 12,851, 657 of them antenna diodes (release 1.3: 79,843, top 12,323) |
+| antenna ratio with the stricter deck of the sign-off's help | at most 220 | no gate over 200 in either level's GDS (`scripts/strict_antenna.py`) |
+| static IR drop | 2.0% lane, 1.0% top | 0.138% lane, 0.107% top |
+| power, sustained workload at typical | lane 12.5 mW, top with four lanes 60.0 mW, the top's own cells 10.0 mW | lane 12.077 mW; top 54.413 mW, its own cells 6.104 mW |
+| flat timing across both levels, every mode, slow and fast, with each cell Liberty | at least 0 ns | platform copy: setup +0.452 ns, hold +0.054 ns, recovery +2.520 ns, removal +0.179 ns; kit's files: setup +0.169 ns, hold +0.022 ns, recovery +2.465 ns, removal +0.154 ns |
+| lane budgets in all four placements | each side within its half period, hold sides at least 0 ns | worst slack +0.168 ns, setup side at most 3.180 of 4.35 ns (3.206 with the kit's files), hold side at least +0.030 ns (`doc/placement_budgets.rst`) |
+| lanes' registers against the top's, flat | within 0.1 ns at slow | +0.003 to +0.019 ns at slow, +0.020 to +0.034 ns at fast (`doc/placement_budgets.rst`) |
+| clock insertion and skew at slow | | lane 1.958 ns and 0.444 ns, top 2.658 ns and 0.645 ns, both levels flat 0.645; the top's tree is delayed by 2 buffers (release 1.4: 4) ns |
+| lane timing model against the layout | at most 5 ps optimistic | 0.001 ns setup, 0.000 ns hold, the late and early pair and the combined file |
+| cells as placed (`placed_cells`) | about 83,000 | 80,976; lane 16,828, top 13,664 (release 1.4: 80,371, lane 16,880, top 12,851) |
 | candidates per repetition (`PEAKS`) | 2 to 8 | 2 (`peaks_sizing`) |
 | worst segment of the sustained workload | 2,450 cycles | 2,329 (top bench), 2,331 (lane bench) |
 | history overruns in the workload | 0 | 0 |
-| segment bound at `PEAKS` 2 and 8 | 2,450 cycles | 2,329 at both (`scripts/peaks_range.sh` at 6e30301, lane RTL unchanged since) |
+| segment bound at `PEAKS` 2 and 8 | 2,450 cycles | 2,329 at both (`scripts/peaks_range.sh` at c3f089d, the release RTL) |
 | MBIST of all 18 macros, RTL and final netlists | 20,000 cycles | 8,006 (RTL), 8,007 (netlists), each stuck bit on its own fail bit |
-| lane utilization (cells over the core less the macros) | 52% | 51.5% |
-| outlines | top about 1.4:1, `die_area_um2` at most 905,000 and 5,612,000 um2 | lane 1,360.32 x 661.50 um (899,852 um2), die 2,800.80 x 2,003.40 um (5,611,123 um2), 1.398:1 |
+| lane utilization (cells over the core less the macros) | 52% | 51.4% |
+| outlines | top about 1.4:1, `die_area_um2` at most 905,000 and 5,612,000 um2 | lane 1,360.32 x 665.28 um (904,994 um2), die 2,800.80 x 2,003.40 um (5,611,123 um2), 1.398:1 |
 | plain channels | at most 40 um | 39.84 um between lanes, 37.80 um to the spine |
-| scan chains, shifted through on the final netlists | 4 per level, at most 1,200 flops | lane 461, top 765, 765, 764 and 84 (`reg_clk`) |
+| scan chains, shifted through on the final netlists | 4 per level, at most 1,200 flops | lane 473, 473, 473 and 472, top 765, 765, 764 and 84 (`reg_clk`) |
 | no control output unknown after reset | none | none |
-| coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.9% and 97.7% (release 1.3: 99.9% and 98.8% on the ungated top) |
-| bench runs from zeros, ones and random start states, RTL |  | 190 of 190 (lane 90, top 100) in `.ci/run` at bf97cf7, whose RTL and benches are the release's; every run on both netlists in the release run's gate-level check |
-| mutants caught by each level's own bench | 85% and 70% | sign-off's own draw in the release run: lane 27 of 30 and 20 of 20, top 26 of 30 and 15 of 20; top `--seed 1` 25 and 16, one short (Known limits), `--seed 2` 27 and 19 (runs `top_seed1`, `top_seed2` at bf97cf7); the lane's seeded draws are release 1.3's, 26 and 16 and 30 and 17, with the same lane RTL and bench |
+| coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.9% and 97.8% |
+| bench runs from zeros, ones and random start states, RTL |  | 230 of 230 (lane 110, top 120) in `.ci/run` at 854bd42, whose RTL is the release's and whose benches differ from it by one comment; every run on both netlists in the release run's gate-level check |
+| mutants caught by each level's own bench | 85% and 70% | sign-off's own draw in the release run: lane 28 of 30 and 20 of 20, top 26 of 30 and 16 of 20; `--seed 1` lane 28 and 18, top 25 and 17, one short (Known limits); `--seed 2` lane 30 and 18, top 27 and 18 (runs at 1668015, whose RTL, benches and cases are the release's) |
 | hand-off views | every view from make | 29 views, `make handoff` on the release run, the lane LEF with antenna areas |
 
 ## Known limits
 
 - At `--seed 1` the top's bench catches 25 of the 30 mutants drawn over all
   modules, one short of the bar; the sign-off's own draw (26 of 30) and
-  `--seed 2` (27 of 30) reach it (Verification, section Seeded draws). One
-  survivor of `--seed 1` on the gated top is a gap of the bench, which is
-  locked in this release: a BIST whose start comes in the one cycle in which
-  the final repetition's last candidate is stored, after which the faulty
-  orderer would merge the abandoned occasion (mutant 31, worked out by hand,
-  not simulated). The other survivors, among them 101 of `--seed 2`, have
-  reasons in Verification, worked out by hand, and the
-  sign-off's proof settled none. The saturating counters `SAMPLE_DROPS`,
-  `DROP_COUNT` and `OVERRUNS` are tested below saturation only, since
-  saturation takes at least 16.8 million cycles.
+  `--seed 2` (27 of 30) reach it. Its five survivors have reasons in
+  Verification, worked out by hand and checked on changed copies of the RTL,
+  not by a formal tool. Two control mutants of the seeded draws show tests
+  that the benches lack (Verification, section Known gaps): a BIST while a
+  lane's write pointer lies in the bank-0 part of a window that starts before
+  the first sample after the BIST (`--seed 1` control 102), and an exact
+  `OVERRUNS` count in `regs` (`--seed 2` control 107, which the lane bench
+  catches). The saturating counters `SAMPLE_DROPS`, `DROP_COUNT` and
+  `OVERRUNS` are tested below saturation only, since saturation takes at
+  least 16.8 million cycles.
+- The `preamble` run uses the case of a TS 38.211 preamble at 1.5 times the
+  amplitude and `THRESHOLD` 0x400. With the threshold at 0x100 the
+  band-limited correlation's side lobes three lags from each peak also pass
+  it (about 300 against a peak of about 9,000), so each beam then gives two
+  reports, the preamble's at its lag and a side lobe's, as the model does too.
+- A run of more than five samples of one beam in consecutive cycles, or
+  beam 0 off its nominal pace, is beyond the Interface's rules: a sample can
+  then find the write buffer full, is not written, and is counted in
+  `OVERRUNS`.
 - The top's flow times its cells with the kit's own Liberty, while the
   sign-off and the hand-off views read the flow installation's platform copy.
   The kit's files give the input pins capacitance ranges around the platform
@@ -115,12 +128,13 @@ corners in the modes `func`, `mbist` and `shift`.
   the pin was joined only through Metal5 and read 225.1, and the diodes now
   stand on the pin's track (run record "Release 1.4"). The flow cannot see
   the deck's measure, so a changed route can move it.
-- The lane's gates push its registers 0.34 ns later behind its clock pin at
-  slow (2.148 ns against 1.805 ns), because the tree builder delays every
-  branch to the engine's gated one, and the top's delay chain grows from six
-  to eight buffers to meet them. No attempt shortened the lane's tree (Design review,
-  P3).
-- Three of the lane's drawn mutants at the sign-off's own draw change nothing
+- The lane's gates put its registers 1.958 ns behind its clock pin at slow,
+  because the tree builder delays every branch to the engine's gated one, and
+  the top's tree is delayed by a chain of two buffers to meet them. No attempt
+  shortened the lane's tree (Design review, P3). The top's own registers
+  spread over 0.645 ns at slow (release 1.4: 0.352 ns); the sign-off's clock
+  checks pass, and the spread was not traced.
+- Two of the lane's drawn mutants at the sign-off's own draw change nothing
   that a legal use can see at the lane's pins. Their reasons rest on
   hand-written models of the registers involved (`scripts/proofs/`), not on a
   formal proof of the RTL.
