@@ -68,6 +68,8 @@ class Scenario:
     offset: int = OFFSET
     noise: float = NOISE
     seed: int = 1
+    # noise from this sample on comes from seed + 1, so that samples appended to a case leave it unchanged
+    reseed: int = None
     full_lists: bool = False
     quiet_beams: tuple = ()
     listed_noise: bool = False
@@ -254,15 +256,26 @@ def resets(peaks):
     return scenario
 
 
+MBIST_POINTER = 890
+
+
 def mbist(peaks):
     # beam 0 has an odd root in every other case
-    scenario = Scenario("mbist", peaks, 1_150, reps=2, roots=(138, 2, 3, 4), threshold=250, offset=0, lead=3,
-                        seed=16)
+    scenario = Scenario("mbist", peaks, 2_050, reps=2, roots=(138, 2, 3, 4), threshold=250, offset=0, lead=3,
+                        seed=16, reseed=1_150)
     scenario.event(256, 2)
     # The window starts 204 samples before the data path's sample 0, so segment 0 reads history words
     # that only the BIST has written. A hard-limited tone saturates the products of lane 2.
     scenario.strobe(276, 0.0, -32.0, [UE(0, 230, 1400), UE(1, 100, 1400), UE(3, 170, 1400)])
     scenario.tone(2, 256, 600, 21 / 256, 1.374)
+
+    # The second BIST finds every write pointer at 890, a bank-0 word that the next window reads before
+    # its sample 0. A write there between the fall of BIST_EN and the data-path reset would store the last
+    # sample, which the tone makes full scale on beam 2, so that it shows in lane 2's report.
+    scenario.tone(2, 256 + MBIST_POINTER - 16, 16, 21 / 256)
+    scenario.event(256 + MBIST_POINTER, 2)
+    scenario.strobe(276 + MBIST_POINTER, 0.0, -32.0,
+                    [UE(0, 60, 1400), UE(1, 200, 1400), UE(2, 140, 1400), UE(3, 20, 1400)])
     return scenario
 
 
@@ -676,7 +689,12 @@ def stimulus(scenario):
     if scenario.signal is not None:
         return quantize(scenario.signal(scenario))
     if scenario.noise:
-        signal = noise(scenario.samples, beams, scenario.noise, scenario.seed)
+        if scenario.reseed is None:
+            signal = noise(scenario.samples, beams, scenario.noise, scenario.seed)
+        else:
+            signal = np.concatenate([noise(scenario.reseed, beams, scenario.noise, scenario.seed),
+                                     noise(scenario.samples - scenario.reseed, beams, scenario.noise,
+                                           scenario.seed + 1)])
         signal[:, list(scenario.quiet_beams)] = 0
     else:
         signal = np.zeros((scenario.samples, beams), dtype=complex)
@@ -1381,8 +1399,12 @@ entry). The generator was run with ``PEAKS`` = {peaks}.
 sample 256 and then one occasion whose window starts 204 samples before the new
 sample 0, so its first segment reads history words that the BIST has left at 0.
 A hard-limited tone on beam 2 saturates that lane's products. Beam 0 has root
-138 there, the one even root that lane 0 meets in the cases. In ``tracking``
-a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies
+138 there, the one even root that lane 0 meets in the cases. A second BIST by
+``mbist_en`` follows at sample 1146, when 890 samples have been written, so
+every write pointer rests on word 890 of bank 0. The next window again starts
+204 samples before sample 0 and reads that word, which the BIST has left at 0,
+and the last beam-2 sample before the BIST is a full-scale tone sample. In
+``tracking`` a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies
 and its Zadoff-Chu products, and the last occasion fills every lane's list with
 detections. In occasion 3 beam 3 has a preamble at lag 128, on a quarter
 boundary, and another at lag 191, so that the last power of that quarter rises.
