@@ -85,6 +85,8 @@ class Scenario:
     timing: object = None
     # verify(scenario, model, result) checks what the case is for
     verify: object = None
+    # files() gives further case files, each a list of words by name
+    files: object = None
 
     def config(self):
         roots = sum((root & 0xFF) << (8 * beam) for beam, root in enumerate(self.roots))
@@ -351,7 +353,33 @@ def tie_for_second_entry(scenario, model, result):
 def regs(peaks):
     scenario = Scenario("regs", peaks, 0, reps=8, roots=(1, 34, 69, 138), threshold=0x012345, period=3,
                         lead=2, offset=0x01A0)
+    scenario.files = full_rate_losses
     return scenario
+
+
+# The overrun part of regs sends one sample per cycle on every beam from before its window w to past
+# pass 0 of segment 0, then one every 20/9 cycles. The count reaches w + 256 in the edge that registers
+# sample w + 255 for the lanes, reached, settle and the command register add 1 + 72 + 1 edges, and pass 0
+# reads 3 cycles after the command reaches a lane, so sample w + n meets cycle n - 332 of pass 0.
+FULL_RATE_READ = 255 + 74 + 3
+BURST_GAPS = (20, 9)
+
+
+def full_rate_losses():
+    """Samples that one lane loses at one sample per cycle, by window start modulo 1024.
+
+    Samples at the burst rate never find the buffer full, so the later segments lose none."""
+    losses = []
+    for start in range(1024):
+        arrivals = [(n, (start + n) % 1024, n - FULL_RATE_READ) for n in range(FULL_RATE_READ + 300)]
+        losses.append(len(write_buffer(start, arrivals)[0]))
+    numerator, denominator = BURST_GAPS
+    for start in range(256):
+        for phase in range(denominator):
+            arrivals = [(n, (start + n) % 1024, (numerator * (n + phase)) // denominator - 300) for n in range(300)]
+            if write_buffer(start, arrivals)[0]:
+                raise CaseError(f"regs: the burst rate loses samples at start {start}")
+    return {"overruns.hex": losses}
 
 
 # sample timing at the west pins, in cycles from the start of the stream
@@ -728,6 +756,9 @@ def write_case(scenario, directory):
     write_hex(directory / "events.hex", scenario.events, 2)
     write_hex(directory / "reports.hex", [(word >> 32, word & 0xFFFFFFFF) for word in result.reports], 2)
     write_hex(directory / "drops.hex", [result.drop_count])
+    if scenario.files is not None:
+        for name, words in scenario.files().items():
+            write_hex(directory / name, words)
     timing_file = directory / "timing.hex"
     if cycles is not None:
         write_hex(timing_file, [tuple(row) for row in cycles], 4)
@@ -1395,7 +1426,9 @@ entry). The generator was run with ``PEAKS`` = {peaks}.
      - dropped occasions
 {rows}
 
-``regs`` has register writes only. ``mbist`` has a BIST by ``mbist_en`` at
+``regs`` has register writes only, and ``overruns.hex`` with 1024 entries,
+the samples that one lane loses at one sample per cycle in its overrun part,
+by the window's start address. ``mbist`` has a BIST by ``mbist_en`` at
 sample 256 and then one occasion whose window starts 204 samples before the new
 sample 0, so its first segment reads history words that the BIST has left at 0.
 A hard-limited tone on beam 2 saturates that lane's products. Beam 0 has root

@@ -309,6 +309,7 @@ module prach_top_tb;
   int event_count;
   int report_count;
   logic [31:0] drops_mem [0:1];
+  logic [31:0] overruns_mem [0:1024];
 
   // report checking
   int     rpt_mode;
@@ -1258,10 +1259,14 @@ module prach_top_tb;
 
     // Samples at one a cycle and then at 0.45 a cycle overwrite history that the delayed segments
     // still need. The first segment reads its history while samples arrive in every cycle, so the
-    // write buffer overflows as well.
+    // write buffer overflows as well. Every lane then loses the samples that the model gives for the
+    // window's start address.
     reg_write(ADDR_OCC_CFG, 32'h1);
     reg_write(ADDR_OCC_OFFSET, 32'h80);
     strobe(window);
+    if (!readable({cases_root, "/regs/overruns.hex"})) fail({"cannot read ", cases_root, "/regs/overruns.hex"});
+    $readmemh({cases_root, "/regs/overruns.hex"}, overruns_mem);
+    if (overruns_mem[0] != 32'd1024) fail("overruns.hex does not hold 1024 entries");
     start_stream(GEN_FULL);
     ticks(1000);
     start_stream(GEN_BURST);
@@ -1270,7 +1275,9 @@ module prach_top_tb;
     wait_inactive(ended, 60000);
     wait_reports(8'd3);
     reg_read(ADDR_OVERRUNS, value);
-    if (value == 0) fail("OVERRUNS is 0 after samples at one and at 0.45 per cycle");
+    if (value != 4 * overruns_mem[1 + int'(window[9:0])])
+      fail($sformatf("OVERRUNS %0d after samples at one and at 0.45 per cycle, the model loses %0d in each lane",
+                     value, overruns_mem[1 + int'(window[9:0])]));
     reg_read(ADDR_SEG_CYCLES, value);
     if (value > SEGMENT_BOUND) fail($sformatf("SEG_CYCLES %0d under overrun", value));
     reg_write(ADDR_OVERRUNS, 32'h0);
