@@ -68,6 +68,8 @@ class Scenario:
     offset: int = OFFSET
     noise: float = NOISE
     seed: int = 1
+    # noise from this sample on comes from seed + 1, so that samples appended to a case leave it unchanged
+    reseed: int = None
     full_lists: bool = False
     quiet_beams: tuple = ()
     listed_noise: bool = False
@@ -83,6 +85,8 @@ class Scenario:
     timing: object = None
     # verify(scenario, model, result) checks what the case is for
     verify: object = None
+    # files() gives further case files, each a list of words by name
+    files: object = None
 
     def config(self):
         roots = sum((root & 0xFF) << (8 * beam) for beam, root in enumerate(self.roots))
@@ -254,15 +258,26 @@ def resets(peaks):
     return scenario
 
 
+MBIST_POINTER = 890
+
+
 def mbist(peaks):
     # beam 0 has an odd root in every other case
-    scenario = Scenario("mbist", peaks, 1_150, reps=2, roots=(138, 2, 3, 4), threshold=250, offset=0, lead=3,
-                        seed=16)
+    scenario = Scenario("mbist", peaks, 2_050, reps=2, roots=(138, 2, 3, 4), threshold=250, offset=0, lead=3,
+                        seed=16, reseed=1_150)
     scenario.event(256, 2)
     # The window starts 204 samples before the data path's sample 0, so segment 0 reads history words
     # that only the BIST has written. A hard-limited tone saturates the products of lane 2.
     scenario.strobe(276, 0.0, -32.0, [UE(0, 230, 1400), UE(1, 100, 1400), UE(3, 170, 1400)])
     scenario.tone(2, 256, 600, 21 / 256, 1.374)
+
+    # The second BIST finds every write pointer at 890, a bank-0 word that the next window reads before
+    # its sample 0. A write there between the fall of BIST_EN and the data-path reset would store the last
+    # sample, which the tone makes full scale on beam 2, so that it shows in lane 2's report.
+    scenario.tone(2, 256 + MBIST_POINTER - 16, 16, 21 / 256)
+    scenario.event(256 + MBIST_POINTER, 2)
+    scenario.strobe(276 + MBIST_POINTER, 0.0, -32.0,
+                    [UE(0, 60, 1400), UE(1, 200, 1400), UE(2, 140, 1400), UE(3, 20, 1400)])
     return scenario
 
 
@@ -338,7 +353,33 @@ def tie_for_second_entry(scenario, model, result):
 def regs(peaks):
     scenario = Scenario("regs", peaks, 0, reps=8, roots=(1, 34, 69, 138), threshold=0x012345, period=3,
                         lead=2, offset=0x01A0)
+    scenario.files = full_rate_losses
     return scenario
+
+
+# The overrun part of regs sends one sample per cycle on every beam from before its window w to past
+# pass 0 of segment 0, then one every 20/9 cycles. The count reaches w + 256 in the edge that registers
+# sample w + 255 for the lanes, reached, settle and the command register add 1 + 72 + 1 edges, and pass 0
+# reads 3 cycles after the command reaches a lane, so sample w + n meets cycle n - 332 of pass 0.
+FULL_RATE_READ = 255 + 74 + 3
+BURST_GAPS = (20, 9)
+
+
+def full_rate_losses():
+    """Samples that one lane loses at one sample per cycle, by window start modulo 1024.
+
+    Samples at the burst rate never find the buffer full, so the later segments lose none."""
+    losses = []
+    for start in range(1024):
+        arrivals = [(n, (start + n) % 1024, n - FULL_RATE_READ) for n in range(FULL_RATE_READ + 300)]
+        losses.append(len(write_buffer(start, arrivals)[0]))
+    numerator, denominator = BURST_GAPS
+    for start in range(256):
+        for phase in range(denominator):
+            arrivals = [(n, (start + n) % 1024, (numerator * (n + phase)) // denominator - 300) for n in range(300)]
+            if write_buffer(start, arrivals)[0]:
+                raise CaseError(f"regs: the burst rate loses samples at start {start}")
+    return {"overruns.hex": losses}
 
 
 # sample timing at the west pins, in cycles from the start of the stream
@@ -676,7 +717,12 @@ def stimulus(scenario):
     if scenario.signal is not None:
         return quantize(scenario.signal(scenario))
     if scenario.noise:
-        signal = noise(scenario.samples, beams, scenario.noise, scenario.seed)
+        if scenario.reseed is None:
+            signal = noise(scenario.samples, beams, scenario.noise, scenario.seed)
+        else:
+            signal = np.concatenate([noise(scenario.reseed, beams, scenario.noise, scenario.seed),
+                                     noise(scenario.samples - scenario.reseed, beams, scenario.noise,
+                                           scenario.seed + 1)])
         signal[:, list(scenario.quiet_beams)] = 0
     else:
         signal = np.zeros((scenario.samples, beams), dtype=complex)
@@ -710,6 +756,9 @@ def write_case(scenario, directory):
     write_hex(directory / "events.hex", scenario.events, 2)
     write_hex(directory / "reports.hex", [(word >> 32, word & 0xFFFFFFFF) for word in result.reports], 2)
     write_hex(directory / "drops.hex", [result.drop_count])
+    if scenario.files is not None:
+        for name, words in scenario.files().items():
+            write_hex(directory / name, words)
     timing_file = directory / "timing.hex"
     if cycles is not None:
         write_hex(timing_file, [tuple(row) for row in cycles], 4)
@@ -1377,12 +1426,18 @@ entry). The generator was run with ``PEAKS`` = {peaks}.
      - dropped occasions
 {rows}
 
-``regs`` has register writes only. ``mbist`` has a BIST by ``mbist_en`` at
+``regs`` has register writes only, and ``overruns.hex`` with 1024 entries,
+the samples that one lane loses at one sample per cycle in its overrun part,
+by the window's start address. ``mbist`` has a BIST by ``mbist_en`` at
 sample 256 and then one occasion whose window starts 204 samples before the new
 sample 0, so its first segment reads history words that the BIST has left at 0.
 A hard-limited tone on beam 2 saturates that lane's products. Beam 0 has root
-138 there, the one even root that lane 0 meets in the cases. In ``tracking``
-a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies
+138 there, the one even root that lane 0 meets in the cases. A second BIST by
+``mbist_en`` follows at sample 1146, when 890 samples have been written, so
+every write pointer rests on word 890 of bank 0. The next window again starts
+204 samples before sample 0 and reads that word, which the BIST has left at 0,
+and the last beam-2 sample before the BIST is a full-scale tone sample. In
+``tracking`` a hard-limited tone on beam 0 over occasion 4 saturates lane 0's butterflies
 and its Zadoff-Chu products, and the last occasion fills every lane's list with
 detections. In occasion 3 beam 3 has a preamble at lag 128, on a quarter
 boundary, and another at lag 191, so that the last power of that quarter rises.
