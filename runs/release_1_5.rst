@@ -334,9 +334,16 @@ The sign-off's own draws in the release run: lane 28 of 30 and 20 of 20,
 lines 100% and branches 99.2%; top 26 of 30 and 16 of 20, lines 99.9% and
 branches 97.8%. The seeded draws at 1668015, whose RTL, benches and cases are
 the release's: lane ``--seed 1`` 28 and 18, ``--seed 2`` 30 and 18; top
-``--seed 1`` 25 and 17, one short of the bar, ``--seed 2`` 27 and 18. The
-survivors, their reasons and the two tests that the benches lack are in
-Verification. The twelve top runs took 29.1 s in the release run's bench
+``--seed 1`` 25 and 17, one short of the bar, ``--seed 2`` 27 and 18. Two of
+the top's control survivors showed tests that the bench lacked, and main
+adds them after the release (dbd8d45): a second BIST in ``mbist``, whose next
+window reads the word at the write pointer of the BIST (``--seed 1`` control
+102, ``222700: report 7 mismatch`` with the mutant), and an exact
+``OVERRUNS`` in ``regs``, four times the loss that the write buffer's cycle
+model gives for the run's window (``--seed 2`` control 107, ``OVERRUNS 375``
+against 500). With them the top's draws are 26 and 16 (own), 25 and 18
+(``--seed 1``) and 27 and 19 (``--seed 2``), and the twelve runs take 31.0 s.
+The survivors and their reasons are in Verification. The twelve top runs took 29.1 s in the release run's bench
 check and the eleven lane runs 1.9 s. ``scripts/peaks_range.sh`` at c3f089d
 (the release RTL): 2,329 cycles at ``PEAKS`` 2 and 8, no overrun.
 
@@ -355,8 +362,10 @@ Failed or not run
 - The hand-made faults of the write buffer (Verification) were run on copies
   of the RTL outside the repository, and the survivor reasons were checked by
   simulating changed copies, not by a formal tool.
-- The top's ``--seed 1`` draw stays one short of its bar. The tests for its
-  control 102 and for ``--seed 2`` control 107 were not written.
+- The top's ``--seed 1`` draw stays one short of its bar (25 of 30).
+- The release run judged the release bench (9620b86); the two checks added
+  after it (dbd8d45) were run in the sign-off's function checks and in CI,
+  not in a full ``make signoff``.
 - The top's clock spread at slow (0.645 ns) and the lane's lower insertion
   delay were not traced.
 - The 1.4 build folder was not rebuilt for ``scripts/compare_releases.py``.
