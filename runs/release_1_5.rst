@@ -353,7 +353,8 @@ run-length check that the test expects. 830345c orders the checks and adds a
 case off the pace; no file that ``make signoff`` reads changed. ``.ci/run``
 with an empty HOME on a clean clone of 854bd42 passed in 537 s (230 of 230
 start-state runs), and at 722962c, which changes only documents, run records
-and layout pictures after it, in 504 s.
+and layout pictures after it, in 504 s, and at 7c6cfa5, with the two checks
+added after the release, in 531 s.
 
 Failed or not run
 -----------------
