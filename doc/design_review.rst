@@ -508,8 +508,8 @@ Runs, and flow checks that do not exist yet are marked planned.
        write buffer full, was lost and counted in ``OVERRUNS``, and lane 2's
        report was wrong.
      - A three-entry buffer with a direct write takes every run of five,
-       the most that the sample rules allow with beam 0 at its nominal pace,
-       which the Interface now states with the bound (Specification, section
-       History and ingest).
+       the most that the sample rules allow (beam 0's samples at least 29
+       cycles apart), which the Interface now states with the bound
+       (Specification, section History and ingest).
      - top run ``bunched``, lane runs ``bunched`` and ``lost``,
        ``scripts/write_buffer_bound.py``

@@ -118,9 +118,9 @@ high; there is no back pressure. The nominal rate is 3.84 Msps, one sample in
 of every beam must arrive within 64 cycles of the *n*-th sample of beam 0. The
 window placer counts the samples of beam 0 only.
 
-Beam 0's samples must come 29 or 30 cycles apart. Another beam may then bring
-up to five samples in consecutive cycles, the most that the alignment rule
-allows, and every one of them is written (see `Requests that meet`_).
+Beam 0's samples must come at least 29 cycles apart. Another beam may then
+bring up to five samples in consecutive cycles, the most that the alignment
+rule allows, and every one of them is written (see `Requests that meet`_).
 
 Samples are accepted while the core is out of reset and no memory BIST is
 running or being entered. From an MBIST start until the first cycle after

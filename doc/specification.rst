@@ -103,9 +103,9 @@ cycles. A cycle model of the buffer against every read pattern of pass 0
 placement and bank boundary) finds that three entries take any run of up to
 five samples, and any five samples within 16 cycles, and write each within
 six cycles of its arrival. A sixth sample in consecutive cycles can find the
-buffer full. The sample rules allow at most five: beam 0's samples come 29 or
-30 cycles apart, so a run of *k* + 1 consecutive samples of another beam spans
-*k* cycles against beam 0's 29\ *k* or more, and both ends of the run lie
+buffer full. The sample rules allow at most five: beam 0's samples come at
+least 29 cycles apart, so a run of *k* + 1 consecutive samples of another
+beam spans *k* cycles against beam 0's 29\ *k* or more, and both ends of the run lie
 within 64 cycles of beam 0's samples of the same numbers only while
 28\ *k* ≤ 128. A trailing beam's last sample of a window is written at most
 64 + 6 = 70 cycles after beam 0's, before the top issues the segment command

@@ -128,6 +128,15 @@ any four or five samples placed anywhere within 16 cycles (longest wait 5 and
 one beam within 33 cycles once beam 0 keeps its nominal pace (Specification,
 section History and ingest).
 
+After the release the Interface gives beam 0's pace as a lower bound, at
+least 29 cycles between samples, in place of 29 or 30. The derivation of the
+bound uses only the lower bound, and a longer gap of beam 0 can only shorten
+the runs that the 64-cycle alignment allows, so a stream that pauses or stops
+is within the rules. The change is to documents alone (Interface,
+Specification, Verification, Design review, README). No file that
+``make signoff`` reads changed, and no run was made for it. The case
+generator still holds its own cases to the nominal pace of 29 or 30 cycles.
+
 Trial runs
 ----------
 

@@ -109,9 +109,9 @@ corners in the modes `func`, `mbist` and `shift`.
   it (about 300 against a peak of about 9,000), so each beam then gives two
   reports, the preamble's at its lag and a side lobe's, as the model does too.
 - A run of more than five samples of one beam in consecutive cycles, or
-  beam 0 off its nominal pace, is beyond the Interface's rules: a sample can
-  then find the write buffer full, is not written, and is counted in
-  `OVERRUNS`.
+  beam 0's samples less than 29 cycles apart, is beyond the Interface's
+  rules: a sample can then find the write buffer full, is not written, and
+  is counted in `OVERRUNS`.
 - The top's flow times its cells with the kit's own Liberty, while the
   sign-off and the hand-off views read the flow installation's platform copy.
   The kit's files give the input pins capacitance ranges around the platform
