@@ -136,6 +136,8 @@ is within the rules. The change is to documents alone (Interface,
 Specification, Verification, Design review, README). No file that
 ``make signoff`` reads changed, and no run was made for it. The case
 generator still holds its own cases to the nominal pace of 29 or 30 cycles.
+``.ci/run`` with an empty HOME on a clean clone of c9f638a, the commit of
+the change, passed in 541 s.
 
 Trial runs
 ----------
